@@ -1,0 +1,436 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst    Trainer specification and implementation plan
+   ----------------------------------------------------------------------------
+
+==========================================
+Bonnethead-PEQT trainer: specification
+==========================================
+
+1 Design
+========
+
+The trainer computes, for each ranging burst, the least-squares 24-tap
+symbol-spaced complex equalizer against the burst's known preamble. It runs
+the fast transversal filter (FTF) recursions, which update a forward and a
+backward linear predictor, a gain vector, the equalizer, two prediction-error
+energies and a conversion factor once per symbol. Operands are 18 bits and
+state is 32 bits. The trained equalizer is convolved with the modem's stored
+taps, truncated to 24 taps, normalized to a unit main tap, stored and sent to
+the MAC. One trainer serves the chip's eight upstream channels.
+
+The block is implemented flat as one level named ``peqt``. Its critical loop
+(lanes, scalar unit and predictor banks) would cross any partition boundary,
+so flat timing is the level's own timing.
+
+What is seen at the ports and registers is given in the interface document.
+The bit-accurate reference model (``model/trainer.py`` and ``model/fixed.py``)
+implements sections 2 to 4 exactly, and the bench's expected results are
+generated from it.
+
+1.1 Fixed names
+---------------
+
+The names below are used by the sign-off limits and the flow.
+
+==============================  ==================================================
+Item                            Name
+==============================  ==================================================
+Level, top module               ``peqt``
+Core clock                      ``core_clk``, 118 MHz, period 8.474 ns
+Fabric clock                    ``hclk``, 100 MHz, asynchronous to ``core_clk``
+Resets                          ``core_rst_n``, ``hresetn``, active low
+Modes                           ``func``; ``shift`` (both clocks 25 MHz,
+                                ``scan_en`` = 1, ``test_mode`` = 1)
+Scan ports                      ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
+                                ``scan_out[9:0]``
+Size parameter                  ``LANES``, 1 or 2, default 2
+Throughput figure               ``FIGURE symbol_cycles N`` from the workload run
+==============================  ==================================================
+
+2 Arithmetic
+============
+
+2.1 Formats
+-----------
+
+All values are two's complement. A format Qm.f has m integer bits including
+the sign and f fraction bits. The formats used are listed below.
+
+=================  ========  ======  ==================================================
+Quantity           Format    Bits    Notes
+=================  ========  ======  ==================================================
+Sample x           Q1.13     14      Burst word I and Q
+Data operand       Q1.17     18      Sample shifted left by 4; stored tap shifted left
+                                     by 2 (half its value)
+Coefficient        Q4.14     18      From state, rounded and saturated
+operand
+Error operand      Q2.16     18      From state, rounded and saturated
+State              Q8.24     32      Predictors, gain, equalizer, errors, energies,
+                                     gain scale, reciprocals
+Conversion factor  Q2.30     32      gamma, extended gamma, energy ratio, coupling
+Tap                Q2.14     16      Stored and sent taps; unit is 0x4000
+=================  ========  ======  ==================================================
+
+A conversion from state to an operand adds half an LSB of the result and
+shifts right (round half up), then saturates to 18 bits. Every product is
+formed exactly and then shifted right with the shift rounding toward minus
+infinity (floor). Inner products add their shifted products and wrap at 32
+bits. Every state update and every scalar result saturates to 32 bits. The
+forgetting factor is applied as ``v - (v >> L)`` (``v`` unchanged for L = 0).
+
+2.2 Symbol recursion
+--------------------
+
+Symbol *n* shifts the sample x(n) into the delay line, which then holds
+x(n) to x(n-24) as data operands. Vectors have 24 elements (index *i* from 0
+to 23) except the extended gain, which has 25. The desired value d(n) is the
+preamble symbol of burst word n-7 at plus or minus 1/sqrt(2) (11863283 in
+Q8.24), because the main tap of the equalizer is tap 7. The recursion below
+uses complex values, ``*`` for the complex conjugate, and ``op4`` and ``op2``
+for conversion to a coefficient and an error operand. The product shift of each
+step is given in brackets.
+
+=====  ==============================================================  ==========
+Step   Operation                                                       Shift
+=====  ==============================================================  ==========
+P1     e_f = x(n) - sum f_i op4 x(n-1-i)                               7
+P1     e_b = x(n-24) - sum b_i op4 x(n-i)                              7
+P1     e = d(n) - sum w_i op4 x(n-i)                                   7
+R1     eps_f = gamma e_f                                               30
+R1     alpha' = lambda alpha + Re(e_f* eps_f)                          24
+R1     s = e_f* alpha_inv                                              24
+P2     c_ext_0 = op4(s), c_ext_i = c_(i-1) - op4(s) op4(f_(i-1))       4
+P2     f_i' = f_i + op4(c_i) op2(eps_f)                                6
+P2     alpha_inv' = 1 / lambda alpha'                                  \-
+P2     rho = lambda alpha . lambda alpha_inv'                          18
+P2     gamma_ext = gamma rho                                           30
+R2     u = Re(e_b c_ext_24)                                            18
+R2     t = 1 - gamma_ext u                                             30
+R2     gamma' = gamma_ext / t                                          24
+R2     eps_b = gamma' e_b, eps = gamma' e                              30
+R2     beta' = lambda beta + Re(e_b* eps_b)                            24
+P3     c_i' = c_ext_i + op4(b_i) op4(c_ext_24)                         4
+P3     b_i' = b_i + op4(c_i') op2(eps_b)                               6
+P3     w_i' = w_i + op4(c_i') op2(eps)                                 6
+=====  ==============================================================  ==========
+
+The backward error e_b is taken from the direct inner product (the
+stabilized form), and only its coupling with the last extended gain element
+enters the conversion factor. The equalizer is updated only from symbol 7 on,
+and not during the 24 symbols after a rescue (section 4). ``c_ext_0`` is the
+coefficient operand of s shifted back to state.
+
+2.3 Reciprocal
+--------------
+
+The reciprocal of a positive 32-bit value v, with f_in fraction bits in and
+f_out out, is formed as follows.
+
+1. The value is normalized to a 32-bit mantissa m with its leading one in bit
+   31, and its length l (1 to 31 bits) is kept.
+2. The seed y is entry k of a 32-entry table, where k is bits 30:26 of m.
+   Entry k is ``(2^38 + 65 + 2k) div (2 (65 + 2k))``, the reciprocal of the
+   interval's midpoint in Q2.30.
+3. Two Newton-Raphson steps follow, each ``p = (m y) >> 32``,
+   ``y = (y (2^31 - p)) >> 30``.
+4. The result is y shifted left by ``f_in + f_out - l - 30`` (right where the
+   count is negative) and saturated to ``2^31 - 1``.
+
+The relative error is below 2e-7 before saturation. alpha_inv takes f_in = 24
+and f_out = 24. The conversion factor divides by t with f_in = 30 and f_out =
+24. Normalization (section 5) uses f_in = 24 and f_out = 24.
+
+2.4 Divergence
+--------------
+
+A symbol diverges when alpha' is zero or negative (tested in R1), or when t is
+zero or negative, gamma' is zero, negative or above 1.0, or beta' is zero or
+negative (tested in R2). A diverged symbol changes no equalizer coefficient,
+and the burst is rescued (section 4).
+
+2.5 Initial state
+-----------------
+
+At the start of a burst the predictors, the gain and the equalizer are zero,
+gamma is 1.0 and both energies equal the start energy E0 (START_ENERGY, raised
+to 1 if zero). alpha_inv is the reciprocal of lambda E0. The delay line is
+zero, which is the prewindowed least-squares start.
+
+3 Symbol schedule
+=================
+
+3.1 Passes
+----------
+
+A lane performs one complex multiply each cycle. A symbol takes three passes
+separated by two scalar turnarounds. The budget at two lanes is given below.
+
+=====  ==================================================================  =======
+Step   Work                                                                Cycles
+=====  ==================================================================  =======
+P1     Inner products e_f, e_b, e, 12 elements each a lane                 36
+R1     Drain, reduction, eps_f, alpha', s, return to the lanes             3 + 7
+P2     Extended gain and forward predictor, 13 elements, 2 multiplies      26
+R2     Drain, coupling, gamma', eps_b, eps, beta', return                  3 + 30
+P3     Gain, backward predictor and equalizer, 12 elements, 3 multiplies   36
+W      Drain, last write and read latency                                  10
+Total                                                                      151
+=====  ==================================================================  =======
+
+The reciprocal alpha_inv' and gamma_ext are formed in the scalar unit during
+P2. The turnaround from the lane accumulator register to the lane operand
+register takes at most 7 cycles: reduction input, cross-lane sum, two
+multiplier stages, rounding, broadcast and the operand register. The shift of
+the extended gain vector crosses the lane boundary once a symbol through a
+carry register between the lanes.
+
+At one lane the same schedule takes about 255 cycles a symbol.
+
+3.2 Bank slots
+--------------
+
+Each predictor bank is single-port. A pass that both reads and writes a bank
+issues at most one read and one write per element, and spends two (P2) or
+three (P3) cycles per element, so each bank sees at most one access a cycle
+in a fixed slot pattern. Lane 0 holds elements 0 to 11 and lane 1 holds
+elements 12 to 23 and the extension element 24. With one lane, lane 0 holds
+all 25.
+
+4 Checkpoint and rescue
+=======================
+
+A checkpoint holds the equalizer and the symbol index. It is taken before
+symbols 0, 16, 32 and so on, so the initial state is always the first
+checkpoint. The equalizer's checkpoint copy lives in the upper half of its
+bank (addresses 32 to 56) and the index in a register. The predictor, gain and
+scalar state need no checkpoint, because a rescue never restores them.
+
+A rescue does the following.
+
+1. The equalizer and symbol index of the last checkpoint are restored.
+2. The prediction part restarts from its initial state (section 2.5) with
+   both energies at E0 multiplied by 4 for each rescue so far in the burst,
+   saturated to 2^31 - 1.
+3. The delay line is cleared and reloaded from the burst buffer from the
+   checkpoint's symbol on.
+4. The equalizer is held for the 24 symbols that refill the delay line, and
+   then updated again.
+
+Restoring the whole state would replay the same fixed-point arithmetic into
+the same divergence. Restarting the prediction part with a zero delay line
+keeps its state consistent with the data it has seen, and the raised energy
+makes each further attempt differ from the last. The burst fails when it
+diverges again after the configured number of rescues (default 3). A failed
+burst produces no result, and its slot keeps its stored taps.
+
+5 Compounding
+=============
+
+The trained equalizer w is convolved with the slot's stored taps P. The
+stored taps are streamed through a cleared delay line as data operands (half
+their value), and after each of steps 7 to 30 the equalizer inner product
+gives one coefficient c_j of the convolution. This keeps coefficients 7 to 30
+of the 47, so a main tap at 7 in both w and P lands on c_14, which is tap 7 of
+the result. The main tap therefore stays at index 7 across repeated training.
+
+The result is normalized by the main coefficient m = c_14. If |m|^2 is below
+2^-10 the burst fails, since the taps would be scaled by more than 32.
+Otherwise z = m* . (1/|m|^2) is formed with the reciprocal of section 2.3, each
+c_j is multiplied by z (shift 24), rounded to Q2.14 and saturated to 16 bits,
+and tap 7 is set to exactly 0x4000.
+
+6 Units and memories
+====================
+
+6.1 Units
+---------
+
+The units below are one module each. SRAMs, clock gates and synchronizers sit
+behind wrappers.
+
+================  ===========================  =============================================
+Unit              Module                       Function
+================  ===========================  =============================================
+Capture           ``peqt_capture``             Skid buffer, burst framing, buffer selection,
+                                               overflow events, hand-over to training
+Regressor         ``peqt_regressor``           Reads the training buffer, delay line and
+                                               desired symbol, feeds the lanes
+Lane              ``peqt_lane``                One complex multiply-accumulate a cycle,
+                                               vector updates, pin registers of its banks
+Scalar unit       ``peqt_scalar``              Reduction, energies, conversion factor,
+                                               reciprocals, normalization
+Sequencer         ``peqt_sequencer``           Symbol schedule, bank slots, checkpoint,
+                                               rescue, compounding and write-back control
+Compounding       ``peqt_compound``            Tap streaming and window control
+Tap store         ``peqt_tapstore``            Tap banks, initialization, write-back, result
+                                               port, tap reads, slot clear
+Tap arbiter       ``peqt_tap_arbiter``         Per-bank arbitration
+Core registers    ``peqt_core_regs``           Configuration, events, counters, core end of
+                                               the access handshake
+AHB slave         ``peqt_ahb``                 AHB-Lite slave, fabric registers, interrupt,
+                                               fabric end of the access handshake
+================  ===========================  =============================================
+
+6.2 Memories
+------------
+
+All 14 macros are the kit's. The wrappers tie the BIST inputs inactive, the
+delay inputs to 1 and the bit masks to all ones, and hold the enables low
+while ``scan_en`` is high. Each wrapper captures the read data in a flop at the
+macro's pins, so a request in cycle t returns data in cycle t+2.
+
+==============  ===================================  =====  ==========================================
+Role            Macro                                Count  Organisation
+==============  ===================================  =====  ==========================================
+Burst buffer    RM_IHPSG13_2P_512x32_c2_bm_bist      2      Capture writes port A, training reads
+                (685.49 x 219.77 um)                        port B. Word as the burst word.
+Predictor bank  RM_IHPSG13_1P_64x64_c2_bm_bist       8      Forward, backward, gain and equalizer of
+                (784.48 x 64.36 um)                         each lane. I in bits 31:0, Q in 63:32.
+                                                            Working copy at 0 to 24, equalizer
+                                                            checkpoint at 32 to 56.
+Tap bank        RM_IHPSG13_1P_512x64_c2_bm_bist      4      Slot s in bank s mod 4 at words
+                (784.48 x 191.34 um)                        12 (s div 4) to 12 (s div 4) + 11. Word k
+                                                            holds tap 2k in bits 31:0 and tap 2k+1
+                                                            in bits 63:32.
+==============  ===================================  =====  ==========================================
+
+The slow-corner clock-to-output is 6.56 ns (burst buffer), 6.42 ns (tap
+bank) and 5.15 ns (predictor bank). With 5% derate and 3% uncertainty this
+leaves about 1.1 ns for the wire and the capture flop's setup at the burst
+buffers, so no logic is allowed before the capture flop.
+
+7 Clocking, reset and test
+==========================
+
+``core_clk`` clocks every macro and all datapath logic. ``hclk`` clocks only
+the AHB slave, the fabric registers and the interrupt. Three kinds of crossing
+are used.
+
+* A four-phase request and acknowledge carries every core access. The fabric
+  end holds address, direction and write data in flops that are not reset, so
+  a reset of either side cannot present a mixture of old and cleared bits to
+  the other. Each end is reset by its own reset and cleared synchronously by
+  the other domain's reset seen through a synchronizer. The core end finishes
+  an access it has started before it goes idle, and neither end starts a new
+  request before the far end reports idle.
+* Core events set sticky flags in the core domain, which cross as levels
+  through two-flop synchronizers and are cleared by a write through the
+  handshake.
+* Resets are released through a two-flop synchronizer in their own domain.
+
+The trainer copies the configuration into shadow registers when it takes a
+buffer, so a write during training applies from the next burst and a rescue
+runs under the settings its burst started with.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``peqt_clock_gate``, test enable from
+``scan_en``) switch each lane, the scalar unit, the regressor, compounding and
+the register groups. Every flop is scanned. Ten chains are stitched by
+location: chains 0 to 7 on ``core_clk`` and 8 and 9 on ``hclk``. Chains do not
+mix clocks, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. In ``shift`` the resets are held inactive through
+``test_mode`` and the SRAM enables are held low.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core area is the synthesized standard-cell area, counted with scan flops,
+plus the macro area of 1.306 mm2, divided by the starting utilization of 0.53.
+The die is a 3:2 rectangle and the core lies 10 um inside it on every side.
+The outline is fixed at RTL freeze from the trial synthesis.
+
+8.2 Regions
+-----------
+
+Every macro's pin edge faces a logic channel, and no macro faces another
+macro's pins or the die edge with its pins. Metal5 runs horizontally, so
+signals cannot cross an unrotated bank row vertically. A 110 um spine gap at
+the centre of the bank stack carries the loop traffic between channels on
+Metal2 and Metal4. North-south traffic outside the loop uses the corridor in
+the west column. The regions from south to north are listed below, in core
+coordinates at the planning estimate.
+
+================  =============  ============================================
+Region            y (um)         Contents
+================  =============  ============================================
+Row A             0 to 64        Lane 1 gain and equalizer banks, pins north
+Lane 1 channel    64 to 294      Lane 1 pin registers, arithmetic at the spine
+Row B             294 to 359     Lane 1 forward and backward banks, pins south
+Scalar strip      359 to 509     Scalar unit and sequencer at the spine
+Row C             509 to 573     Lane 0 gain and equalizer banks, pins north
+Lane 0 channel    573 to 803     Lane 0
+Row D             803 to 868     Lane 0 forward and backward banks, pins south
+Row E             888 to 1079    Tap banks 0 and 1, pins north
+Tap channel       1079 to 1229   Tap store, compounding, result port east
+Row F             1229 to 1420   Tap banks 2 and 3, pins south
+North band        1420 to 1545   AHB slave, fabric registers, crossings
+================  =============  ============================================
+
+The bank stack spans x = 648 um to the core's east edge, two banks a row with
+the spine between them. The west column holds the two burst buffers rotated,
+pins facing a 120 um capture channel between them. Capture sits at the
+channel's south end beside the demodulator pins, and the regressor below it at
+the west ends of the lane channels. Halos are 10 um on macro backs, and pin
+channels are at least 80 um wide. The tap channel keeps a region of at most 50%
+density around the tap arbiter and the tap banks' control pins for a later
+functional change.
+
+8.3 Pins
+--------
+
+The demodulator port is on the west edge, the result port on the east edge,
+and the AHB-Lite port and the interrupt on the north edge. Clocks, resets and
+scan ports are on the north edge above the spine.
+
+9 Power
+=======
+
+The grid has Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
+chip. Metal5 straps cross the banks' vertical Metal4 supply pins, and
+TopMetal1 straps cross the rotated burst buffers' pins with stacked vias. The
+static drop is judged from sources at the crossings of the TopMetal1 pins with
+an assumed chip TopMetal2 grid (2.2 um straps at 75.6 um pitch). The limit is
+2.5% a rail at the slow and fast corners.
+
+10 Timing
+=========
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The derate
+is 5% on cells and nets, early and late. Scan flops cost about 0.18 ns a path.
+Multipliers are registered at their inputs and outputs. Any wire of more than
+about 300 um ends in a flop, and the hops from the bank pins to the spine (up
+to 800 um) and from the regressor to the lanes (up to 1,100 um) take a cycle
+each outside the turnaround loop. Crossings between the clocks are bounded by
+one ``core_clk`` period with the clock latencies ignored and no hold check.
+
+The port budgets are given below as input and output delays from the mean
+clock arrival at the port registers.
+
+==================  ==========  ============  =========================================
+Interface           Clock       Delay (ns)    Left for the block, of the period
+==================  ==========  ============  =========================================
+Demodulator port    core_clk    5.5           2.97 ns less 0.255 ns uncertainty
+Result port         core_clk    3.8           4.67 ns less 0.255 ns uncertainty
+AHB-Lite and irq    hclk        5.0           5.0 ns less 0.30 ns uncertainty
+Scan ports (shift)  both        16.0          24.0 ns less 1.20 ns uncertainty
+==================  ==========  ============  =========================================
+
+The SRAM inputs need 1.05 ns of hold at the slow corner and 0.41 ns at the fast
+one. Each SRAM's clock pin is driven from its channel's clock branch about
+0.9 ns ahead of its pin registers, which also gives the read paths that margin.
+Delay cells cover any remainder.
+
+11 Functional change provision
+==============================
+
+The tap arbiter is its own module. Write-back holds a tap bank for a modem's
+12 words and AHB tap reads of that bank wait. A later revision lets an AHB tap
+read that has waited two core cycles while write-back holds its bank take the
+bank on the next cycle and stall write-back for that cycle. Compounding reads
+keep their priority. The region around the arbiter keeps room for about 60
+gates and two flops, a clock leaf with spare fanout and a chain segment to
+splice into.
