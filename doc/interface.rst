@@ -142,18 +142,22 @@ Case                                                       Outcome
 Word without the first flag and no burst open              Word accepted and discarded, one overflow event
 First word while no buffer is free                         Not accepted: ``burst_ready`` is low whenever no burst is
                                                            open and no buffer is free
-First word with a slot of 160 or more                      Word accepted, burst discarded up to and including its
-                                                           last word, one overflow event
+First word with a slot of 160 or more                      Accepted only while a buffer is free, like any first
+                                                           word. The burst is discarded up to and including its
+                                                           last word, with one overflow event.
 First word while a burst is open                           The open burst is discarded with one overflow event, and
-                                                           the new burst opens in the same buffer
+                                                           the new burst opens in the same buffer. A burst that was
+                                                           already being discarded raises no second event. If the
+                                                           new first word has a slot of 160 or more, it raises its
+                                                           own event in the next cycle.
 Word 513 and later of a burst                              Accepted and discarded, one overflow event per word; the
                                                            burst is trained on its first 512 words
 Last word                                                  Closes the burst, which is queued for training
 =========================================================  ==========================================================
 
 Bursts are trained in the order in which their last words arrived. The
-input has a two-entry skid buffer, so ``burst_ready`` may fall one cycle after
-the condition that causes it.
+input has a two-entry skid buffer behind which the rules above are applied, so
+the overflow event of a word follows its transfer by a few cycles.
 
 4 Result port
 =============
