@@ -96,6 +96,9 @@ AHB transfer           A transfer waiting on the core ends with ERROR.       Aba
                        in reset (section 5.3).
 =====================  ====================================================  ==============================================
 
+Each reset must be held low for at least two ``hclk`` cycles (20 ns), so that
+the other domain sees it.
+
 After ``core_rst_n`` is released, the tap store writes unit taps into every
 slot. ``burst_ready`` stays low until this is finished, which takes at most
 600 ``core_clk`` cycles after the release.
@@ -235,7 +238,7 @@ Address   Name          Access  Domain  Reset       Fields
 0x0008    IRQ_ENABLE    RW      fabric  0           3:0 interrupt enable for each event flag
 0x0010    EVENT_CLEAR   W       core    \-          3:0 write 1 to clear the event flag; reads zero
 0x0014    CONFIG        RW      core    0x00000307  3:0 forgetting shift L; 11:8 rescue limit
-0x0018    START_ENERGY  RW      core    0x00000400  31:0 start value of both prediction-error energies
+0x0018    START_ENERGY  RW      core    0x00400000  31:0 start value of both prediction-error energies
 0x001C    SLOT_CLEAR    W       core    \-          7:0 slot to set to unit taps; reads zero
 0x0020    LAST_BURST    R       core    0           10:0 tag; 19:16 rescues; 24 failed; 31 valid
 0x0024    BURST_COUNTS  R       core    0           15:0 results written; 31:16 failed bursts
@@ -263,8 +266,11 @@ The fabric end sees the core in reset from two ``hclk`` cycles after
 after it rises. During that time every core access ends with ERROR, and a
 core access already waiting ends with ERROR as well. In particular, a core
 access whose address phase is in the first ``hclk`` cycle after ``core_rst_n``
-rises always ends with ERROR. A write that ends with ERROR may or may not have
-been applied if the core reset began while it was waiting.
+rises always ends with ERROR. A core write that the core had not yet taken
+when its reset began is not applied. Reads of EVENT_CLEAR and SLOT_CLEAR also
+pass through the core, so they too end with ERROR while the core is seen in
+reset. Errors that the address alone decides start in the first data-phase
+cycle, without a core access.
 
 After ``hresetn`` is released, the first transfer is served normally. A core
 access waiting in the core when ``hresetn`` fell is completed in the core, and

@@ -69,6 +69,6 @@ package peqt_pkg;
 
   localparam logic [3:0]  DEFAULT_LAMBDA_SHIFT = 4'd7;
   localparam logic [3:0]  DEFAULT_RESCUE_LIMIT = 4'd3;
-  localparam logic [31:0] DEFAULT_START_ENERGY = 32'h0001_0000;
+  localparam logic [31:0] DEFAULT_START_ENERGY = 32'h0040_0000;
 
 endpackage
