@@ -16,23 +16,47 @@
     "rtl/peqt_compound.sv",
     "rtl/peqt_trainer.sv",
     "rtl/peqt_tap_arbiter.sv",
+    "rtl/peqt_result_port.sv",
     "rtl/peqt_tapstore.sv",
+    "rtl/peqt_event_counter.sv",
     "rtl/peqt_core_regs.sv",
     "rtl/peqt_ahb.sv",
     "rtl/peqt.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "peqt_tb",
-    "files": ["tb/peqt_tb.sv"],
+    "files": [
+      "tb/peqt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,7 +81,18 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/peqt_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/peqt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
