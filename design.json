@@ -11,6 +11,7 @@
     "rtl/peqt_capture.sv",
     "rtl/peqt_regressor.sv",
     "rtl/peqt_lane.sv",
+    "rtl/peqt_scalar_multiplier.sv",
     "rtl/peqt_scalar.sv",
     "rtl/peqt_sequencer.sv",
     "rtl/peqt_compound.sv",

@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, flow and check targets of peqt
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+include tools/flow.mk
+
+FLOW_DIR      ?= build/flow
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_THREADS  ?= 8
+
+# Sources in design.json order, else the package first and the rest of rtl/
+FLOW_RTL ?= $(shell if [ -f design.json ]; then \
+                python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+              else \
+                echo rtl/peqt_pkg.sv $$(ls rtl/*.sv | grep -v '^rtl/peqt_pkg.sv$$'); \
+              fi)
+
+FLOW_SDC_FUNC  := constraints/peqt_func.sdc
+FLOW_SDC_SHIFT := constraints/peqt_shift.sdc
+FLOW_COMMON    := flow/open.tcl tools/flow.mk $(FLOW_PNR_HOOK)
+
+flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOK=$(FLOW_PNR_HOOK)
+
+# ----------------------------------------------------------------------------
+# Inputs of each stage; a stage is redone when their content changes
+# ----------------------------------------------------------------------------
+
+flow_inputs_1_synth     := $(FLOW_RTL) $(FLOW_SDC_FUNC) tools/synth.tcl tools/flow.mk
+flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+flow_inputs_4_scan      := $(FLOW_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_6_stitch    := $(FLOW_DIR)/5_gplace.odb flow/stitch.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_7_repair    := $(FLOW_DIR)/6_stitch.odb flow/repair.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_8_detail    := $(FLOW_DIR)/7_repair.odb flow/detail.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+
+# Sections of the settings file that each stage reads
+flow_sections_1_synth     := Synthesis
+flow_sections_2_floorplan := Floorplan
+flow_sections_3_pdn       := Power grid
+flow_sections_4_scan      := Scan
+flow_sections_5_gplace    := Placement
+flow_sections_6_stitch    := Scan
+flow_sections_7_repair    := Repair
+flow_sections_8_detail    := Placement|Repair
+
+# Prints the named sections of the settings file, and the first one, which
+# every stage reads
+flow_settings_sections = awk -v wanted='$(1)' \
+  'BEGIN { n = split(wanted, names, "|") } \
+   /^\# =+$$/ { rule = 1; next } \
+   rule && /^\# / { title = substr($$0, 3); if (first == "") first = title; rule = 0; next } \
+   { rule = 0; keep = (title == first); for (i = 1; i <= n; i++) if (title == names[i]) keep = 1 } \
+   keep { print }' $(FLOW_SETTINGS)
+
+flow_script_2_floorplan := flow/floorplan.tcl
+flow_script_3_pdn       := flow/pdn.tcl
+flow_script_4_scan      := flow/scan.tcl
+flow_script_5_gplace    := flow/gplace.tcl
+flow_script_6_stitch    := flow/stitch.tcl
+flow_script_7_repair    := flow/repair.tcl
+flow_script_8_detail    := flow/detail.tcl
+
+FLOW_PNR_STAGES := 2_floorplan 3_pdn 4_scan 5_gplace 6_stitch 7_repair 8_detail
+
+# The stamp holds a hash of the inputs and the tool versions. It is rewritten
+# only when that hash changes, so its date moves only with the content.
+$(FLOW_DIR)/stamps/%.sha: FLOW_FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(flow_inputs_$*); $(call flow_settings_sections,$(flow_sections_$*)); \
+	   echo "$(flow_tool_versions)"; echo "$(FLOW_RTL)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each stamp needs its inputs built first
+$(foreach stage,1_synth $(FLOW_PNR_STAGES),$(eval $(FLOW_DIR)/stamps/$(stage).sha: $(flow_inputs_$(stage)) $(FLOW_SETTINGS)))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/1_synth.sha
+	@echo "flow: synthesis"
+	@$(flow_env) FLOW_STAGE_DIR=$(FLOW_DIR) FLOW_RTL_FILES="$(FLOW_RTL)" \
+	  $(flow_synth_command) > $(FLOW_DIR)/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
+
+# Sign-off reads the synthesized netlist under its own name
+$(FLOW_DIR)/synth/peqt.v: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+define flow_pnr_rule
+$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/stamps/$(1).sha
+	@echo "flow: $(1)"
+	@$(flow_env) $(flow_pnr_command) $(flow_script_$(1)) > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+$(foreach stage,$(FLOW_PNR_STAGES),$(eval $(call flow_pnr_rule,$(stage))))
+
+# ----------------------------------------------------------------------------
+# Placed timing, by mode
+# ----------------------------------------------------------------------------
+
+FLOW_MODES := func shift
+
+$(FLOW_DIR)/8_detail.%.summary: $(FLOW_DIR)/8_detail.odb flow/timing.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(FLOW_COMMON) $(FLOW_SETTINGS)
+	@echo "flow: timing $*"
+	@$(flow_env) TIMING_STAGE=8_detail TIMING_MODE=$* $(flow_pnr_command) flow/timing.tcl \
+	  > $(FLOW_DIR)/8_detail.$*.log 2>&1 || { tail -20 $(FLOW_DIR)/8_detail.$*.log; exit 1; }
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Density and global-route congestion by region
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/8_detail.congestion: $(FLOW_DIR)/8_detail.odb flow/congestion.tcl $(FLOW_COMMON) $(FLOW_SETTINGS)
+	@echo "flow: congestion"
+	@$(flow_env) $(flow_pnr_command) flow/congestion.tcl > $(FLOW_DIR)/8_detail.congestion.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/8_detail.congestion.log; exit 1; }
+	@touch $@
+
+$(FLOW_DIR)/8_detail.regions.rst: $(FLOW_DIR)/8_detail.congestion $(FLOW_DIR)/8_detail.def scripts/region_report.py
+	@python3 scripts/region_report.py $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/2_floorplan.regions $< \
+	  $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts "$$cell_lef $$macro_lefs"') > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+FLOW_PICTURE_RESOLUTION ?= 3.5
+
+# The grid shows its layers, placements show cells and blockages alone
+flow_picture_layers = $(if $(findstring pdn,$(1)),all,none)
+
+$(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.def scripts/picture.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(FLOW_SETTINGS) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) PICTURE_LAYERS=$(call flow_picture_layers,$*) \
+	  openroad -no_splash -exit scripts/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written for $<"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan gplace stitch repair place flow-timing flow-report flow-pictures flow flow-clean FLOW_FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/synth/peqt.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn:       $(FLOW_DIR)/3_pdn.odb
+scan:      $(FLOW_DIR)/4_scan.odb
+gplace:    $(FLOW_DIR)/5_gplace.odb
+stitch:    $(FLOW_DIR)/6_stitch.odb
+repair:    $(FLOW_DIR)/7_repair.odb
+place:     $(FLOW_DIR)/8_detail.odb
+
+flow-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/8_detail.$(mode).summary)
+
+flow-report: $(FLOW_DIR)/8_detail.regions.rst
+
+flow-pictures: $(foreach stage,2_floorplan 3_pdn 5_gplace 8_detail,$(FLOW_DIR)/pictures/$(stage).png)
+
+flow: place flow-timing flow-report flow-pictures
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FLOW_FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FLOW_CHECK_DIR := $(FLOW_DIR)/checks
+
+# Check a layout: $(1) DEF, $(2) level, $(3) log
+flow_check_layout = FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(1) CHECK_LEVEL=$(2) \
+  openroad -no_splash -exit scripts/check_layout.tcl > $(3) 2>&1; \
+  status=$$?; grep -E '^(FAIL|LAYOUT CHECK)' $(3); \
+  grep -q '^LAYOUT CHECK PASSED' $(3) && [ $$status -eq 0 ]
+
+# Check the constraints of a mode: $(1) DEF, $(2) SDC, $(3) log
+flow_check_constraints = FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(1) CHECK_SDC=$(2) \
+  openroad -no_splash -exit scripts/check_constraints.tcl > $(3) 2>&1; \
+  status=$$?; grep -E '^(FAIL|CONSTRAINT CHECK)' $(3); \
+  grep -q '^CONSTRAINT CHECK PASSED' $(3) && [ $$status -eq 0 ]
+
+.PHONY: ci-flow ci-floorplan-check ci-floorplan-check-bad ci-constraints-check-bad
+
+# Flow through global placement and stitching, with both modes' constraints
+# and the macro and supply checks on the stitched layout
+ci-flow: $(FLOW_DIR)/6_stitch.def
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@$(call flow_check_constraints,$<,$(FLOW_SDC_FUNC),$(FLOW_CHECK_DIR)/ci-func.log)
+	@$(call flow_check_constraints,$<,$(FLOW_SDC_SHIFT),$(FLOW_CHECK_DIR)/ci-shift.log)
+	@$(call flow_check_layout,$<,stitched,$(FLOW_CHECK_DIR)/ci-layout.log)
+
+# Floorplan and scan targets on the placed design, then the same check on a
+# copy with one bank flipped, which it must refuse
+ci-floorplan-check: $(FLOW_DIR)/8_detail.def
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@$(call flow_check_layout,$<,detailed,$(FLOW_CHECK_DIR)/layout.log)
+	@$(MAKE) --no-print-directory ci-floorplan-check-bad
+
+ci-floorplan-check-bad: $(FLOW_DIR)/8_detail.def
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@awk '!done && /u_gain_bank\.u_sram / && / FS / { sub(/ FS /, " N "); done = 1 } { print }' $< \
+	  > $(FLOW_CHECK_DIR)/flipped.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/flipped.def; then echo "ci: no bank found to flip"; exit 1; fi
+	@if $(call flow_check_layout,$(FLOW_CHECK_DIR)/flipped.def,detailed,$(FLOW_CHECK_DIR)/flipped.log); then \
+	  echo "ci: the check passed a layout with a flipped bank"; exit 1; \
+	fi
+	@grep -q '^FAIL macro/pins/.*u_gain_bank' $(FLOW_CHECK_DIR)/flipped.log \
+	  || { echo "ci: the flipped bank failed for another reason"; exit 1; }
+	@echo "ci: the flipped bank is refused, as it must be"
+
+# The constraint check on a copy of the functional SDC with one port
+# misspelt, which it must refuse
+ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@sed 's/burst_tag\[\*\]/burst_tags[*]/' $(FLOW_SDC_FUNC) > $(FLOW_CHECK_DIR)/misspelt.sdc
+	@if cmp -s $(FLOW_SDC_FUNC) $(FLOW_CHECK_DIR)/misspelt.sdc; then echo "ci: no port found to misspell"; exit 1; fi
+	@if $(call flow_check_constraints,$<,$(FLOW_CHECK_DIR)/misspelt.sdc,$(FLOW_CHECK_DIR)/misspelt.log); then \
+	  echo "ci: the check passed an SDC with a misspelt port"; exit 1; \
+	fi
+	@grep -q '^FAIL sdc/unmatched: get_ports .*burst_tags' $(FLOW_CHECK_DIR)/misspelt.log \
+	  || { echo "ci: the misspelt SDC failed for another reason"; exit 1; }
+	@echo "ci: the misspelt port is refused, as it must be"

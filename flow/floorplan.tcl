@@ -1,0 +1,315 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl    Outline, macro placement, keep-outs and pins
+# ----------------------------------------------------------------------------
+
+source flow/open.tcl
+
+read_views
+read_verilog $flow_dir/1_synth.v
+link_design $design_top
+run_hook floorplan
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+set scan_delta 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_masters [$master getName]]} {
+    set scan [$db findMaster [dict get $scan_masters [$master getName]]]
+    set scan_area [expr {[um [$scan getWidth]] * [um [$scan getHeight]]}]
+    set scan_delta [expr {$scan_delta + $scan_area - $area}]
+  }
+}
+
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# (aspect h - 2 mx) (h - 2 my) = core area, for the die height h
+set core_target [expr {($cell_area + $scan_delta + $macro_area) / $core_utilization}]
+set quadratic_b [expr {2.0 * ($die_aspect * $core_margin_y + $core_margin_x)}]
+set quadratic_c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
+set die_height  [expr {($quadratic_b + sqrt($quadratic_b ** 2 - 4.0 * $die_aspect * $quadratic_c)) / (2.0 * $die_aspect)}]
+
+set core_height [snap_up [expr {$die_height - 2.0 * $core_margin_y}] $row_height]
+set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
+set core_width  [snap_up [expr {$die_aspect * $die_height - 2.0 * $core_margin_x}] $site_width]
+set die_width   [expr {$core_width + 2.0 * $core_margin_x}]
+
+puts [format "Outline: cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_delta $macro_area]
+puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Macros are found by master and name, as the netlist may flatten them
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match '$pattern', one expected"
+  }
+  return [lindex $found 0]
+}
+
+# The kit's SRAMs have every signal pin on the south edge of the master
+set pin_orient  {south R0 north MX east R90 west R270}
+set back_halo   {
+  south {left 1 bottom 0 right 1 top 1}
+  north {left 1 bottom 1 right 1 top 0}
+  east  {left 1 bottom 1 right 0 top 1}
+  west  {left 0 bottom 1 right 1 top 1}
+}
+
+# Core coordinates in, die coordinates stored
+proc place_macro {inst x y pins} {
+  $inst setOrient [dict get $::pin_orient $pins]
+  $inst setLocation [dbu [expr {$::core_margin_x + $x}]] [dbu [expr {$::core_margin_y + $y}]]
+  $inst setPlacementStatus FIRM
+  set clearance [dbu $::row_clearance]
+  odb::dbBox_create $inst $clearance $clearance $clearance $clearance
+  lappend ::placed_macros [list $inst $pins]
+}
+
+proc core_box {inst} {
+  set box [$inst getBBox]
+  list [expr {[um [$box xMin]] - $::core_margin_x}] [expr {[um [$box yMin]] - $::core_margin_y}] \
+       [expr {[um [$box xMax]] - $::core_margin_x}] [expr {[um [$box yMax]] - $::core_margin_y}]
+}
+
+set placed_macros {}
+set row_boxes     {}
+set row_top       0.0
+foreach row $bank_rows {
+  lassign $row name below pins master west_pattern east_pattern
+  set west [find_macro $master $west_pattern]
+  set east [find_macro $master $east_pattern]
+  set bank_width  [um [[$west getMaster] getWidth]]
+  set bank_height [um [[$west getMaster] getHeight]]
+
+  set y      [snap_up [expr {$row_top + $below}] $row_height]
+  set east_x [snap_down [expr {$core_width - $bank_width}] $site_width]
+  set west_x [snap_down [expr {$east_x - $spine_width - $bank_width}] $site_width]
+  place_macro $west $west_x $y $pins
+  place_macro $east $east_x $y $pins
+
+  dict set row_boxes $name [list $west_x $y [expr {$east_x + $bank_width}] [expr {$y + $bank_height}]]
+  dict set row_spine $name [list [expr {$west_x + $bank_width}] $y $east_x [expr {$y + $bank_height}]]
+  set row_top [expr {$y + $bank_height}]
+  set stack_west $west_x
+}
+set stack_top $row_top
+
+set buffer_a [find_macro $buffer_master $buffer_west]
+set buffer_b [find_macro $buffer_master $buffer_east]
+set buffer_width  [um [[$buffer_a getMaster] getHeight]]
+set buffer_height [um [[$buffer_a getMaster] getWidth]]
+set buffer_y      [snap_down [expr {$core_height - $buffer_top_gap - $buffer_height}] $row_height]
+set buffer_west_x [snap_up $buffer_x $site_width]
+set buffer_east_x [snap_up [expr {$buffer_west_x + $buffer_width + $capture_width}] $site_width]
+place_macro $buffer_a $buffer_west_x $buffer_y east
+place_macro $buffer_b $buffer_east_x $buffer_y west
+
+set column_east [expr {$buffer_east_x + $buffer_width}]
+set corridor    [expr {$stack_west - $column_east}]
+puts [format "Floorplan: stack from x %.2f, corridor %.2f um, stack top %.2f um" $stack_west $corridor $stack_top]
+if {$corridor < $corridor_least} {
+  error "floorplan: corridor of [format %.1f $corridor] um between buffers and stack, $corridor_least needed"
+}
+
+# ============================================================================
+# Rows and keep-outs
+# ============================================================================
+
+# The instance halo is only the clearance that keeps rails off the macros,
+# as tools turn an uneven halo with the macro in unlike ways. The halos on
+# the backs and ends are placement blockages.
+cut_rows
+
+proc blockage {x1 y1 x2 y2 args} {
+  set x1 [expr {max($x1, 0.0)}]
+  set y1 [expr {max($y1, 0.0)}]
+  set x2 [expr {min($x2, $::core_width)}]
+  set y2 [expr {min($y2, $::core_height)}]
+  if {$x2 - $x1 < 0.01 || $y2 - $y1 < 0.01} return
+  set mx $::core_margin_x
+  set my $::core_margin_y
+  create_blockage -region [list [expr {$x1 + $mx}] [expr {$y1 + $my}] [expr {$x2 + $mx}] [expr {$y2 + $my}]] {*}$args
+}
+
+# Halos on the backs and ends of every macro, none on the pin edge
+foreach entry $placed_macros {
+  lassign $entry inst pins
+  lassign [core_box $inst] x1 y1 x2 y2
+  set sides [dict get $back_halo $pins]
+  set h $macro_halo
+  if {[dict get $sides left]}   { blockage [expr {$x1 - $h}] $y1 $x1 $y2 }
+  if {[dict get $sides right]}  { blockage $x2 $y1 [expr {$x2 + $h}] $y2 }
+  if {[dict get $sides bottom]} { blockage [expr {$x1 - $h}] [expr {$y1 - $h}] [expr {$x2 + $h}] $y1 }
+  if {[dict get $sides top]}    { blockage [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}] }
+}
+
+# Spine slots between the banks of each row, and the corridor beside the
+# buffers, are kept for north-south wires
+dict for {name box} $row_spine {
+  blockage {*}$box -soft
+}
+blockage $column_east $buffer_y $stack_west $stack_top -soft
+
+# ECO region in the tap channel: a box around the control pins of each
+# column of tap banks, and one at the spine for the arbiter
+set control_x {west {} east {}}
+foreach entry $placed_macros {
+  set inst [lindex $entry 0]
+  if {![regexp -- {g_bank\[([0-3])\].*u_tap_bank} [string map {\\ {}} [$inst getName]] - bank]} continue
+  set column [expr {$bank % 2 ? "east" : "west"}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [regexp {DIN|DOUT|BM} $pin]} continue
+    set box [$iterm getBBox]
+    dict lappend control_x $column [expr {[um [$box xMin]] - $core_margin_x}] [expr {[um [$box xMax]] - $core_margin_x}]
+  }
+}
+
+# Whole rows only, and an even number of them
+set eco_y1   [snap_up [lindex [dict get $row_boxes row_e] 3] $row_height]
+set eco_rows [expr {2 * int(([snap_down [lindex [dict get $row_boxes row_f] 1] $row_height] - $eco_y1) / (2 * $row_height) + 1e-9)}]
+set eco_y2   [expr {$eco_y1 + $eco_rows * $row_height}]
+
+set eco_boxes {}
+foreach column {west east} {
+  set xs [dict get $control_x $column]
+  lappend eco_boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $eco_margin}] $eco_y1 \
+                          [expr {[tcl::mathfunc::max {*}$xs] + $eco_margin}] $eco_y2]
+}
+lassign [dict get $row_spine row_f] spine_x1 - spine_x2 -
+set arbiter_box [list $spine_x1 $eco_y1 $spine_x2 $eco_y2]
+lappend eco_boxes $arbiter_box
+
+# Every other row of the region is blocked, starting above the pin rows of
+# row_e, which holds it at half density whatever the placer does with
+# partial blockages. The ECO takes these blockages out to gain its room.
+set eco_region [odb::dbRegion_create $block eco_region]
+foreach box $eco_boxes {
+  lassign $box x1 y1 x2 y2
+  for {set row 1} {$row < $eco_rows} {incr row 2} {
+    set y [expr {$y1 + $row * $row_height}]
+    blockage $x1 $y $x2 [expr {$y + $row_height}]
+  }
+  odb::dbBox_create $eco_region [dbu [expr {$x1 + $core_margin_x}]] [dbu [expr {$y1 + $core_margin_y}]] \
+    [dbu [expr {$x2 + $core_margin_x}]] [dbu [expr {$y2 + $core_margin_y}]]
+  puts [format "Floorplan: ECO box x %.2f to %.2f, y %.2f to %.2f" $x1 $x2 $y1 $y2]
+}
+
+# The arbiter stays in the box at the spine
+lassign $arbiter_box x1 y1 x2 y2
+set region [odb::dbRegion_create $block eco_arbiter]
+odb::dbBox_create $region [dbu [expr {$x1 + $core_margin_x}]] [dbu [expr {$y1 + $core_margin_y}]] \
+  [dbu [expr {$x2 + $core_margin_x}]] [dbu [expr {$y2 + $core_margin_y}]]
+set group [odb::dbGroup_create $region eco_arbiter]
+set arbiter_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp -- $eco_arbiter [string map {\\ {}} [$inst getName]]]} {
+    $group addInst $inst
+    incr arbiter_cells
+  }
+}
+if {$arbiter_cells == 0} {
+  error "floorplan: no cells of the tap arbiter match '$eco_arbiter'"
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_name $port] }
+  }
+  return $names
+}
+
+proc edge_span {edge from to} {
+  set margin [expr {$edge in {left right} ? $::core_margin_y : $::core_margin_x}]
+  format "%s:%.2f-%.2f" $edge [expr {$from + $margin}] [expr {$to + $margin}]
+}
+
+set_io_pin_constraint -pin_names [port_names $demodulator_pins] \
+  -region [edge_span left [expr {$buffer_y - $demodulator_span}] $buffer_y]
+set_io_pin_constraint -pin_names [port_names $result_pins] \
+  -region [edge_span right [lindex [dict get $row_boxes row_e] 3] [lindex [dict get $row_boxes row_f] 1]]
+set_io_pin_constraint -pin_names [port_names $fabric_pins] \
+  -region [edge_span top $stack_west [expr {$spine_x1 - $spine_pin_reach}]]
+set_io_pin_constraint -pin_names [port_names $spine_pins] \
+  -region [edge_span top [expr {$spine_x1 - $spine_pin_reach}] [expr {$spine_x2 + $spine_pin_reach}]]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ============================================================================
+# Regions of the plan, for the density and congestion report
+# ============================================================================
+
+set top_of    [dict map {name box} $row_boxes { lindex $box 3 }]
+set bottom_of [dict map {name box} $row_boxes { lindex $box 1 }]
+lassign [dict get $row_spine row_a] spine_west - spine_east -
+set regions [list \
+  lane_1_channel   [list $stack_west [dict get $top_of row_a] $core_width [dict get $bottom_of row_b]] \
+  scalar_strip     [list $stack_west [dict get $top_of row_b] $core_width [dict get $bottom_of row_c]] \
+  lane_0_channel   [list $stack_west [dict get $top_of row_c] $core_width [dict get $bottom_of row_d]] \
+  tap_channel      [list $stack_west [dict get $top_of row_e] $core_width [dict get $bottom_of row_f]] \
+  north_band       [list $stack_west $stack_top $core_width $core_height] \
+  west_column      [list 0 0 $stack_west $buffer_y] \
+  capture_channel  [list [expr {$buffer_west_x + $buffer_width}] $buffer_y $buffer_east_x $core_height] \
+  corridor         [list $column_east $buffer_y $stack_west $core_height] \
+  spine            [list $spine_west 0 $spine_east $stack_top] \
+  eco_west         [lindex $eco_boxes 0] \
+  eco_east         [lindex $eco_boxes 1] \
+  eco_spine        [lindex $eco_boxes 2] \
+]
+set file [open $flow_dir/2_floorplan.regions w]
+puts $file "# generated by flow/floorplan.tcl: region x1 y1 x2 y2 in um of the die"
+foreach {name box} $regions {
+  lassign $box x1 y1 x2 y2
+  puts $file [format "%-16s %9.2f %9.2f %9.2f %9.2f" $name \
+    [expr {$x1 + $core_margin_x}] [expr {$y1 + $core_margin_y}] [expr {$x2 + $core_margin_x}] [expr {$y2 + $core_margin_y}]]
+}
+close $file
+
+save_stage 2_floorplan

@@ -1,0 +1,216 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Flow settings, by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+
+set design_top     peqt
+set func_sdc       constraints/peqt_func.sdc
+set shift_sdc      constraints/peqt_shift.sdc
+
+# Cells come from the flow's platform, as sign-off takes them. The SRAM
+# views come from the kit's own folder, since the platform's copies of the
+# single-port views give A_DOUT a limit of 6.4e-14 pF where the kit has 0.064.
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
+set slow_cell_lib  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_cell_lib  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set rc_settings    $platform_dir/setRC.tcl
+
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+set macro_lefs      {}
+set slow_macro_libs {}
+set fast_macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs      $sram_dir/lef/$master.lef
+  lappend slow_macro_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_macro_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Cells
+set site_name      CoreSite
+set tie_high       {sg13g2_tiehi L_HI}
+set tie_low        {sg13g2_tielo L_LO}
+
+# Kept out of synthesis and repair. Scan flops come in by swap, delay cells
+# only through hold repair, and dfrbp_2 stays out as the platform bars it.
+set dont_use_cells {
+  sg13g2_sdf*
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_dl*
+  sg13g2_ebufn*
+  sg13g2_einvn*
+  sg13g2_antennanp
+  sg13g2_decap*
+  sg13g2_fill*
+}
+
+# Plain flop to scan flop, pin for pin plus SCD and SCE
+set scan_masters {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Layers
+set signal_layers         Metal1-Metal5
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal4
+
+# Global-route capacity kept back for detailed routing
+set route_adjustments {
+  Metal2  0.65
+  Metal3  0.50
+  Metal4  0.15
+  Metal5  0.15
+}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set lanes          2
+set synth_effort   medium
+
+# The tap arbiter is the target of a functional ECO
+set keep_modules   {peqt_tap_arbiter}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core area is the std-cell area with scan flops plus the macros, over the
+# planned utilization. The die is 3:2. The core sits 10 um inside it,
+# rounded up to whole sites at the sides and whole rows at top and bottom.
+set core_utilization  0.53
+set die_aspect        1.5
+set core_margin_x     10.08
+set core_margin_y     11.34
+
+# Bank stack: two banks a row, flush with the east edge of the core, with
+# the spine between them. Rows are listed from the south edge with the
+# space below each. The pin side faces the row's logic channel.
+set spine_width       110.0
+set macro_halo        10.0
+set row_clearance     1.0
+
+set bank_rows {
+  {row_a    0.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[1\].*u_gain_bank}     {g_lane\[1\].*u_equalizer_bank}}
+  {row_b  230.0  south  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[1\].*u_forward_bank}  {g_lane\[1\].*u_backward_bank}}
+  {row_c  150.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[0\].*u_gain_bank}     {g_lane\[0\].*u_equalizer_bank}}
+  {row_d  230.0  south  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[0\].*u_forward_bank}  {g_lane\[0\].*u_backward_bank}}
+  {row_e   20.0  north  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[0\].*u_tap_bank}      {g_bank\[1\].*u_tap_bank}}
+  {row_f  150.0  south  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[2\].*u_tap_bank}      {g_bank\[3\].*u_tap_bank}}
+}
+
+# Burst buffers: upright in the west column with their pins facing the
+# capture channel between them, under the north edge of the core
+set buffer_master     RM_IHPSG13_2P_512x32_c2_bm_bist
+set buffer_west       {g_buffer\[0\].*u_burst_buffer}
+set buffer_east       {g_buffer\[1\].*u_burst_buffer}
+set buffer_x          10.0
+set buffer_top_gap    20.0
+set capture_width     120.0
+set corridor_least    36.0
+
+# Tap channel region at half density around the control pins of the tap
+# banks, which holds the arbiter
+set eco_margin        40.0
+set eco_arbiter       {u_tapstore\.u_arbiter}
+
+# Pins: demodulator on the west edge below the burst buffers, result on
+# the east edge along the tap channel, fabric and test on the north edge
+set demodulator_span  220.0
+set demodulator_pins  {burst_*}
+set result_pins       {result_*}
+set fabric_pins       {ahb_* irq}
+set spine_pins        {core_clk hclk core_rst_n hresetn scan_en test_mode scan_in* scan_out*}
+set spine_pin_reach   60.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net           VDD
+set ground_net          VSS
+
+# Core grid: rails and the TopMetal1 straps that are the pins. Metal5
+# straps stay over the macros, as in the core they stopped the rails' via
+# stacks in the spine and corridor (PDN-0179).
+set rail_width          0.44
+set core_top_width      4.00
+set core_top_pitch      100.00
+set core_top_offset     25.00
+
+# Macro grids reach just past the macro, not over its placement halo, so
+# that the rails beside it keep their vias
+set macro_grid_halo     0.5
+
+# Bank rows: Metal5 stripes across the upright Metal4 supply pins
+set bank_masters        {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set bank_metal5_width   1.80
+set bank_metal5_pitch   16.00
+set bank_metal5_offset  4.00
+
+# Burst buffers lie turned, so their Metal4 supply pins run east-west and
+# meet the TopMetal1 straps of the core grid directly
+set buffer_masters      {RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_enable_port  scan_en
+set scan_data_pin     SCD
+set scan_enable_pin   SCE
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Chains by clock, numbered as the scan ports; no chain mixes clocks
+set scan_chains {
+  core_clk  {0 1 2 3 4 5 6 7}
+  hclk      {8 9}
+}
+
+# Cells that pass the clock on to the registers, with their clock input
+set clock_pass_pins {
+  sg13g2_slgcp_1  CLK
+  sg13g2_buf_*    A
+  sg13g2_inv_*    A
+}
+
+# Chains are ordered in bands of this height, alternating in direction
+set stitch_band       60.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.60
+set place_seed        1
+
+# Read registers of the macros are set at their pins before placement, in
+# two staggered rows or columns this far from the pin edge
+set pin_register_gap  1.0
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set port_buffer       sg13g2_buf_2
+set slew_margin       10
+set cap_margin        10
+set setup_margin      0.05

@@ -1,0 +1,45 @@
+..
+   ----------------------------------------------------------------------------
+   table.rst    Flow runs of peqt
+   ----------------------------------------------------------------------------
+
+===============
+peqt: flow runs
+===============
+
+The runs of the flow are listed below, newest last. Run r01 is the first
+complete run, and each later run follows the changes of its record. Timing
+is at the slow corner after detailed placement, on estimated wires with
+ideal clocks, with scan flops, clock gates, 5% derates and 3% setup
+uncertainty. Slack is in ns for the functional mode, with the shift mode
+after the slash. Overflow is the global-route overflow against the adjusted
+capacity, in tracks. No run has been routed, so there is no DRC count yet.
+Area is the standard-cell area after placement.
+
+=====  ================  ==============  ===============  =========  =========  ========  =====  ==========
+Run    RTL               Stage reached   Setup WNS        Setup TNS  Hold WNS   Overflow  DRC    Area (um2)
+=====  ================  ==============  ===============  =========  =========  ========  =====  ==========
+r01    stand-in units    detailed        -0.989 / -8.019  -5.384     -0.708     \-        \-     \-
+r02    stand-in units    detailed        0.066 / 2.806    0.000      -0.712     \-        \-     \-
+r03    first units       detailed        -0.811 / 5.421   -8.150     -0.719     \-        \-     \-
+r04    first units       detailed        -0.558 / 5.635   -3.686     -0.714     \-        \-     \-
+r05    first units       detailed        0.643 / 5.649    0.000      -0.714     \-        \-     \-
+r06    revised units     detailed        0.148 / 3.336    0.000      -0.717     2028      \-     767,023
+r07    revised units     detailed        0.607 / 3.322    0.000      -0.719     489       \-     773,776
+=====  ================  ==============  ===============  =========  =========  ========  =====  ==========
+
+Runs r01 and r02 used stand-in units with the macro wrappers at their
+instance paths, written before the units were in ``rtl/``, and are not kept.
+The runs that decided something have records of their own, listed below.
+Run r07 is an
+experiment whose setting was not taken into the flow.
+
+=====================================  ==============================================================
+Record                                 Subject
+=====================================  ==============================================================
+Run r01: bring-up on stand-in units    Power grid channels, rails on macros, ECO region, shift resets
+Run r02: SRAM read path                SRAM views and read registers at the macro pins
+Runs r03 to r05: first units           Arbiter path, read register places, repair after legalization
+Run r06: placed design                 Placed timing, density and congestion of the current flow
+Run r07: a 150 um spine                A wider spine, tried against the 110 um of the plan
+=====================================  ==============================================================

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci_steps.sh    Runs each integration check and counts the results
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+    tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
+  fi
+}
+
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+step model        python3 -m pytest -q model/test_model.py
+step function     signoff run signoff/peqt.toml --only lock,design,bench,mutants --out build/ci/function
+step flow         make ci-flow
+step floorplan    make ci-floorplan-check
+step equivalence  make ci-equivalence
+step early        make ci-early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
