@@ -230,3 +230,20 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 	@grep -q '^FAIL sdc/unmatched: get_ports .*burst_tags' $(FLOW_CHECK_DIR)/misspelt.log \
 	  || { echo "ci: the misspelt SDC failed for another reason"; exit 1; }
 	@echo "ci: the misspelt port is refused, as it must be"
+
+# ============================================================================
+# Integration checks
+# ============================================================================
+
+.PHONY: ci ci-early ci-function
+
+# Sign-off's own checks of the sources: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/peqt.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Sign-off's check of constraints and taps on the stitched layout
+ci-early: $(FLOW_DIR)/6_stitch.def
+	signoff run signoff/peqt.toml --early $< --out build/ci/early
+
+ci:
+	scripts/ci_steps.sh

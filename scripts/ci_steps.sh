@@ -32,9 +32,11 @@ step() {
 # ============================================================================
 
 step model        python3 -m pytest -q model/test_model.py
-step function     signoff run signoff/peqt.toml --only lock,design,bench,mutants --out build/ci/function
+step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh"
+step function     make ci-function
 step flow         make ci-flow
 step floorplan    make ci-floorplan-check
+step constraints  make ci-constraints-check-bad
 step equivalence  make ci-equivalence
 step early        make ci-early
 
