@@ -44,7 +44,8 @@ read_sdc -read_dir /opt/signoff $func_sdc
 # Build and write
 # ============================================================================
 
-synthesize -effort $synth_effort
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $synth_effort -stages $output_dir/1_synth.stages
 
 report_results                     > $output_dir/1_synth.results
 report_cell_usage -flat            > $output_dir/1_synth.cells
