@@ -235,6 +235,9 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 # Integration checks
 # ============================================================================
 
+include tools/equivalence.mk
+include tools/sim.mk
+
 .PHONY: ci ci-early ci-function
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants

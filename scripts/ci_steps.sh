@@ -38,6 +38,8 @@ step flow         make ci-flow
 step floorplan    make ci-floorplan-check
 step constraints  make ci-constraints-check-bad
 step equivalence  make ci-equivalence
+step xcheck       make ci-xcheck ci-xcheck-bad
+step equiv-bad    make ci-equivalence-bad
 step early        make ci-early
 
 echo
