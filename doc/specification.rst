@@ -44,7 +44,7 @@ Modes                           ``func``; ``shift`` (both clocks 25 MHz,
                                 ``scan_en`` = 1, ``test_mode`` = 1)
 Scan ports                      ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
                                 ``scan_out[9:0]``
-Size parameter                  ``LANES``, 1 or 2, default 2
+Size parameter                  ``LANES``, 1 or 2, set to 1 (section 11)
 Throughput figure               ``FIGURE symbol_cycles N`` from the workload run
 ==============================  ==================================================
 
@@ -164,7 +164,8 @@ zero, which is the prewindowed least-squares start.
 ----------
 
 A lane performs one complex multiply each cycle. A symbol takes three passes
-separated by two scalar turnarounds. The budget at two lanes is given below.
+separated by two scalar turnarounds. The plan's budget at two lanes is given
+below.
 
 =====  ==================================================================  =======
 Step   Work                                                                Cycles
@@ -186,6 +187,22 @@ the extended gain vector crosses the lane boundary once a symbol through a
 carry register between the lanes.
 
 At one lane the same schedule takes about 255 cycles a symbol.
+
+The implemented schedule is shorter than this budget. P1 computes the forward
+inner product first, so R1 runs behind the backward and equalizer inner
+products. The next symbol's inner products start as soon as P3 has issued its
+last element, so W overlaps them. The scalar unit runs a fixed program, and
+each delay of the schedule is derived in the sequencer from the pipeline depths.
+The extension element c_ext_24 passes from the last lane's carry register to
+the scalar unit and is not stored. The cycles measured by the trainer's own
+bench on the workload case are given below.
+
+======  ==================  ====================================  ============================
+Lanes   Training a symbol   Per symbol with compounding            Compounding a burst
+======  ==================  ====================================  ============================
+2       115                 124.9                                 about 630
+1       205                 219.4                                 about 930
+======  ==================  ====================================  ============================
 
 3.2 Bank slots
 --------------
@@ -275,7 +292,7 @@ AHB slave         ``peqt_ahb``                 AHB-Lite slave, fabric registers,
 6.2 Memories
 ------------
 
-All 14 macros are the kit's. The wrappers tie the BIST inputs inactive, the
+All macros are the kit's: 10 at one lane and 14 at two. The wrappers tie the BIST inputs inactive, the
 delay inputs to 1 and the bit masks to all ones, and hold the enables low
 while ``scan_en`` is high. Each wrapper captures the read data in a flop at the
 macro's pins, so a request in cycle t returns data in cycle t+2.
@@ -285,8 +302,8 @@ Role            Macro                                Count  Organisation
 ==============  ===================================  =====  ==========================================
 Burst buffer    RM_IHPSG13_2P_512x32_c2_bm_bist      2      Capture writes port A, training reads
                 (685.49 x 219.77 um)                        port B. Word as the burst word.
-Predictor bank  RM_IHPSG13_1P_64x64_c2_bm_bist       8      Forward, backward, gain and equalizer of
-                (784.48 x 64.36 um)                         each lane. I in bits 31:0, Q in 63:32.
+Predictor bank  RM_IHPSG13_1P_64x64_c2_bm_bist       4 a    Forward, backward, gain and equalizer of
+                (784.48 x 64.36 um)                  lane   each lane. I in bits 31:0, Q in 63:32.
                                                             Working copy at 0 to 24, equalizer
                                                             checkpoint at 32 to 56.
 Tap bank        RM_IHPSG13_1P_512x64_c2_bm_bist      4      Slot s in bank s mod 4 at words
@@ -424,7 +441,28 @@ one. Each SRAM's clock pin is driven from its channel's clock branch about
 0.9 ns ahead of its pin registers, which also gives the read paths that margin.
 Delay cells cover any remainder.
 
-11 Functional change provision
+11 Size and lane count
+======================
+
+The lane count was chosen at the trial synthesis, to the value whose cell
+count comes nearest the estimate of 31,000 cells. The counts of the flow's
+synthesis (slow corner, scan flops not yet swapped, macros included) are given
+below.
+
+======  ======  =========  ==============  ================================
+Lanes   Cells   Registers  Area (um2)      Macros
+======  ======  =========  ==============  ================================
+2       41,033  5,948      1,923,029       14
+1       30,665  4,646      1,572,471       10
+======  ======  =========  ==============  ================================
+
+``LANES`` is therefore 1. The block then has four predictor banks and 10 macros
+(1,103,667 um2 of macro area), and trains a symbol in about 205 cycles, against
+about 350 that the requirements give for one lane. The locked goals of 176
+cycles a symbol and of 1,305,000 um2 of macro area were set for two lanes, so
+they stay open, with that reason, in the sign-off's pending list.
+
+12 Functional change provision
 ==============================
 
 The tap arbiter is its own module. Write-back holds a tap bank for a modem's

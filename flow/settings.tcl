@@ -82,7 +82,7 @@ set route_adjustments {
 # Synthesis
 # ============================================================================
 
-set lanes          2
+set lanes          1
 set synth_effort   medium
 
 # The tap arbiter is the target of a functional ECO

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module peqt #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
