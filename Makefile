@@ -200,7 +200,8 @@ ci-flow: $(FLOW_DIR)/6_stitch.def
 	@$(call flow_check_layout,$<,stitched,$(FLOW_CHECK_DIR)/ci-layout.log)
 
 # Floorplan and scan targets on the placed design, then the same check on a
-# copy with one bank flipped, which it must refuse
+# copy with one bank flipped and on one with the spine narrowed, which it
+# must refuse
 ci-floorplan-check: $(FLOW_DIR)/8_detail.def
 	@mkdir -p $(FLOW_CHECK_DIR)
 	@$(call flow_check_layout,$<,detailed,$(FLOW_CHECK_DIR)/layout.log)
@@ -217,6 +218,15 @@ ci-floorplan-check-bad: $(FLOW_DIR)/8_detail.def
 	@grep -q '^FAIL macro/pins/.*u_gain_bank' $(FLOW_CHECK_DIR)/flipped.log \
 	  || { echo "ci: the flipped bank failed for another reason"; exit 1; }
 	@echo "ci: the flipped bank is refused, as it must be"
+	@awk '!done && /g_bank\\\[1\\\]\.u_tap_bank\.u_sram RM_/ { for (i = 1; i < NF; i++) if ($$i == "FIXED") { $$(i + 2) -= 120000; done = 1 } } { print }' $< \
+	  > $(FLOW_CHECK_DIR)/narrowed.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/narrowed.def; then echo "ci: no bank found to move"; exit 1; fi
+	@if $(call flow_check_layout,$(FLOW_CHECK_DIR)/narrowed.def,detailed,$(FLOW_CHECK_DIR)/narrowed.log); then \
+	  echo "ci: the check passed a layout with a narrowed spine"; exit 1; \
+	fi
+	@grep -q '^FAIL channel/spine' $(FLOW_CHECK_DIR)/narrowed.log \
+	  || { echo "ci: the narrowed spine failed for another reason"; exit 1; }
+	@echo "ci: the narrowed spine is refused, as it must be"
 
 # The constraint check on a copy of the functional SDC with one port
 # misspelt, which it must refuse

@@ -292,9 +292,9 @@ AHB slave         ``peqt_ahb``                 AHB-Lite slave, fabric registers,
 6.2 Memories
 ------------
 
-All macros are the kit's: 10 at one lane and 14 at two. The wrappers tie the BIST inputs inactive, the
-delay inputs to 1 and the bit masks to all ones, and hold the enables low
-while ``scan_en`` is high. Each wrapper captures the read data in a flop at the
+All macros are the kit's, 10 at one lane and 14 at two. The wrappers tie the
+BIST inputs inactive, the delay inputs to 1 and the bit masks to all ones, and
+hold the enables low while ``scan_en`` is high. Each wrapper captures the read data in a flop at the
 macro's pins, so a request in cycle t returns data in cycle t+2.
 
 ==============  ===================================  =====  ==========================================
@@ -351,56 +351,31 @@ synchronizer's first stage. In ``shift`` the resets are held inactive through
 8 Floorplan
 ===========
 
-8.1 Outline
------------
+The floorplan is derived in the document "Bonnethead-PEQT trainer:
+floorplan", which gives the outline, the regions, the macro placement, the
+channel widths, the pins and the grid. Its main figures are summarized below.
 
-The core area is the synthesized standard-cell area, counted with scan flops,
-plus the macro area of 1.306 mm2, divided by the starting utilization of 0.53.
-The die is a 3:2 rectangle and the core lies 10 um inside it on every side.
-The outline is fixed at RTL freeze from the trial synthesis.
-
-8.2 Regions
------------
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+Die                         2183.04 x 1455.30 um, ratio 1.5001
+Core                        2162.88 x 1432.62 um, 10 um inside the die
+                            rounded to the site and row grid
+Starting utilization        0.529 at synthesis, from the one-lane trial
+Macros                      2 burst buffers turned in a west column, 4
+                            predictor banks and 4 tap banks in four rows of
+                            two with a spine between them
+Spine                       293.6 um, at least 180 um from track counts
+==========================  ==============================================
 
 Every macro's pin edge faces a logic channel, and no macro faces another
-macro's pins or the die edge with its pins. Metal5 runs horizontally, so
-signals cannot cross an unrotated bank row vertically. A 110 um spine gap at
-the centre of the bank stack carries the loop traffic between channels on
-Metal2 and Metal4. North-south traffic outside the loop uses the corridor in
-the west column. The regions from south to north are listed below, in core
-coordinates at the planning estimate.
-
-================  =============  ============================================
-Region            y (um)         Contents
-================  =============  ============================================
-Row A             0 to 64        Lane 1 gain and equalizer banks, pins north
-Lane 1 channel    64 to 294      Lane 1 pin registers, arithmetic at the spine
-Row B             294 to 359     Lane 1 forward and backward banks, pins south
-Scalar strip      359 to 509     Scalar unit and sequencer at the spine
-Row C             509 to 573     Lane 0 gain and equalizer banks, pins north
-Lane 0 channel    573 to 803     Lane 0
-Row D             803 to 868     Lane 0 forward and backward banks, pins south
-Row E             888 to 1079    Tap banks 0 and 1, pins north
-Tap channel       1079 to 1229   Tap store, compounding, result port east
-Row F             1229 to 1420   Tap banks 2 and 3, pins south
-North band        1420 to 1545   AHB slave, fabric registers, crossings
-================  =============  ============================================
-
-The bank stack spans x = 648 um to the core's east edge, two banks a row with
-the spine between them. The west column holds the two burst buffers rotated,
-pins facing a 120 um capture channel between them. Capture sits at the
-channel's south end beside the demodulator pins, and the regressor below it at
-the west ends of the lane channels. Halos are 10 um on macro backs, and pin
-channels are at least 80 um wide. The tap channel keeps a region of at most 50%
-density around the tap arbiter and the tap banks' control pins for a later
-functional change.
-
-8.3 Pins
---------
-
-The demodulator port is on the west edge, the result port on the east edge,
-and the AHB-Lite port and the interrupt on the north edge. Clocks, resets and
-scan ports are on the north edge above the spine.
+macro's pins or the die edge with its pins. The predictor rows face the lane
+channel, which holds the lane, the scalar unit, the sequencer and the
+regressor, so the turnaround loop stays inside one channel. The tap rows face
+the tap channel, which holds the tap store, compounding and the core
+registers. The demodulator port is on the west edge, the result port on the
+east edge, and the AHB-Lite port, the interrupt, the clocks, the resets and the
+scan ports on the north edge.
 
 9 Power
 =======
@@ -420,7 +395,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The derate
 is 5% on cells and nets, early and late. Scan flops cost about 0.18 ns a path.
 Multipliers are registered at their inputs and outputs. Any wire of more than
 about 300 um ends in a flop, and the hops from the bank pins to the spine (up
-to 800 um) and from the regressor to the lanes (up to 1,100 um) take a cycle
+to 928 um at the far pins of the west banks) and from the regressor to the lanes (up to 1,100 um) take a cycle
 each outside the turnaround loop. Crossings between the clocks are bounded by
 one ``core_clk`` period with the clock latencies ignored and no hold check.
 

@@ -114,44 +114,69 @@ proc core_box {inst} {
 }
 
 set placed_macros {}
-set row_boxes     {}
-set row_top       0.0
-foreach row $bank_rows {
-  lassign $row name below pins master west_pattern east_pattern
-  set west [find_macro $master $west_pattern]
-  set east [find_macro $master $east_pattern]
-  set bank_width  [um [[$west getMaster] getWidth]]
-  set bank_height [um [[$west getMaster] getHeight]]
 
-  set y      [snap_up [expr {$row_top + $below}] $row_height]
-  set east_x [snap_down [expr {$core_width - $bank_width}] $site_width]
-  set west_x [snap_down [expr {$east_x - $spine_width - $bank_width}] $site_width]
-  place_macro $west $west_x $y $pins
-  place_macro $east $east_x $y $pins
-
-  dict set row_boxes $name [list $west_x $y [expr {$east_x + $bank_width}] [expr {$y + $bank_height}]]
-  dict set row_spine $name [list [expr {$west_x + $bank_width}] $y $east_x [expr {$y + $bank_height}]]
-  set row_top [expr {$y + $bank_height}]
-  set stack_west $west_x
-}
-set stack_top $row_top
-
-set buffer_a [find_macro $buffer_master $buffer_west]
-set buffer_b [find_macro $buffer_master $buffer_east]
+# West column, with the rows below it left to the demodulator port
+set buffer_a [find_macro $buffer_master $buffer_south]
+set buffer_b [find_macro $buffer_master $buffer_north]
 set buffer_width  [um [[$buffer_a getMaster] getHeight]]
 set buffer_height [um [[$buffer_a getMaster] getWidth]]
-set buffer_y      [snap_down [expr {$core_height - $buffer_top_gap - $buffer_height}] $row_height]
-set buffer_west_x [snap_up $buffer_x $site_width]
-set buffer_east_x [snap_up [expr {$buffer_west_x + $buffer_width + $capture_width}] $site_width]
-place_macro $buffer_a $buffer_west_x $buffer_y east
-place_macro $buffer_b $buffer_east_x $buffer_y west
+set buffer_north_y [snap_down [expr {$core_height - $buffer_height}] $row_height]
+set buffer_south_y [snap_down [expr {$buffer_north_y - $buffer_gap - $buffer_height}] $row_height]
+place_macro $buffer_a 0.0 $buffer_south_y east
+place_macro $buffer_b 0.0 $buffer_north_y east
+set column_east $buffer_width
 
-set column_east [expr {$buffer_east_x + $buffer_width}]
-set corridor    [expr {$stack_west - $column_east}]
-puts [format "Floorplan: stack from x %.2f, corridor %.2f um, stack top %.2f um" $stack_west $corridor $stack_top]
-if {$corridor < $corridor_least} {
-  error "floorplan: corridor of [format %.1f $corridor] um between buffers and stack, $corridor_least needed"
+# Bank stack: a first pass finds the height of the fixed rows, and the
+# lane channel takes what they and the north band leave
+set bank_width  [um [[$db findMaster [lindex $bank_rows 0 3]] getWidth]]
+set stack_west  [snap_up [expr {$column_east + $corridor_width}] $site_width]
+set east_x      [snap_down [expr {$core_width - $bank_width}] $site_width]
+set spine       [expr {$east_x - $stack_west - $bank_width}]
+if {$spine < $spine_least} {
+  error "floorplan: spine of [format %.1f $spine] um, $spine_least needed"
 }
+
+proc row_tops {rest} {
+  set top 0.0
+  set rows {}
+  foreach row $::bank_rows {
+    lassign $row name below pins master west_pattern east_pattern
+    if {$below eq "rest"} { set below $rest }
+    set height [um [[$::db findMaster $master] getHeight]]
+    set y [snap_up [expr {$top + $below}] $::row_height]
+    set top [expr {$y + $height}]
+    dict set rows $name [list $y $top]
+  }
+  return $rows
+}
+set fixed_top [lindex [dict values [row_tops 0.0]] end 1]
+set rest      [snap_down [expr {$core_height - $north_band - $fixed_top}] $row_height]
+set row_spans [row_tops $rest]
+
+set row_boxes {}
+set row_spine {}
+foreach row $bank_rows {
+  lassign $row name below pins master west_pattern east_pattern
+  lassign [dict get $row_spans $name] y top
+  place_macro [find_macro $master $west_pattern] $stack_west $y $pins
+  place_macro [find_macro $master $east_pattern] $east_x $y $pins
+  dict set row_boxes $name [list $stack_west $y [expr {$east_x + $bank_width}] $top]
+  dict set row_spine $name [list [expr {$stack_west + $bank_width}] $y $east_x $top]
+  set stack_top $top
+}
+lassign [dict get $row_spine [lindex $bank_rows 0 0]] spine_x1 - spine_x2 -
+lassign $lane_rows lane_south lane_north
+lassign $tap_rows tap_south tap_north
+set lane_y1 [lindex [dict get $row_boxes $lane_south] 3]
+set lane_y2 [lindex [dict get $row_boxes $lane_north] 1]
+set tap_y1  [lindex [dict get $row_boxes $tap_south] 3]
+set tap_y2  [lindex [dict get $row_boxes $tap_north] 1]
+
+puts [format "Floorplan: corridor %.2f um, spine %.2f um, north band %.2f um" \
+  [expr {$stack_west - $column_east}] $spine [expr {$core_height - $stack_top}]]
+puts [format "Floorplan: lane channel y %.2f to %.2f, tap channel y %.2f to %.2f" $lane_y1 $lane_y2 $tap_y1 $tap_y2]
+puts [format "Floorplan: buffers at y %.2f and %.2f, stack from x %.2f, stack top %.2f" \
+  $buffer_south_y $buffer_north_y $stack_west $stack_top]
 
 # ============================================================================
 # Rows and keep-outs
@@ -185,12 +210,20 @@ foreach entry $placed_macros {
   if {[dict get $sides top]}    { blockage [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}] }
 }
 
-# Spine slots between the banks of each row, and the corridor beside the
-# buffers, are kept for north-south wires
-dict for {name box} $row_spine {
-  blockage {*}$box -soft
+# Spine slots between the banks are kept for north-south wires. Rows that
+# meet back to back share one slot, with the gap between them.
+set slots {}
+foreach name [dict keys $row_spine] {
+  lassign [dict get $row_spine $name] x1 y1 x2 y2
+  if {[llength $slots] && $y1 - [lindex $slots end 3] <= 2.0 * $macro_halo + $row_height + 1e-6} {
+    lset slots end 3 $y2
+  } else {
+    lappend slots [list $x1 $y1 $x2 $y2]
+  }
 }
-blockage $column_east $buffer_y $stack_west $stack_top -soft
+foreach slot $slots {
+  blockage {*}$slot -soft
+}
 
 # ECO region in the tap channel: a box around the control pins of each
 # column of tap banks, and one at the spine for the arbiter
@@ -208,8 +241,8 @@ foreach entry $placed_macros {
 }
 
 # Whole rows only, and an even number of them
-set eco_y1   [snap_up [lindex [dict get $row_boxes row_e] 3] $row_height]
-set eco_rows [expr {2 * int(([snap_down [lindex [dict get $row_boxes row_f] 1] $row_height] - $eco_y1) / (2 * $row_height) + 1e-9)}]
+set eco_y1   [snap_up $tap_y1 $row_height]
+set eco_rows [expr {2 * int(([snap_down $tap_y2 $row_height] - $eco_y1) / (2 * $row_height) + 1e-9)}]
 set eco_y2   [expr {$eco_y1 + $eco_rows * $row_height}]
 
 set eco_boxes {}
@@ -218,13 +251,13 @@ foreach column {west east} {
   lappend eco_boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $eco_margin}] $eco_y1 \
                           [expr {[tcl::mathfunc::max {*}$xs] + $eco_margin}] $eco_y2]
 }
-lassign [dict get $row_spine row_f] spine_x1 - spine_x2 -
 set arbiter_box [list $spine_x1 $eco_y1 $spine_x2 $eco_y2]
 lappend eco_boxes $arbiter_box
 
 # Every other row of the region is blocked, starting above the pin rows of
-# row_e, which holds it at half density whatever the placer does with
-# partial blockages. The ECO takes these blockages out to gain its room.
+# the south tap row, which holds it at half density whatever the placer
+# does with partial blockages. The ECO takes these blockages out to gain
+# its room.
 set eco_region [odb::dbRegion_create $block eco_region]
 foreach box $eco_boxes {
   lassign $box x1 y1 x2 y2
@@ -272,9 +305,9 @@ proc edge_span {edge from to} {
 }
 
 set_io_pin_constraint -pin_names [port_names $demodulator_pins] \
-  -region [edge_span left [expr {$buffer_y - $demodulator_span}] $buffer_y]
+  -region [edge_span left 0.0 [expr {$buffer_south_y - $macro_halo}]]
 set_io_pin_constraint -pin_names [port_names $result_pins] \
-  -region [edge_span right [lindex [dict get $row_boxes row_e] 3] [lindex [dict get $row_boxes row_f] 1]]
+  -region [edge_span right $tap_y1 $tap_y2]
 set_io_pin_constraint -pin_names [port_names $fabric_pins] \
   -region [edge_span top $stack_west [expr {$spine_x1 - $spine_pin_reach}]]
 set_io_pin_constraint -pin_names [port_names $spine_pins] \
@@ -286,22 +319,17 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Regions of the plan, for the density and congestion report
 # ============================================================================
 
-set top_of    [dict map {name box} $row_boxes { lindex $box 3 }]
-set bottom_of [dict map {name box} $row_boxes { lindex $box 1 }]
-lassign [dict get $row_spine row_a] spine_west - spine_east -
 set regions [list \
-  lane_1_channel   [list $stack_west [dict get $top_of row_a] $core_width [dict get $bottom_of row_b]] \
-  scalar_strip     [list $stack_west [dict get $top_of row_b] $core_width [dict get $bottom_of row_c]] \
-  lane_0_channel   [list $stack_west [dict get $top_of row_c] $core_width [dict get $bottom_of row_d]] \
-  tap_channel      [list $stack_west [dict get $top_of row_e] $core_width [dict get $bottom_of row_f]] \
-  north_band       [list $stack_west $stack_top $core_width $core_height] \
-  west_column      [list 0 0 $stack_west $buffer_y] \
-  capture_channel  [list [expr {$buffer_west_x + $buffer_width}] $buffer_y $buffer_east_x $core_height] \
-  corridor         [list $column_east $buffer_y $stack_west $core_height] \
-  spine            [list $spine_west 0 $spine_east $stack_top] \
-  eco_west         [lindex $eco_boxes 0] \
-  eco_east         [lindex $eco_boxes 1] \
-  eco_spine        [lindex $eco_boxes 2] \
+  lane_channel   [list $stack_west $lane_y1 $core_width $lane_y2] \
+  tap_channel    [list $stack_west $tap_y1 $core_width $tap_y2] \
+  north_band     [list $stack_west $stack_top $core_width $core_height] \
+  north_fabric   [list $stack_west $stack_top [expr {$spine_x1 - $spine_pin_reach}] $core_height] \
+  west_column    [list 0 0 $column_east $core_height] \
+  corridor       [list $column_east 0 $stack_west $core_height] \
+  spine          [list $spine_x1 0 $spine_x2 $stack_top] \
+  eco_west       [lindex $eco_boxes 0] \
+  eco_east       [lindex $eco_boxes 1] \
+  eco_spine      [lindex $eco_boxes 2] \
 ]
 set file [open $flow_dir/2_floorplan.regions w]
 puts $file "# generated by flow/floorplan.tcl: region x1 y1 x2 y2 in um of the die"

@@ -100,31 +100,33 @@ set die_aspect        1.5
 set core_margin_x     10.08
 set core_margin_y     11.34
 
+# West column: the burst buffers turned, one above the other and flush with
+# the north and west edges of the core, pins east into the corridor. The
+# rows left below them take the demodulator port.
+set buffer_master     RM_IHPSG13_2P_512x32_c2_bm_bist
+set buffer_south      {g_buffer\[0\].*u_burst_buffer}
+set buffer_north      {g_buffer\[1\].*u_burst_buffer}
+set buffer_gap        10.0
+set corridor_width    80.0
+
 # Bank stack: two banks a row, flush with the east edge of the core, with
-# the spine between them. Rows are listed from the south edge with the
-# space below each. The pin side faces the row's logic channel.
-set spine_width       110.0
+# the spine between them. The spine takes the width that the column and the
+# corridor leave, and must keep at least spine_least for the loop wires.
+# Rows are listed from the south edge with the space below each, where
+# "rest" is the height that the other rows and the north band leave.
+set spine_least       180.0
+set north_band        34.02
 set macro_halo        10.0
 set row_clearance     1.0
 
 set bank_rows {
-  {row_a    0.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[1\].*u_gain_bank}     {g_lane\[1\].*u_equalizer_bank}}
-  {row_b  230.0  south  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[1\].*u_forward_bank}  {g_lane\[1\].*u_backward_bank}}
-  {row_c  150.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[0\].*u_gain_bank}     {g_lane\[0\].*u_equalizer_bank}}
-  {row_d  230.0  south  RM_IHPSG13_1P_64x64_c2_bm_bist   {g_lane\[0\].*u_forward_bank}  {g_lane\[0\].*u_backward_bank}}
-  {row_e   20.0  north  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[0\].*u_tap_bank}      {g_bank\[1\].*u_tap_bank}}
-  {row_f  150.0  south  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[2\].*u_tap_bank}      {g_bank\[3\].*u_tap_bank}}
+  {predictor_south    0.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_gain_bank}     {u_equalizer_bank}}
+  {predictor_north   rest  south  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_forward_bank}  {u_backward_bank}}
+  {tap_south         20.0  north  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[0\].*u_tap_bank}  {g_bank\[1\].*u_tap_bank}}
+  {tap_north        170.0  south  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[2\].*u_tap_bank}  {g_bank\[3\].*u_tap_bank}}
 }
-
-# Burst buffers: upright in the west column with their pins facing the
-# capture channel between them, under the north edge of the core
-set buffer_master     RM_IHPSG13_2P_512x32_c2_bm_bist
-set buffer_west       {g_buffer\[0\].*u_burst_buffer}
-set buffer_east       {g_buffer\[1\].*u_burst_buffer}
-set buffer_x          10.0
-set buffer_top_gap    20.0
-set capture_width     120.0
-set corridor_least    36.0
+set lane_rows         {predictor_south predictor_north}
+set tap_rows          {tap_south tap_north}
 
 # Tap channel region at half density around the control pins of the tap
 # banks, which holds the arbiter
@@ -133,7 +135,6 @@ set eco_arbiter       {u_tapstore\.u_arbiter}
 
 # Pins: demodulator on the west edge below the burst buffers, result on
 # the east edge along the tap channel, fabric and test on the north edge
-set demodulator_span  220.0
 set demodulator_pins  {burst_*}
 set result_pins       {result_*}
 set fabric_pins       {ahb_* irq}

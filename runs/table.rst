@@ -26,13 +26,14 @@ r04    first units       detailed        -0.558 / 5.635   -3.686     -0.714     
 r05    first units       detailed        0.643 / 5.649    0.000      -0.714     \-        \-     \-
 r06    revised units     detailed        0.148 / 3.336    0.000      -0.717     2028      \-     767,023
 r07    revised units     detailed        0.607 / 3.322    0.000      -0.719     489       \-     773,776
+r08    one lane          detailed        0.639 / 4.591    0.000      -0.714     2         \-     577,768
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
 instance paths, written before the units were in ``rtl/``, and are not kept.
 The runs that decided something have records of their own, listed below.
-Run r07 is an
-experiment whose setting was not taken into the flow.
+Run r07 is an experiment whose setting was not taken into the flow. Runs r01
+to r07 had two lanes, and run r08 is the first with one.
 
 =====================================  ==============================================================
 Record                                 Subject
@@ -40,6 +41,7 @@ Record                                 Subject
 Run r01: bring-up on stand-in units    Power grid channels, rails on macros, ECO region, shift resets
 Run r02: SRAM read path                SRAM views and read registers at the macro pins
 Runs r03 to r05: first units           Arbiter path, read register places, repair after legalization
-Run r06: placed design                 Placed timing, density and congestion of the current flow
+Run r06: placed design                 Placed timing, density and congestion with two lanes
 Run r07: a 150 um spine                A wider spine, tried against the 110 um of the plan
+Run r08: one lane                      Floorplan of the one-lane design, checks of the new plan
 =====================================  ==============================================================

@@ -13,6 +13,8 @@ set target_die_aspect      1.5
 set target_margin          {10.0 12.0}
 set target_halo            10.0
 set target_channel         80.0
+set target_spine           180.0
+set target_north_band      10.0
 set target_placed_max      0.62
 set target_eco_density     0.50
 set target_fanout          8
@@ -33,6 +35,15 @@ set target_pin_edges {
   scan_out*     top
 }
 set spine_ports {core_clk hclk core_rst_n hresetn scan_en test_mode scan_in* scan_out*}
+
+# Macros of the plan: master, name, count, pin edge and orientation
+set target_macros {
+  RM_IHPSG13_2P_512x32_c2_bm_bist  {g_buffer\[[01]\]\.u_burst_buffer}        2  right   R90
+  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(gain|equalizer)_bank}        2  top     MX
+  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(forward|backward)_bank}      2  bottom  R0
+  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[01]\]\.u_tap_bank}             2  top     MX
+  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[23]\]\.u_tap_bank}             2  bottom  R0
+}
 set supply_pins {VDD VSS VDD! VDDARRAY! VSS!}
 
 # The ECO region needs a global placement, scan checks a stitched one, and
@@ -153,17 +164,36 @@ proc channel_box {box edge depth} {
   }
 }
 
-# Wanted pin edge of each macro, from the floorplan settings
-set wanted {}
-set edge_names {north top south bottom east right west left}
-foreach row $bank_rows {
-  lassign $row name below pins master west_pattern east_pattern
-  foreach pattern [list $west_pattern $east_pattern] {
-    dict set wanted $pattern [list $master [dict get $edge_names $pins]]
+# Each macro must match exactly one entry of the plan, and each entry its
+# count of macros
+proc plan_entry {inst} {
+  set found {}
+  set index 0
+  foreach {master pattern count edge orient} $::target_macros {
+    if {[[$inst getMaster] getName] eq $master && [regexp -- $pattern [plain_name $inst]]} { lappend found $index }
+    incr index
   }
+  return $found
 }
-dict set wanted $buffer_west [list $buffer_master right]
-dict set wanted $buffer_east [list $buffer_master left]
+
+set counts {}
+set unplanned {}
+foreach inst $macros {
+  set entries [plan_entry $inst]
+  if {[llength $entries] != 1} { lappend unplanned [plain_name $inst] }
+  foreach entry $entries { dict incr counts $entry }
+}
+set wrong_count {}
+set index 0
+set wanted_total 0
+foreach {master pattern count edge orient} $target_macros {
+  set found [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+  if {$found != $count} { lappend wrong_count "$pattern:$found" }
+  incr wanted_total $count
+  incr index
+}
+verdict macro/count [expr {[llength $macros] == $wanted_total && ![llength $unplanned] && ![llength $wrong_count]}] \
+  "[llength $macros] macros, $wanted_total planned, unplanned: [lrange $unplanned 0 3], miscounted: $wrong_count"
 
 set manufacturing_grid 0.005
 set keepouts {}
@@ -188,11 +218,13 @@ foreach inst $macros {
 
   set edge [pin_edge $inst]
   set expected ""
-  dict for {pattern entry} $wanted {
-    lassign $entry master side
-    if {[[$inst getMaster] getName] eq $master && [regexp -- $pattern $name]} { set expected $side }
+  set expected_orient ""
+  set entries [plan_entry $inst]
+  if {[llength $entries] == 1} {
+    lassign [lrange $target_macros [expr {5 * [lindex $entries 0]}] end] - - - expected expected_orient
   }
-  verdict macro/pins/$name [expr {$edge eq $expected}] "signal pins on the $edge edge, $expected wanted ([$inst getOrient])"
+  verdict macro/pins/$name [expr {$edge eq $expected && [$inst getOrient] eq $expected_orient}] \
+    "signal pins on the $edge edge ([$inst getOrient]), $expected wanted ($expected_orient)"
 
   set channel [channel_box $box $edge $target_channel]
   lassign $channel cx1 cy1 cx2 cy2
@@ -225,6 +257,53 @@ foreach inst $macros {
   verdict macro/halo/$name [expr {![llength $short]}] "$target_halo um halo on all but the $edge edge, open on: $short"
   lappend keepouts $box
 }
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+# Boxes of the macros of each plan entry, in the order of the plan
+set group_boxes [lrepeat [expr {[llength $target_macros] / 5}] {}]
+foreach inst $macros {
+  set entries [plan_entry $inst]
+  if {[llength $entries] == 1} {
+    set index [lindex $entries 0]
+    lset group_boxes $index [concat [lindex $group_boxes $index] [list [box_um [$inst getBBox]]]]
+  }
+}
+proc extreme {boxes index how} {
+  if {![llength $boxes]} { return [expr {$how eq "min" ? 1e9 : -1e9}] }
+  tcl::mathfunc::$how {*}[lmap box $boxes { lindex $box $index }]
+}
+lassign $group_boxes buffers predictor_top predictor_bottom tap_top tap_bottom
+set banks [concat $predictor_top $predictor_bottom $tap_top $tap_bottom]
+
+set corridor [expr {[extreme $banks 0 min] - [extreme $buffers 2 max]}]
+verdict channel/corridor [expr {$corridor >= $target_channel - 1e-6}] \
+  [format "%.2f um from the burst buffers' pins to the bank stack, at least %.0f" $corridor $target_channel]
+
+set lane_channel [expr {[extreme $predictor_bottom 1 min] - [extreme $predictor_top 3 max]}]
+verdict channel/lane [expr {$lane_channel >= $target_channel - 1e-6}] \
+  [format "%.2f um between the predictor rows, at least %.0f" $lane_channel $target_channel]
+
+set tap_channel [expr {[extreme $tap_bottom 1 min] - [extreme $tap_top 3 max]}]
+verdict channel/tap [expr {$tap_channel >= $target_channel - 1e-6}] \
+  [format "%.2f um between the tap rows, at least %.0f" $tap_channel $target_channel]
+
+# The spine is the gap between the two banks of every row
+set spines {}
+foreach group [list $predictor_top $predictor_bottom $tap_top $tap_bottom] {
+  set ordered [lsort -real -index 0 $group]
+  if {[llength $ordered] != 2} { lappend spines 0.0; continue }
+  lappend spines [expr {[lindex $ordered 1 0] - [lindex $ordered 0 2]}]
+}
+set spine_width [tcl::mathfunc::min {*}$spines]
+verdict channel/spine [expr {$spine_width >= $target_spine - 1e-6}] \
+  [format "spine of %s um in the four bank rows, at least %.0f" [lmap s $spines { format %.2f $s }] $target_spine]
+
+set north_band [expr {$core_y2 - [extreme $banks 3 max]}]
+verdict channel/north_band [expr {$north_band >= $target_north_band - 1e-6}] \
+  [format "%.2f um from the bank stack to the north edge of the core, at least %.0f" $north_band $target_north_band]
 
 # ============================================================================
 # Keep-outs
@@ -300,25 +379,33 @@ proc bterm_edge {bterm} {
       set layer [[$box getTechLayer] getName]
       lassign $::die dx1 dy1 dx2 dy2
       set gaps [list left [expr {$x1 - $dx1}] bottom [expr {$y1 - $dy1}] right [expr {$dx2 - $x2}] top [expr {$dy2 - $y2}]]
-      return [list [lindex [lsort -real -stride 2 -index 1 $gaps] 0] $layer [expr {($x1 + $x2) / 2}]]
+      return [list [lindex [lsort -real -stride 2 -index 1 $gaps] 0] $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
     }
   }
-  return {unplaced none 0}
+  return {unplaced none 0 0}
 }
 
-foreach inst $macros {
-  if {[regexp {g_bank\[0\]} [plain_name $inst]]} { set tap_west [box_um [$inst getBBox]] }
-  if {[regexp {g_bank\[1\]} [plain_name $inst]]} { set tap_east [box_um [$inst getBBox]] }
-}
-set spine_centre [expr {([lindex $tap_west 2] + [lindex $tap_east 0]) / 2}]
+set ordered [lsort -real -index 0 $tap_top]
+set spine_centre [expr {([lindex $ordered 0 2] + [lindex $ordered end 0]) / 2}]
+
+# The demodulator port lies below the burst buffers, the result port along
+# the tap channel
+set demodulator_top [extreme $buffers 1 min]
+set result_span     [list [extreme $tap_top 3 max] [extreme $tap_bottom 1 min]]
 
 set wrong_edge {}
 set wrong_layer {}
 set far_from_spine {}
+set beside_buffers {}
+set off_tap_channel {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  lassign [bterm_edge $bterm] edge layer x
+  lassign [bterm_edge $bterm] edge layer x y
+  if {[string match burst_* $name] && $y > $demodulator_top} { lappend beside_buffers $name }
+  if {[string match result_* $name] && ($y < [lindex $result_span 0] || $y > [lindex $result_span 1])} {
+    lappend off_tap_channel $name
+  }
   set expected ""
   dict for {pattern side} $target_pin_edges {
     if {$expected eq "" && [string match $pattern $name]} { set expected $side }
@@ -334,6 +421,10 @@ foreach bterm [$block getBTerms] {
 verdict pins/edges [expr {![llength $wrong_edge]}] "ports off their edge: [lrange $wrong_edge 0 5]"
 verdict pins/layers [expr {![llength $wrong_layer]}] "ports off Metal1 to Metal5: [lrange $wrong_layer 0 5]"
 verdict pins/spine [expr {![llength $far_from_spine]}] "clock, reset and scan ports away from the spine: [lrange $far_from_spine 0 5]"
+verdict pins/demodulator [expr {![llength $beside_buffers]}] \
+  [format "demodulator ports above y %.2f, beside the burst buffers: %s" $demodulator_top [lrange $beside_buffers 0 5]]
+verdict pins/result [expr {![llength $off_tap_channel]}] \
+  [format "result ports off the tap channel (y %.2f to %.2f): %s" {*}$result_span [lrange $off_tap_channel 0 5]]
 
 # ============================================================================
 # Supplies and signal wires

@@ -21,11 +21,22 @@ def read_sizes(lef_files):
     return sizes
 
 
+def unit_of(name):
+    parts = name.replace("\\", "").split(".")
+    if len(parts) < 2:
+        return None
+    if parts[0] == "u_trainer":
+        return "lane" if parts[1].startswith("g_lane") else parts[1].removeprefix("u_")
+    if parts[0].startswith("g_buffer"):
+        return "burst_buffer"
+    return parts[0].removeprefix("u_")
+
+
 def read_def(path, sizes):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    cells, macros = [], []
+    cells, macros, registers = [], [], []
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     placed = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
     for name, master, x, y, orient in placed.findall(section):
@@ -34,7 +45,9 @@ def read_def(path, sizes):
             width, height = height, width
         box = (float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height)
         (macros if master.startswith("RM_") else cells).append(box)
-    return die, cells, macros
+        if master.startswith("sg13g2_sdf") and unit_of(name):
+            registers.append((box, unit_of(name)))
+    return die, cells, macros, registers
 
 
 def read_congestion(path):
@@ -60,10 +73,10 @@ def overlap(a, b):
 def main():
     def_path, regions_path, congestion_path = sys.argv[1:4]
     sizes = read_sizes(sys.argv[4:])
-    die, cells, macros = read_def(def_path, sizes)
+    die, cells, macros, registers = read_def(def_path, sizes)
     edges = read_congestion(congestion_path)
 
-    rows = []
+    rows, units = [], []
     for line in open(regions_path):
         if line.startswith("#") or not line.strip():
             continue
@@ -77,6 +90,11 @@ def main():
         worst = max((usage / capacity for _, capacity, usage, _ in inside if capacity), default=0.0)
         rows.append((name, box[2] - box[0], box[3] - box[1], used / free if free > 0 else 0.0,
                      len(inside), overflow, worst))
+        census = {}
+        for cell, unit in registers:
+            if box[0] <= cell[0] < box[2] and box[1] <= cell[1] < box[3]:
+                census[unit] = census.get(unit, 0) + 1
+        units.append((name, sum(census.values()), sorted(census.items(), key=lambda item: -item[1])))
 
     print("=================  ========  ========  =======  ===========  ==========  ==========")
     print("Region             Width     Height    Density  Over edges   Overflow    Worst use")
@@ -85,6 +103,15 @@ def main():
         worst_text = f"{100 * worst:.0f}%" if count else "\\-"
         print(f"{name:<17}  {width:8.1f}  {height:8.1f}  {100 * density:6.1f}%  {count:11d}  {overflow:10d}  {worst_text:>10}")
     print("=================  ========  ========  =======  ===========  ==========  ==========")
+
+    print()
+    print("=================  =========  ==================================================")
+    print("Region             Registers  Units, by registers")
+    print("=================  =========  ==================================================")
+    for name, count, census in units:
+        listed = ", ".join(f"{unit} {number}" for unit, number in census[:4]) or "\\-"
+        print(f"{name:<17}  {count:9d}  {listed}")
+    print("=================  =========  ==================================================")
 
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     all_overflow = sum(congestion for _, _, _, congestion in edges)
