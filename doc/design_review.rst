@@ -170,3 +170,44 @@ specification and the reference model.
        applied as a synchronized, synchronous clear, and no request starts
        until the far end is idle. Specification section 7.
      - Bench run ``fabric_reset`` and the unit bench of the register blocks.
+
+3 One-lane floorplan
+====================
+
+Setting the lane count to one changed the floorplan, so the one-lane plan was
+worked through in the same way. The cases below were found and settled.
+
+.. list-table:: One-lane floorplan
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-16
+     - The two-lane bank stack (2 x 784.48 um banks and a 110 um spine) and the
+       648 um west column need 2,327 um, but the one-lane outline gives a core
+       only 2,163 um wide at 53% utilization and 3:2.
+     - serious
+     - The burst buffers stand turned one above the other in a 220 um west
+       column, with an 80 um corridor, and the stack takes the rest. The
+       floorplan document derives the outline and the widths.
+     - Run r08 and the floorplan check in integration (outline ratio,
+       utilization, macro places and orientations).
+   * - DR-17
+     - The far data pins of the west banks lie 928 um from the middle of the
+       spine, beyond the 800 um hop that the timing plan allowed for.
+     - minor
+     - The hop is registered at both ends, as every bank path is, and takes
+       one cycle outside the turnaround loop.
+     - Run r08: placed slack of the bank paths. Routed slack is planned.
+   * - DR-18
+     - The locked goals of 176 cycles a symbol and 1,305,000 um2 of macros
+       hold for two lanes only, so a one-lane block cannot meet them.
+     - serious (limits)
+     - None in the design. The requirements give about 350 cycles a symbol at
+       one lane, and the block measures about 220. Both goals stay open in the
+       sign-off's pending list with that reason.
+     - Bench run ``workload`` (symbol interval) and the sign-off's goals.
