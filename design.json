@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=events +phase=0",
-      "+test=events +phase=37"
+      "+test=events +phase=37 +wrap=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -202,10 +202,17 @@ module peqt_core_regs
 
   logic config_clk;
   logic energy_clk;
+  logic config_open;
+  logic energy_open;
+
+  // The gates stay open in reset, so that the non-zero defaults are loaded
+  // even where the reset net never shows an edge (a two-state start at zero)
+  assign config_open = config_write | ~rst_n;
+  assign energy_open = energy_write | ~rst_n;
 
   peqt_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_write),
+    .enable      (config_open),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -222,7 +229,7 @@ module peqt_core_regs
 
   peqt_clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (energy_write),
+    .enable      (energy_open),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
   );
