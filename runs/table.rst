@@ -27,6 +27,8 @@ r05    first units       detailed        0.643 / 5.649    0.000      -0.714     
 r06    revised units     detailed        0.148 / 3.336    0.000      -0.717     2028      \-     767,023
 r07    revised units     detailed        0.607 / 3.322    0.000      -0.719     489       \-     773,776
 r08    one lane          detailed        0.639 / 4.591    0.000      -0.714     2         \-     577,768
+r09    one lane          clock tree      0.195 / 4.577    0.000      0.050      \-        \-     596,415
+r10    one lane          routed          0.216 / 4.683    0.000      0.053      6         0      600,909
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -44,4 +46,12 @@ Runs r03 to r05: first units           Arbiter path, read register places, repai
 Run r06: placed design                 Placed timing, density and congestion with two lanes
 Run r07: a 150 um spine                A wider spine, tried against the 110 um of the plan
 Run r08: one lane                      Floorplan of the one-lane design, checks of the new plan
+Run r09: clock trees                   Trunk, SRAM clock advance, leaf size, repair margins
+Run r10: routed layout                 Global and detailed route, antennas, routed timing, GDS
 =====================================  ==============================================================
+
+Runs r09 and r10 are timed with propagated clocks at both corners, and their
+hold WNS is the worst of the two. Run r09 is on estimated wires after the
+clock tree and its repair, and run r10 on the router's extracted wires,
+where sign-off read a setup WNS of 0.074 ns. The overflow of run r10 is that
+of its global route, and its DRC count is the router's.

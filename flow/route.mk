@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# route.mk    Clock tree, routing and layout targets of peqt
+# ----------------------------------------------------------------------------
+
+ROUTE_SETTINGS ?= flow/settings_route.tcl
+ROUTE_HOOK     ?= tools/route_hooks.tcl
+ROUTE_COMMON   := flow/route_open.tcl flow/open.tcl tools/flow.mk $(ROUTE_HOOK)
+
+# A Python with the klayout module, for the GDS and its picture
+PYTHON_EXE ?= python3
+
+route_env = $(flow_env) ROUTE_SETTINGS=$(ROUTE_SETTINGS) FLOW_HOOK=$(ROUTE_HOOK)
+
+# ----------------------------------------------------------------------------
+# Inputs of each stage; a stage is redone when their content changes
+# ----------------------------------------------------------------------------
+
+route_inputs_9_cts     := $(FLOW_DIR)/8_detail.odb $(FLOW_DIR)/2_floorplan.regions flow/cts.tcl \
+                          $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+route_inputs_10_groute := $(FLOW_DIR)/9_cts.odb flow/groute.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+route_inputs_11_droute := $(FLOW_DIR)/10_groute.odb flow/droute.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+route_inputs_12_final  := $(FLOW_DIR)/11_droute.odb flow/final.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+
+# Sections of the two settings files that each stage reads
+route_flow_sections_9_cts     := Scan|Repair
+route_flow_sections_10_groute := Repair
+route_flow_sections_11_droute := Repair
+route_flow_sections_12_final  := Repair
+
+route_sections_9_cts     := Clock tree|Repair after the clock tree
+route_sections_10_groute := Clock tree|Repair after the clock tree|Global route
+route_sections_11_droute := Clock tree|Repair after the clock tree|Global route|Detailed route
+route_sections_12_final  := Final
+
+route_script_9_cts     := flow/cts.tcl
+route_script_10_groute := flow/groute.tcl
+route_script_11_droute := flow/droute.tcl
+route_script_12_final  := flow/final.tcl
+
+ROUTE_STAGES := 9_cts 10_groute 11_droute 12_final
+
+# The same section filter as the flow's, on the route settings
+route_settings_sections = $(subst $(FLOW_SETTINGS),$(ROUTE_SETTINGS),$(call flow_settings_sections,$(1)))
+
+# As the flow's stamps: a hash of the inputs, both settings files' sections
+# and the tool versions, rewritten only when it changes
+define route_stamp_rule
+$(FLOW_DIR)/stamps/$(1).sha: $(route_inputs_$(1)) $(FLOW_SETTINGS) $(ROUTE_SETTINGS) FLOW_FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(route_inputs_$(1)); $$(call flow_settings_sections,$(route_flow_sections_$(1))); \
+	   $$(call route_settings_sections,$(route_sections_$(1))); echo "$$(flow_tool_versions)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stamp_rule,$(stage))))
+
+define route_stage_rule
+$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/stamps/$(1).sha
+	@echo "flow: $(1)"
+	@$(route_env) $(flow_pnr_command) $(route_script_$(1)) > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rule,$(stage))))
+
+# ----------------------------------------------------------------------------
+# Overflow by region
+# ----------------------------------------------------------------------------
+
+route_lefs = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts "$$cell_lef $$macro_lefs"')
+route_setting = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTINGS) tclsh <<< \
+  'source $$env(FLOW_SETTINGS); source $$env(ROUTE_SETTINGS); puts [set $(1)]')
+
+# The global route's overflow in each region of the plan; the regions
+# between the macros must have none
+$(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_report.py $(ROUTE_SETTINGS)
+	@test -f $(FLOW_DIR)/10_groute.congestion || : > $(FLOW_DIR)/10_groute.congestion
+	@python3 scripts/region_report.py $< $(FLOW_DIR)/2_floorplan.regions $(FLOW_DIR)/10_groute.congestion \
+	  $(route_lefs) > $@.new
+	@mv $@.new $@
+	@cat $@
+	@status=0; for region in $(call route_setting,clean_regions); do \
+	  awk -v region=$$region '$$1 == region && $$4 ~ /%$$/ { found = 1; if ($$6 != 0) { print "groute: overflow of " $$6 " tracks in " region; bad = 1 } } \
+	    END { if (!found) print "groute: no region " region " in the report"; exit (bad || !found) }' $@ || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then mv $@ $@.failed; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# $(1) DEF, $(2) 1 to extract routed wires, $(3) log, $(4) extra settings
+route_clock_report = FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTINGS) CLOCK_DEF=$(1) \
+  CLOCK_REGIONS=$(FLOW_DIR)/2_floorplan.regions CLOCK_EXTRACT=$(2) $(4) \
+  openroad -no_splash -exit scripts/clock_report.tcl > $(3) 2>&1; \
+  status=$$?; sed -n '/^Register clock latency/,$$p' $(3); \
+  grep -q '^CLOCK REPORT PASSED' $(3) && [ $$status -eq 0 ]
+
+# The figures are judged on the routed layout with extracted wires, as
+# sign-off reads it
+$(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def scripts/clock_report.tcl $(ROUTE_SETTINGS)
+	@mkdir -p $(@D)
+	@$(call route_clock_report,$<,1,$@.new) && mv $@.new $@
+
+# The same report with the tap channel's leaves held to four sinks, which
+# the tree breaks, so it must fail on the tap channel alone
+clock-report-bad: $(FLOW_DIR)/12_final.def
+	@mkdir -p $(FLOW_DIR)/checks
+	@if ( $(call route_clock_report,$<,1,$(FLOW_DIR)/checks/clock_bad.log,CLOCK_TAP_LEAF_MOST=4) ) > /dev/null; then \
+	  echo "clock: the report passed a tree against a limit of four sinks"; exit 1; \
+	fi
+	@grep -q '^FAIL leaf/tap_channel' $(FLOW_DIR)/checks/clock_bad.log \
+	  || { echo "clock: the report failed for another reason"; exit 1; }
+	@if grep '^FAIL' $(FLOW_DIR)/checks/clock_bad.log | grep -qv '^FAIL leaf/tap_channel'; then \
+	  echo "clock: the report failed on more than the tap channel"; exit 1; \
+	fi
+	@echo "clock: a tap channel leaf over four sinks is refused, as it must be"
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+FLOW_FINAL_DIR := $(FLOW_DIR)/final
+
+route_gds_inputs = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTINGS) tclsh <<< \
+  'source $$env(FLOW_SETTINGS); source $$env(ROUTE_SETTINGS); \
+   puts "--map $$layer_map --lef $$tech_lef $$cell_lef $$macro_lefs --gds $$cell_gds $$macro_gds --allow-empty '"'"'$$gds_allow_empty'"'"'"')
+
+$(FLOW_FINAL_DIR)/peqt.gds: $(FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
+	@mkdir -p $(@D)
+	@echo "flow: gds"
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $< $(route_gds_inputs) --out $@.new.gds > $(FLOW_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_FINAL_DIR)/gds.log; rm -f $@.new.gds; exit 1; }
+	@mv $@.new.gds $@
+	@tail -1 $(FLOW_FINAL_DIR)/gds.log
+
+$(FLOW_FINAL_DIR)/peqt.png: $(FLOW_FINAL_DIR)/peqt.gds scripts/layout_picture.py $(ROUTE_SETTINGS)
+	@$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(call route_setting,picture_layers_file) \
+	  --width $(call route_setting,picture_width) --out $@ > $(FLOW_FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_FINAL_DIR)/picture.log; exit 1; }
+	@tail -1 $(FLOW_FINAL_DIR)/picture.log
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: cts groute route final clock-report clock-report-bad
+
+cts:    $(FLOW_DIR)/9_cts.odb
+groute: $(FLOW_DIR)/10_groute.odb $(FLOW_DIR)/10_groute.regions.rst
+route:  $(FLOW_DIR)/11_droute.odb
+final:  $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_FINAL_DIR)/peqt.png
+
+clock-report: $(FLOW_DIR)/checks/clock.log
+	@$(MAKE) --no-print-directory clock-report-bad

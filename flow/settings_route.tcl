@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# settings_route.tcl    Settings of the clock tree and routing stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners and modes
+# ============================================================================
+
+# Every stage from the clock tree on times both modes at both corners
+set route_scenes {
+  func_slow   func   slow
+  func_fast   func   fast
+  shift_slow  shift  slow
+  shift_fast  shift  fast
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk down the spine from the clock pin, with one tap for each channel
+# of the stack, north to south. Regions west of the stack take a branch
+# from the tap nearest to them in y.
+set clock_root_port          core_clk
+set fabric_clock_port        hclk
+set clock_gate_cell          sg13g2_slgcp_1
+set clock_gate_output        GCLK
+set sram_clock_pins          {A_CLK B_CLK}
+
+set clock_trunk_regions      {north_band tap_channel lane_channel}
+set clock_west_regions       {corridor west_column}
+
+set clock_trunk_buffer       sg13g2_buf_16
+set clock_branch_buffer      sg13g2_buf_8
+set clock_delay_buffer       sg13g2_buf_4
+set clock_sram_buffer        sg13g2_buf_8
+set clock_sram_pin_buffer    sg13g2_buf_4
+set clock_buffer_pattern     sg13g2_buf_*
+set clock_inverter_pattern   sg13g2_inv_*
+set data_buffer_pattern      sg13g2_buf_*
+
+# Leaves may hold 8 sinks, the fan-out limit of the library, and those in
+# the tap channel 6, so that a later change can add two flops to a leaf
+# there. The tree takes one leaf size, so 6 holds throughout.
+set clock_leaf_sinks         8
+set clock_tap_sinks          6
+set clock_tap_region         tap_channel
+set clock_max_skew           0.15
+
+# Every SRAM clock pin runs ahead of its pin registers at the slow corner.
+# The chain to the pin is first taken to cost the given delay, and gets a
+# repeater at every given length.
+set sram_clock_advance       0.90
+set sram_advance_least       0.60
+set sram_advance_most        1.20
+set sram_advance_step        0.10
+set sram_buffer_delay        0.25
+set clock_repeater_spacing   350.0
+
+# Every register is clocked this much later than the tree builder left
+# it, as the lane's own gated tree is too short for the lane banks' advance
+set clock_register_delay     0.60
+
+# ============================================================================
+# Repair after the clock tree
+# ============================================================================
+
+# Setup is repaired to a margin over the placement's, as the router's
+# extraction read 0.16 ns better than sign-off's on the worst path. Hold
+# has a margin everywhere, and a larger one into the SRAMs, which is given
+# as hold uncertainty on their clock pins over that of the constraints.
+set route_setup_margin       0.20
+set hold_margin              0.05
+set sram_hold_margin         0.10
+set hold_uncertainty         0.05
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# SRAM pins and the gates they drive have no antenna values in the views,
+# so each gets a diode before routing
+set antenna_diode            {sg13g2_antennanp A}
+set tie_pattern              sg13g2_tie*
+set antenna_margin           10
+
+# Rounds against overflow, run to the end rather than stopped early
+set groute_iterations        100
+
+# Regions where overflow must be zero
+set clean_regions            {lane_channel tap_channel spine corridor}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Signals stay on Metal1 to Metal5, as TopMetal1 holds the supply pins and
+# TopMetal2 is left to the chip
+set route_bottom_layer       Metal1
+set route_top_layer          Metal5
+set antenna_rounds           3
+set routed_repair_rounds     2
+set extraction_rules         $platform_dir/rcx_patterns.rules
+set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# The GDS takes the kit's cell and SRAM layouts. The SRAM layouts hold
+# empty placeholder cells of the bit array, which are allowed.
+set layer_map                $platform_dir/sg13g2.map
+set cell_gds                 $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds                [lmap master $macro_masters { string cat $sram_dir/gds/ $master .gds }]
+set gds_allow_empty          {^RM_IHPSG13_\dP_BITKIT_16x2_}
+
+set picture_layers_file      $platform_dir/sg13g2.lyp
+set picture_width            1400
