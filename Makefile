@@ -258,7 +258,7 @@ include tools/sim.mk
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
 ci-function:
-	signoff run signoff/peqt.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/peqt.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Sign-off's check of constraints and taps on the stitched layout
 ci-early: $(FLOW_DIR)/6_stitch.def
