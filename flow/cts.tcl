@@ -90,13 +90,13 @@ set root_net [$clock_port getNet]
 set sinks [lmap iterm [$root_net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 foreach sink $sinks { disconnect_pin [$root_net getName] [join $sink /] }
 
-make_net clock_trunk
-new_buffer clock_root $clock_trunk_buffer [expr {$pin_x - 2.0}] [expr {$pin_y - 20.0}] [$root_net getName] clock_trunk
-set trunk_net clock_trunk
+make_net clock_trunk_net
+new_buffer clock_root $clock_trunk_buffer [expr {$pin_x - 2.0}] [expr {$pin_y - 20.0}] [$root_net getName] clock_trunk_net
+set trunk_net clock_trunk_net
 foreach {name y} $taps {
-  make_net clock_tap_$name
-  new_buffer clock_tap_$name $clock_trunk_buffer $trunk_x $y $trunk_net clock_tap_$name
-  set trunk_net clock_tap_$name
+  make_net clock_tap_${name}_net
+  new_buffer clock_tap_$name $clock_trunk_buffer $trunk_x $y $trunk_net clock_tap_${name}_net
+  set trunk_net clock_tap_${name}_net
 }
 
 # ============================================================================
@@ -137,7 +137,7 @@ dict for {name pins} $assigned {
   set tap [nearest_tap [expr {($y1 + $y2) / 2.0}]]
   set gated [lmap pin $pins { if {![dict exists $sram_gates [file dirname $pin]]} continue; set pin }]
   set plain [lmap pin $pins { if {[dict exists $sram_gates [file dirname $pin]]} continue; set pin }]
-  foreach pin $gated { connect_pin clock_tap_$tap $pin }
+  foreach pin $gated { connect_pin clock_tap_${tap}_net $pin }
   if {[llength $plain]} {
     # Branch buffers of the channels stand at the trunk, those west of the
     # stack amid their sinks, so that the SRAMs there find a branch near
@@ -148,10 +148,10 @@ dict for {name pins} $assigned {
       set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
       set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
     }
-    make_net clock_branch_$name
-    new_buffer clock_branch_$name $clock_branch_buffer $x $y clock_tap_$tap clock_branch_$name
-    foreach pin $plain { connect_pin clock_branch_$name $pin }
-    dict set branch_nets $name clock_branch_$name
+    make_net clock_branch_${name}_net
+    new_buffer clock_branch_$name $clock_branch_buffer $x $y clock_tap_${tap}_net clock_branch_${name}_net
+    foreach pin $plain { connect_pin clock_branch_${name}_net $pin }
+    dict set branch_nets $name clock_branch_${name}_net
   }
   puts [format "Clock: %-16s from tap %-16s %5d sinks on the branch, %d SRAM clock gates on the tap" \
     $name $tap [llength $plain] [llength $gated]]
