@@ -2,12 +2,12 @@
 # peqt.toml    Sign-off configuration of the trainer
 # ----------------------------------------------------------------------------
 
-include = "signoff/peqt.limits.toml"
+include = ["signoff/peqt.limits.toml", "signoff/peqt.sources.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/flow/synth/peqt.v"
-def   = "build/flow/8_detail.def"
+def   = "build/flow/12_final.def"
 gds   = "build/flow/final/peqt.gds"
 
 # ============================================================================
@@ -47,6 +47,52 @@ gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# The slave answers single word transfers and needs neither the burst type
+# nor the protection attributes (interface document, section 2.1)
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite burst type and protection attributes are ignored by the slave"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Specification section 7: each reset asserts asynchronously and is
+# released through a two-flop synchronizer of its own domain. Test mode
+# bypasses them, so the entry holds in the functional mode only.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+to     = ["u_core_reset_sync.stage", "u_core_reset_sync.synced", "u_fabric_reset_sync.stage", "u_fabric_reset_sync.synced"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the domain's own two-flop synchronizer"
+
+# The access handshake's request and acknowledge toggles, each domain's
+# synchronized reset applied to the other as a synchronous clear, and the
+# event flags into the fabric domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.access_request", "u_core_regs.access_acknowledge", "u_core_reset_sync.synced",
+          "u_fabric_reset_sync.synced", "u_core_regs.event_flags"]
+reason = "toggle handshake, reset clear and event flags, each through a two-flop synchronizer"
+
+# Held words of the handshake, stable from the request toggle until the
+# acknowledge returns, and taken when the synchronized toggle changes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.held_address", "u_ahb.access_write", "u_ahb.access_write_data"]
+reason = "address, direction and write data held by the fabric side, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.access_read_data", "u_core_regs.access_error"]
+reason = "read data and response held by the core, taken on the synchronized acknowledge"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -55,3 +101,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# ============================================================================
+# Power and static drop
+# ============================================================================
+
+# The feed points are generated from the routed layout into
+# signoff/peqt.sources.toml (make power-sources). The drop is judged at the
+# slow corner here, and at the fast one with -D ir_corner=fast_1p32V_m40C.
+
+[vars]
+ir_corner = "slow_1p08V_125C"
+
+[power]
+mode   = "func"
+corner = "$ir_corner"
