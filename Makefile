@@ -253,6 +253,7 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 
 include tools/equivalence.mk
 include tools/sim.mk
+include tools/scan.mk
 
 .PHONY: ci ci-early ci-function
 
