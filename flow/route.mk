@@ -151,3 +151,115 @@ final:  $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_FINAL_DIR)/peqt.png
 
 clock-report: $(FLOW_DIR)/checks/clock.log
 	@$(MAKE) --no-print-directory clock-report-bad
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR          := $(FLOW_DIR)/views
+VIEWS_CORNERS      := slow fast
+VIEWS_SUPPLY_LAYER := TopMetal1
+VIEWS_COMMON       := $(FLOW_DIR)/12_final.odb flow/views.tcl flow/route_open.tcl flow/open.tcl tools/flow.mk \
+                      $(FLOW_SETTINGS) $(ROUTE_SETTINGS)
+
+# The extraction rules hold one nominal model. Each corner scales every
+# capacitance through the unit of the SPEF, by 12% up at the slow corner and
+# 12% down at the fast one, as sign-off does with these rules. Resistance
+# stays nominal at both.
+views_capacitance_slow := 1.12
+views_capacitance_fast := 0.88
+
+# $(1) view, $(2) log, $(3) further settings
+views_run = $(route_env) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) $(3) $(flow_pnr_command) flow/views.tcl \
+  > $(VIEWS_DIR)/$(2) 2>&1 || { tail -20 $(VIEWS_DIR)/$(2); exit 1; }
+
+$(VIEWS_DIR)/peqt.gds: $(FLOW_FINAL_DIR)/peqt.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(VIEWS_DIR)/peqt.lef: $(VIEWS_COMMON)
+	@mkdir -p $(@D)
+	@echo "views: abstract"
+	@$(call views_run,abstract,abstract.log)
+
+$(VIEWS_DIR)/peqt.v $(VIEWS_DIR)/peqt.pg.v &: $(VIEWS_COMMON)
+	@mkdir -p $(@D)
+	@echo "views: netlists"
+	@$(call views_run,netlist,netlist.log)
+
+$(VIEWS_DIR)/peqt.nominal.spef: $(VIEWS_COMMON)
+	@mkdir -p $(@D)
+	@echo "views: extraction"
+	@$(call views_run,parasitics,parasitics.log)
+
+# The factor of each corner, rewritten only when it changes
+$(VIEWS_DIR)/stamps/%.capacitance: FLOW_FORCE
+	@mkdir -p $(@D)
+	@echo "$(views_capacitance_$*)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.$(corner).spef): $(VIEWS_DIR)/peqt.%.spef: \
+    $(VIEWS_DIR)/peqt.nominal.spef $(VIEWS_DIR)/stamps/%.capacitance
+	@sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(views_capacitance_$*) PF/' $< > $@.new
+	@grep -qx '\*C_UNIT $(views_capacitance_$*) PF' $@.new || { echo "views: no capacitance unit of 1 PF in $<"; rm $@.new; exit 1; }
+	@mv $@.new $@
+
+define views_mode_rule
+$(VIEWS_DIR)/peqt.$(1).sdc: $(FLOW_SDC_$(2)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.$(corner).spef) $(VIEWS_COMMON)
+	@echo "views: constraints $(1)"
+	@$$(call views_run,constraints,constraints.$(1).log,VIEWS_MODE=$(1) VIEWS_SDC=$(FLOW_SDC_$(2)))
+	@grep '^Timing' $(VIEWS_DIR)/constraints.$(1).log
+endef
+$(eval $(call views_mode_rule,func,FUNC))
+$(eval $(call views_mode_rule,shift,SHIFT))
+
+# The models' copy of the functional constraints, without driving cells
+$(VIEWS_DIR)/model/peqt_func.sdc: $(FLOW_SDC_FUNC)
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	@if grep -q set_driving_cell $@.new; then echo "views: set_driving_cell left in $@"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.func.$(corner).lib): $(VIEWS_DIR)/peqt.func.%.lib: \
+    $(VIEWS_DIR)/model/peqt_func.sdc $(VIEWS_DIR)/peqt.%.spef $(VIEWS_COMMON)
+	@echo "views: timing model $*"
+	@$(call views_run,model,model.$*.log,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/model/peqt_func.sdc)
+	@grep '^Timing' $(VIEWS_DIR)/model.$*.log
+
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/peqt.,gds lef v pg.v $(addsuffix .sdc,$(FLOW_MODES)) \
+                 $(foreach corner,$(VIEWS_CORNERS),$(corner).spef func.$(corner).lib))
+
+# $(1) fast Liberty, $(2) log
+views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
+  --netlist $(VIEWS_DIR)/peqt.v --pg-netlist $(VIEWS_DIR)/peqt.pg.v \
+  --lef $(VIEWS_DIR)/peqt.lef --supply-layer $(VIEWS_SUPPLY_LAYER) \
+  --liberty slow=$(VIEWS_DIR)/peqt.func.slow.lib --liberty fast=$(1) \
+  --spef slow=$(VIEWS_DIR)/peqt.slow.spef --spef fast=$(VIEWS_DIR)/peqt.fast.spef > $(2) 2>&1; \
+  status=$$?; cat $(2); grep -q '^VIEW CHECK PASSED' $(2) && [ $$status -eq 0 ]
+
+$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(FLOW_DIR)/12_final.def scripts/check_views.py
+	@$(call views_check,$(VIEWS_DIR)/peqt.func.fast.lib,$@.new) && mv $@.new $@
+
+# The check on a fast model with the result_ready pin taken out, which it
+# must refuse for that port alone
+views-bad: $(VIEWS_DIR)/check.log
+	@mkdir -p $(VIEWS_DIR)/bad
+	@awk '/^[[:space:]]*pin[[:space:]]*\("?result_ready"?\)[[:space:]]*\{/ && !cut { cut = 1; depth = 0 } \
+	  cut == 1 { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) cut = 2; next } { print }' \
+	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/peqt.func.fast.lib
+	@if cmp -s $(VIEWS_DIR)/peqt.func.fast.lib $(VIEWS_DIR)/bad/peqt.func.fast.lib; then \
+	  echo "views: no result_ready pin found to take out"; exit 1; \
+	fi
+	@if ( $(call views_check,$(VIEWS_DIR)/bad/peqt.func.fast.lib,$(VIEWS_DIR)/bad/check.log) ) > /dev/null; then \
+	  echo "views: the check passed a model without result_ready"; exit 1; \
+	fi
+	@grep -q '^FAIL liberty/fast/ports: .*missing result_ready' $(VIEWS_DIR)/bad/check.log \
+	  || { echo "views: the model without result_ready failed for another reason"; exit 1; }
+	@if grep '^FAIL' $(VIEWS_DIR)/bad/check.log | grep -qv '^FAIL liberty/fast/ports:'; then \
+	  echo "views: the check failed on more than the missing port"; exit 1; \
+	fi
+	@echo "views: a model without result_ready is refused, as it must be"
+
+.PHONY: views views-bad
+
+views: $(VIEWS_DIR)/check.log views-bad
