@@ -246,6 +246,7 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 # ============================================================================
 
 -include flow/route.mk
+-include flow/power.mk
 
 # ============================================================================
 # Integration checks

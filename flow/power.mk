@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# power.mk    Current density and feed point checks of peqt
+# ----------------------------------------------------------------------------
+
+EM_DIR      := build/em
+EM_BAD_DIR  := $(EM_DIR)/bad
+EM_IR_DIR   ?= build/signoff/peqt/ir
+EM_DEF      ?= $(FLOW_DIR)/12_final.def
+EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Chip straps over the block, as the integration notes give them
+EM_STRAP_PITCH := 75.6
+EM_STRAP_WIDTH := 2.2
+EM_SOURCES     := signoff/peqt.sources.toml
+
+em_lefs = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< \
+  'source $$env(FLOW_SETTINGS); foreach lef [concat $$cell_lef $$macro_lefs] { puts "--lef $$lef" }')
+
+em_check = python3 scripts/current_density.py --tech-lef $(EM_TECH_LEF) $(em_lefs) --def $(EM_DEF) $(1)
+
+.PHONY: current-density current-density-bad power-sources power-sources-bad
+
+# ============================================================================
+# Current density
+# ============================================================================
+
+current-density:
+	@mkdir -p $(EM_DIR)
+	@$(call em_check,$(EM_IR_DIR)) > $(EM_DIR)/current_density.log 2>&1; \
+	  status=$$?; cat $(EM_DIR)/current_density.log; exit $$status
+
+# The same check on a copy of the supply's currents with one Metal1 segment
+# raised to 0.1 A, which it must refuse and name
+current-density-bad:
+	@mkdir -p $(EM_BAD_DIR)
+	@cp $(EM_IR_DIR)/VSS.current.csv $(EM_BAD_DIR)/VSS.current.csv
+	@awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" \
+	  { $$7 = "1.000e-01"; done = 1; print > "$(EM_BAD_DIR)/raised.csv" } { print }' \
+	  $(EM_IR_DIR)/VDD.current.csv > $(EM_BAD_DIR)/VDD.current.csv
+	@test -s $(EM_BAD_DIR)/raised.csv || { echo "current-density: no Metal1 segment found to raise"; exit 1; }
+	@if $(call em_check,$(EM_BAD_DIR)) > $(EM_BAD_DIR)/current_density.log 2>&1; then \
+	  echo "current-density: the check passed a Metal1 segment over its limit"; exit 1; \
+	fi
+	@segment=$$(awk -F, '{ printf "FAIL VDD Metal1 (%s, %s)-(%s, %s):", $$2, $$3, $$5, $$6 }' $(EM_BAD_DIR)/raised.csv); \
+	  grep -F "$$segment" $(EM_BAD_DIR)/current_density.log \
+	  || { echo "current-density: the raised segment failed for another reason"; exit 1; }
+	@echo "current-density: the raised Metal1 segment is refused, as it must be"
+
+# ============================================================================
+# Feed points
+# ============================================================================
+
+# Writes the feed points of $(1) into $(2) and compares them with the
+# committed ones
+em_sources_check = python3 scripts/power_sources.py $(1) $(EM_STRAP_PITCH) $(EM_STRAP_WIDTH) \
+  > $(EM_DIR)/$(notdir $(2)).new && mv $(EM_DIR)/$(notdir $(2)).new $(2) && git show HEAD:$(EM_SOURCES) > $(EM_DIR)/committed.sources.toml \
+  && diff -u $(EM_DIR)/committed.sources.toml $(2)
+
+power-sources:
+	@mkdir -p $(EM_DIR)
+	@$(call em_sources_check,$(EM_DEF),$(EM_SOURCES)) \
+	  || { echo "power-sources: the feed points of the layout differ from the committed $(EM_SOURCES)"; exit 1; }
+	@echo "power-sources: the committed feed points are those of $(EM_DEF)"
+
+# The same comparison on a copy of the layout with one TopMetal1 strap moved
+# by 1 um, which it must refuse
+power-sources-bad:
+	@mkdir -p $(EM_BAD_DIR)
+	@awk '/^SPECIALNETS/ { inside = 1 } \
+	  inside && !done && $$2 == "TopMetal1" && $$5 == "SHAPE" && $$8 == $$12 { $$8 += 1000; $$12 += 1000; done = 1 } \
+	  { print }' $(EM_DEF) > $(EM_BAD_DIR)/moved.def
+	@if cmp -s $(EM_DEF) $(EM_BAD_DIR)/moved.def; then echo "power-sources: no strap found to move"; exit 1; fi
+	@if $(call em_sources_check,$(EM_BAD_DIR)/moved.def,$(EM_BAD_DIR)/moved.sources.toml) > $(EM_BAD_DIR)/moved.diff; then \
+	  echo "power-sources: the check passed a layout with a moved strap"; exit 1; \
+	fi
+	@grep -q '^+  \["TopMetal1"' $(EM_BAD_DIR)/moved.diff \
+	  || { echo "power-sources: the moved strap failed for another reason"; exit 1; }
+	@echo "power-sources: the moved strap is refused, as it must be"
