@@ -29,7 +29,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $core_top_width \
   -pitch $core_top_pitch -offset $core_top_offset
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $core_via_columns
 
 # ============================================================================
 # Macro grids
@@ -45,6 +45,7 @@ define_pdn_grid -macro -name buffer_grid -cells $buffer_masters -voltage_domains
 add_pdn_connect -grid buffer_grid -layers {Metal4 TopMetal1}
 
 pdngen
+
 
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -117,7 +117,11 @@ set corridor_width    80.0
 set spine_least       180.0
 set north_band        34.02
 set macro_halo        10.0
-set row_clearance     1.0
+
+# Rows stop this far from every macro edge, the pin edges included. At
+# 1 um the cells' N-wells came within the kit's 2.2 um of the SRAMs'
+# buried N-layer and 1.8 um of their wells (DRC NBL.d and NW.b1, run r11).
+set row_clearance     3.0
 
 set bank_rows {
   {predictor_south    0.0  north  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_gain_bank}     {u_equalizer_bank}}
@@ -155,6 +159,12 @@ set rail_width          0.44
 set core_top_width      4.00
 set core_top_pitch      100.00
 set core_top_offset     25.00
+
+# Cuts across each via stack from a rail up to a TopMetal1 strap. A full
+# stack is as wide as the strap (ten cuts), and its pads on Metal2 to
+# Metal5 closed off vertical routing tracks at every rail under every strap
+# (run r11). A rail's share of the current needs one cut; two are kept.
+set core_via_columns    2
 
 # Macro grids reach just past the macro, not over its placement halo, so
 # that the rails beside it keep their vias
