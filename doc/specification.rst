@@ -447,3 +447,28 @@ bank on the next cycle and stall write-back for that cycle. Compounding reads
 keep their priority. The region around the arbiter keeps room for about 60
 gates and two flops, a clock leaf with spare fanout and a chain segment to
 splice into.
+
+13 RTL freeze
+=============
+
+The RTL is frozen with the outline below. The outline comes from the one-lane
+trial synthesis: 468,995 um2 of standard cells, 67,438 um2 more once the
+4,646 registers become scan flops, and 1,103,666 um2 of macros, 1,640,099 um2
+in all. At the starting utilization of 0.53 the core needs 3,094,526 um2. A
+3:2 die of height H whose core lies 10.08 um inside it at the sides and
+11.34 um at top and bottom (10 um rounded up to the site and row grid) has a
+core of (1.5 H - 20.16)(H - 22.68), which gives H = 1454.3 um. Rounding the
+core up to whole rows and sites gives the figures below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Die                             2183.04 x 1455.30 um, ratio 1.5001
+Core                            2162.88 x 1432.62 um (379 rows, 4506 sites)
+Core area                       3.099 mm2
+Starting utilization            0.529
+==============================  ==============================================
+
+The flow places every later netlist in this outline and stops if a netlist
+would need a larger core. A change to the RTL after the freeze needs a reason
+from a report, a review or a failing test, which its commit message gives.

@@ -58,7 +58,20 @@ set core_width  [snap_up [expr {$die_aspect * $die_height - 2.0 * $core_margin_x
 set die_width   [expr {$core_width + 2.0 * $core_margin_x}]
 
 puts [format "Outline: cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_delta $macro_area]
-puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "Outline: derived core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+# The frozen outline stands unless the netlist has outgrown it
+lassign $frozen_die frozen_width frozen_height
+if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
+  error "floorplan: the netlist needs a die of $die_width x $die_height um, over the frozen $frozen_width x $frozen_height um"
+}
+set die_width   $frozen_width
+set die_height  $frozen_height
+set core_width  [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+puts [format "Outline: frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+  $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $scan_delta + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

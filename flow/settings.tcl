@@ -100,6 +100,11 @@ set die_aspect        1.5
 set core_margin_x     10.08
 set core_margin_y     11.34
 
+# Die width and height frozen with the RTL, from the one-lane trial
+# synthesis. The floorplan derives the outline again at every run and
+# stops if the netlist would now need a larger core.
+set frozen_die        {2183.04 1455.30}
+
 # West column: the burst buffers turned, one above the other and flush with
 # the north and west edges of the core, pins east into the corridor. The
 # rows left below them take the demodulator port.
