@@ -51,11 +51,13 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512
 # ============================================================================
 
 # The slave answers single word transfers and needs neither the burst type
-# nor the protection attributes (interface document, section 2.1)
+# nor the protection attributes. A transfer is active when HTRANS[1] is
+# high, and IDLE and BUSY get the same zero-wait OKAY, so HTRANS[0] is
+# never needed (interface document, section 2.1).
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "AHB-Lite burst type and protection attributes are ignored by the slave"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst type, protection attributes and the SEQ/BUSY bit of HTRANS are ignored by the slave"
 
 # ============================================================================
 # Crossings
