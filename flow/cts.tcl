@@ -345,16 +345,21 @@ foreach gate [dict keys $sram_gates] {
   set sampled [registers_behind $output 4]
   set before  [mean_arrival $sampled]
 
+  # Buffers that drive the gate alone go with it; once the tree fans out,
+  # the buffers above serve other sinks too and stay
   set net [[$inst findITerm CLK] getNet]
   set hoisted {}
+  set shared 0
   while {![string match clock_tap_* [$net getName]]} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} break
-    if {[llength [$net getITerms]] > 2} break
-    lappend hoisted [$driver getInst]
+    if {[llength [$net getITerms]] > 2} { set shared 1 }
+    if {!$shared} { lappend hoisted [$driver getInst] }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {![string match clock_tap_* [$net getName]]} continue
+  if {![string match clock_tap_* [$net getName]]} {
+    error "cts: no trunk tap above the SRAM clock gate $gate, stopped at [$net getName]"
+  }
 
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $net
