@@ -256,7 +256,7 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: ci ci-early ci-function
+.PHONY: ci ci-early ci-function ci-final-check ci-power signoff
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
 ci-function:
@@ -265,6 +265,23 @@ ci-function:
 # Sign-off's check of constraints and taps on the stitched layout
 ci-early: $(FLOW_DIR)/6_stitch.def
 	signoff run signoff/peqt.toml --early $< --out build/ci/early
+
+# Targets of the routed layout that sign-off does not measure (utilization
+# without fill, outline, macro plan, pins and chains) on the final DEF
+ci-final-check: $(FLOW_DIR)/12_final.def
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@$(call flow_check_layout,$<,detailed,$(FLOW_CHECK_DIR)/final.log)
+
+# Sign-off's power and drop checks, whose supply currents the density check
+# reads, and the feed points against the layout
+ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/peqt.v
+	signoff run signoff/peqt.toml --only power,ir --out build/ci/power
+	$(MAKE) --no-print-directory current-density current-density-bad EM_IR_DIR=build/ci/power/ir
+	$(MAKE) --no-print-directory power-sources power-sources-bad
+
+# The whole sign-off on the routed layout and its GDS
+signoff: $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_DIR)/synth/peqt.v
+	signoff run signoff/peqt.toml
 
 ci:
 	scripts/ci_steps.sh

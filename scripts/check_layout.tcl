@@ -16,6 +16,7 @@ set target_channel         80.0
 set target_spine           180.0
 set target_north_band      10.0
 set target_placed_max      0.62
+set target_fill_pattern    sg13g2_fill_*
 set target_eco_density     0.50
 set target_fanout          8
 set target_signal_layers   {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -129,11 +130,12 @@ set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 set used 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
+  if {[string match $target_fill_pattern [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
 verdict outline/utilization [expr {$utilization <= $target_placed_max}] \
-  [format "cells and macros %.3f of the core, at most %.2f" $utilization $target_placed_max]
+  [format "cells and macros %.3f of the core, fill left out, at most %.2f" $utilization $target_placed_max]
 
 # ============================================================================
 # Macros

@@ -41,6 +41,10 @@ step equivalence  make ci-equivalence
 step xcheck       make ci-xcheck ci-xcheck-bad
 step equiv-bad    make ci-equivalence-bad
 step early        make ci-early
+step route        make final clock-report ci-final-check
+step scan         make scan-shift scan-shift-bad
+step views        make views
+step power        make ci-power
 
 echo
 if [ "$failed" -gt 0 ]; then
