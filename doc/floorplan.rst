@@ -133,10 +133,12 @@ Instance                                                Master                  
 ======================================================  ===============================  ================  ======  ========
 
 Every macro has a 10 um placement blockage on its back and ends and none on
-its pin edge, and an instance halo of 1 um that keeps the rails off it when
-the rows are cut. The rows therefore reach to 1 um from every pin edge, and
-the registers that take the read data stand there in two staggered rows or
-columns.
+its pin edge, and an instance halo of 3 um within which the rows are cut.
+The rows therefore reach to 3 um from every pin edge, and the registers that
+take the read data stand there in two staggered rows or columns. The halo
+keeps the cells' N-wells 2.2 um from the SRAMs' buried N-layer and 1.8 um
+from their wells, as the kit's rules NBL.d and NW.b1 require. At 1 um the
+whole DRC found 365 markers along the pin edges (run r11).
 
 5 Channel widths
 ================
@@ -274,8 +276,11 @@ Bank straps, horizontal       Metal5      1.80        16.00        Over each ban
                                                                    upright Metal4 supply pins
 ============================  ==========  ==========  ===========  ===========================================
 
-The bank straps end 0.5 um past each bank, so the rails beside it keep their
-vias to TopMetal1. The core grid has no Metal5 straps, because the stacked
+The rails reach each TopMetal1 strap by a stack of vias with two cuts on
+each layer. A stack with as many cuts as the strap is wide (ten) closes
+vertical routing tracks on Metal2 and Metal4 at every rail under every strap,
+while a rail's share of the current needs only one cut. The bank straps end
+0.5 um past each bank, so the rails beside it keep their vias to TopMetal1. The core grid has no Metal5 straps, because the stacked
 vias of the rails would meet them in the spine and the corridor. The turned
 burst buffers have their Metal4 supply pins running east to west, and the
 TopMetal1 straps reach them directly by stacked vias.

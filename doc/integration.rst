@@ -41,12 +41,17 @@ In test mode (``test_mode`` high) both internal resets are held inactive.
 3 Power
 =======
 
-The block's supply pins are its vertical TopMetal1 straps. TopMetal2 is left to
-the chip. The block's static drop was planned with sources at the crossings of
-its TopMetal1 straps with a chip TopMetal2 grid of 2.2 um straps at a 75.6 um
-pitch, and the chip grid must be at least that dense over the block. The
-block's limit is 2.5% per rail. The chip's own drop down to TopMetal2 adds to
-it, so the chip's budget must leave the block that share.
+The block's supply pins are its vertical TopMetal1 straps: 21 for VDD at
+x = 85.08 + 100 k um and 22 for VSS at x = 35.08 + 100 k um, each 4 um wide
+and running from y = 11.12 to 1444.59 um of the die. TopMetal2 is left to the
+chip. The block's static drop is judged with sources at the crossings of its
+TopMetal1 straps with an assumed chip TopMetal2 grid of horizontal 2.2 um
+straps with a 75.6 um pitch for each net, the first VDD strap at y = 37.8 um
+and each VSS strap 37.8 um above a VDD strap. That gives 399 feed points on
+VDD and 418 on VSS, one at the middle of each crossing. The chip grid must be
+at least that dense over the block. The block's limit is 2.5% per rail. The
+chip's own drop down to TopMetal2 adds to it, so the chip's budget must leave
+the block that share.
 
 4 Port timing
 =============
