@@ -295,6 +295,7 @@ module peqt_tb;
 
   logic [10:0] expect_tag  [EXPECT_MAX];
   logic [63:0] expect_data [EXPECT_MAX];
+  bit          expect_any  [EXPECT_MAX];
   int          expect_head = 0;
   int          expect_tail = 0;
 
@@ -305,6 +306,17 @@ module peqt_tb;
       logic [74:0] beat = result_beat(c, r, k);
       expect_tag[expect_tail % EXPECT_MAX]  = beat[74:64];
       expect_data[expect_tail % EXPECT_MAX] = beat[63:0];
+      expect_any[expect_tail % EXPECT_MAX]  = 1'b0;
+      expect_tail++;
+    end
+  endtask
+
+  // A result whose taps no case gives: its tag is checked and its data is kept
+  task automatic expect_unknown(input logic [10:0] tag);
+    for (int k = 0; k < BEATS; k++) begin
+      expect_tag[expect_tail % EXPECT_MAX]  = tag;
+      expect_data[expect_tail % EXPECT_MAX] = 'x;
+      expect_any[expect_tail % EXPECT_MAX]  = 1'b1;
       expect_tail++;
     end
   endtask
@@ -350,6 +362,10 @@ module peqt_tb;
   bit          last_seen = 1'b0;
   logic        next_ready = 1'b0;
 
+  // The last results as delivered, for checks that compare results with each other
+  localparam int DELIVERED_MAX = 4;
+  logic [63:0] delivered [DELIVERED_MAX][BEATS];
+
   always @(posedge core_clk) begin
     #(core_period / 4.0);
     result_ready = next_ready;
@@ -380,7 +396,7 @@ module peqt_tb;
           fail($sformatf("result beat with none expected: tag %h data %h", result_tag, result_data));
         end else begin
           if (result_tag !== expect_tag[expect_head % EXPECT_MAX] ||
-              result_data !== expect_data[expect_head % EXPECT_MAX])
+              (!expect_any[expect_head % EXPECT_MAX] && result_data !== expect_data[expect_head % EXPECT_MAX]))
             fail($sformatf("result %0d beat %0d: tag %h data %h, expected tag %h data %h", results_accepted,
                            beat_index, result_tag, result_data, expect_tag[expect_head % EXPECT_MAX],
                            expect_data[expect_head % EXPECT_MAX]));
@@ -399,7 +415,9 @@ module peqt_tb;
       hold_last    = result_last;
 
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
-        frame_data[beat_index] = expect_data[expect_head % EXPECT_MAX];
+        frame_data[beat_index] = expect_any[expect_head % EXPECT_MAX] ? result_data
+                                                                      : expect_data[expect_head % EXPECT_MAX];
+        delivered[results_accepted % DELIVERED_MAX][beat_index] = result_data;
         if (expect_head != expect_tail) expect_head++;
         beats_accepted++;
         if (beat_index == BEATS - 1) begin
@@ -1049,6 +1067,67 @@ module peqt_tb;
   // Run: rescue
   // ==========================================================================
 
+  // A burst that diverges after symbol 16 is rescued from the checkpoint taken before symbol 16,
+  // and its equalizer is then held for 24 symbols (specification, section 4). One that ends
+  // inside the hold therefore compounds the checkpoint's equalizer, which is exactly what a
+  // burst of its first 16 words ends with. No case gives these taps, so the two results are
+  // compared with each other. Under this configuration the first 40 words of workload burst 0
+  // diverge after symbol 16.
+  localparam logic [31:0] RESTORE_CONFIG    = 32'h0000_0302;
+  localparam logic [31:0] RESTORE_ENERGY    = 32'h0001_0000;
+  localparam int          RESTORE_WORDS     = 40;
+  localparam int          CHECKPOINT_SYMBOL = 16;
+
+  // The first words of a planned burst, the last of them with the last flag
+  task automatic send_prefix(input int c, input int b, input int count, input logic [10:0] tag);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] word = plan_word(c, b, i);
+      data_random = xorshift(data_random);
+      word[31] = i == count - 1;
+      queue_word_only(word, (i == 0) ? tag : data_random[10:0]);
+    end
+    wait (words_sent == words_queued);
+  endtask
+
+  task automatic check_checkpoint_restore();
+    logic [10:0] prefix_tag  = 11'h109;
+    logic [10:0] rescued_tag = 11'h20A;
+    logic [31:0] value;
+    longint      prefix_frame;
+    apply_config(RESTORE_CONFIG, RESTORE_ENERGY);
+
+    expect_unknown(prefix_tag);
+    results_expected++;
+    bursts_expected++;
+    send_prefix(CASE_WORKLOAD, 0, CHECKPOINT_SYMBOL, prefix_tag);
+    wait_ended(bursts_expected, "checkpoint prefix");
+    wait_drained("checkpoint prefix");
+    check_last_burst(prefix_tag, 0, 1'b0, "checkpoint prefix");
+    prefix_frame = results_accepted - 1;
+
+    expect_unknown(rescued_tag);
+    results_expected++;
+    bursts_expected++;
+    send_prefix(CASE_WORKLOAD, 0, RESTORE_WORDS, rescued_tag);
+    wait_ended(bursts_expected, "rescue from a checkpoint");
+    wait_drained("rescue from a checkpoint");
+    read_value(REG_LAST_BURST, value);
+    if (value !== {1'b1, 6'd0, 1'b0, 4'd0, value[19:16], 5'd0, rescued_tag})
+      fail($sformatf("rescue from a checkpoint: LAST_BURST %h", value));
+    else if (value[19:16] == 4'd0)
+      fail("rescue from a checkpoint: the burst was not rescued, so nothing was restored");
+    rescues_expected += int'(value[19:16]);
+
+    for (int k = 0; k < BEATS; k++)
+      if (delivered[(prefix_frame + 1) % DELIVERED_MAX][k] !== delivered[prefix_frame % DELIVERED_MAX][k])
+        fail($sformatf("rescue from a checkpoint: beat %0d is %h, the first %0d words gave %h", k,
+                       delivered[(prefix_frame + 1) % DELIVERED_MAX][k], CHECKPOINT_SYMBOL,
+                       delivered[prefix_frame % DELIVERED_MAX][k]));
+    check_counts("rescue from a checkpoint");
+    check_slot(int'(prefix_tag[7:0]), "checkpoint prefix");
+    check_slot(int'(rescued_tag[7:0]), "rescue from a checkpoint");
+  endtask
+
   task automatic run_rescue();
     logic [3:0] masks [5] = '{4'h2, 4'h2, 4'h4, 4'h4, 4'h1};
     watchdog_cycles = 250000;
@@ -1079,6 +1158,7 @@ module peqt_tb;
     check_case_taps(CASE_RESCUE, "rescue taps");
     check_unit_slot(7, "slot of a failed burst");
     check_unit_slot(8, "slot of a failed burst");
+    check_checkpoint_restore();
     check_idle_ready("rescue");
   endtask
 
@@ -1193,6 +1273,15 @@ module peqt_tb;
     wait_drained("capture rules");
     check_counts("open burst cut");
 
+    // A burst captured into the free buffer while the other one trains
+    queue_burst(CASE_WORKLOAD, 3);
+    wait_training("capture during training");
+    queue_burst(CASE_WORKLOAD, 4);
+    read_check(REG_CORE_STATUS, 32'h1, "second burst captured during training");
+    wait_ended(bursts_expected, "capture during training");
+    wait_drained("capture during training");
+    check_counts("capture during training");
+
     // One-word burst, then a lone last word
     send_word(plan_word(CASE_WORKLOAD, 6, 0) | 32'hC000_0000, 11'h064);
     send_stray(1'b1);
@@ -1206,6 +1295,8 @@ module peqt_tb;
     check_status(4'hB, "capture rules");
     check_slot(3, "capture rules taps");
     check_slot(17, "capture rules taps");
+    check_slot(42, "capture rules taps");
+    check_slot(159, "capture rules taps");
     check_unit_slot(100, "one-word burst slot");
     check_idle_ready("capture rules");
   endtask
@@ -1602,13 +1693,175 @@ module peqt_tb;
 
   int branches_done;
 
+  // ==========================================================================
+  // Burst end as read from LAST_BURST and BURST_COUNTS
+  // ==========================================================================
+
+  // Both registers are written when a burst ends (interface document, section 5.2), so reads of
+  // the two started at the same moment after the same burst must agree on whether it has ended.
+  // Trials start on a grid of the clocks' common period, where both clocks repeat their phase,
+  // and each sends a one-word burst. Its equalizer is still zero, so it always fails at
+  // compounding, the same number of cycles after its word. Moving the word one core cycle at a
+  // time against a read at a fixed time finds the last word time whose end the read still sees.
+  localparam int END_SEARCH_CYCLES = 64;
+
+  longint      grid_ps = 0;
+  realtime     grid_time = 0;
+  int          end_trials = 0;
+  logic [31:0] last_burst_seen = 32'h0;
+
+  function automatic longint common_multiple(input longint a, input longint b);
+    longint x = a;
+    longint y = b;
+    while (y != 0) begin
+      longint r = x % y;
+      x = y;
+      y = r;
+    end
+    return a / x * b;
+  endfunction
+
+  // Waits for the next grid point and returns the trial's tag and its LAST_BURST value
+  task automatic end_trial_start(output logic [10:0] tag, output logic [31:0] finished);
+    realtime now = $realtime;
+    longint  now_ps;
+    longint  next_ps;
+    // Taken through a variable: inside an expression the simulator gives whole nanoseconds
+    now_ps  = longint'(now * 1000.0);
+    next_ps = (now_ps / grid_ps + 1) * grid_ps;
+    #((next_ps - now_ps) / 1000.0);
+    grid_time = $realtime;
+    end_trials++;
+    tag = {3'(end_trials % 8), 8'(end_trials % SLOTS)};
+    finished = {1'b1, 6'd0, 1'b1, 4'd0, 4'd0, 5'd0, tag};
+  endtask
+
+  // The grid point lies on a core_clk edge. The word is queued a third of a cycle after one and
+  // the read starts halfway between hclk edges, so that neither acts on a clock edge.
+  task automatic end_trial_word(input int delay, input logic [10:0] tag);
+    #(delay * core_period + core_period / 3.0);
+    queue_word_only(plan_word(CASE_WORKLOAD, 0, 0) | 32'hC000_0000, tag);
+    wait (words_sent == words_queued);
+  endtask
+
+  function automatic realtime hclk_midway();
+    real edge_offset = phase_tenths / 10.0;
+    while (edge_offset >= HCLK_PERIOD / 2.0) edge_offset -= HCLK_PERIOD / 2.0;
+    return edge_offset + HCLK_PERIOD / 4.0;
+  endfunction
+
+  task automatic end_trial_close(input string what);
+    bursts_expected++;
+    failed_expected++;
+    wait_ended(bursts_expected, what);
+  endtask
+
+  // Polls LAST_BURST from the grid point and returns the hclk delay of a read that sees the end
+  task automatic end_calibrate(output int read_delay);
+    logic [10:0] tag;
+    logic [31:0] finished;
+    logic [31:0] data = 32'h0;
+    realtime     started = 0;
+    end_trial_start(tag, finished);
+    branches_done = 0;
+    fork
+      begin
+        end_trial_word(0, tag);
+        branches_done++;
+      end
+      begin
+        #(hclk_midway());
+        while (data !== finished && $realtime < grid_time + grid_ps / 1000.0) begin
+          started = $realtime;
+          read_value(REG_LAST_BURST, data);
+        end
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
+    if (data !== finished) fail("burst end: the one-word burst did not end within the common period");
+    read_delay = int'((started - grid_time) / HCLK_PERIOD) + 2;
+    end_trial_close("burst end calibration");
+    last_burst_seen = finished;
+  endtask
+
+  // One trial: returns whether a read of the register saw the end of the trial's burst
+  task automatic end_trial(input logic [15:0] register, input int word_delay, input int read_delay,
+                           output bit ended);
+    logic [10:0] tag;
+    logic [31:0] finished;
+    logic [31:0] data;
+    logic [31:0] open_value;
+    logic [31:0] ended_value;
+    end_trial_start(tag, finished);
+    branches_done = 0;
+    fork
+      begin
+        end_trial_word(word_delay, tag);
+        branches_done++;
+      end
+      begin
+        #(read_delay * HCLK_PERIOD + hclk_midway());
+        read_value(register, data);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
+    if (register == REG_LAST_BURST) begin
+      open_value  = last_burst_seen;
+      ended_value = finished;
+    end else begin
+      open_value  = {16'(failed_expected), 16'(results_expected)};
+      ended_value = {16'(failed_expected + 1), 16'(results_expected)};
+    end
+    ended = data === ended_value;
+    if (data !== open_value && data !== ended_value)
+      fail($sformatf("burst end: register %h read %h, expected %h before the end or %h after it", register,
+                     data, open_value, ended_value));
+    end_trial_close("burst end trial");
+    last_burst_seen = finished;
+  endtask
+
+  task automatic check_burst_end();
+    int read_delay;
+    int early = 0;
+    int late = END_SEARCH_CYCLES;
+    bit ended;
+    grid_ps = common_multiple(longint'(core_period * 1000.0), longint'(HCLK_PERIOD * 1000.0));
+    if (grid_ps > 64'd100_000_000)
+      fail($sformatf("burst end: the clocks' common period of %0d ps is too long for the trials", grid_ps));
+    else begin
+      end_calibrate(read_delay);
+      end_trial(REG_LAST_BURST, early, read_delay, ended);
+      if (!ended) fail("burst end: LAST_BURST read after the calibrated delay did not show the burst");
+      end_trial(REG_LAST_BURST, late, read_delay, ended);
+      if (ended) fail("burst end: LAST_BURST showed a burst that ended after the read");
+      while (late - early > 1) begin
+        int middle = (early + late) / 2;
+        end_trial(REG_LAST_BURST, middle, read_delay, ended);
+        if (ended) early = middle;
+        else late = middle;
+      end
+
+      // The counter must change on the same edge
+      end_trial(REG_BURST_COUNTS, early, read_delay, ended);
+      if (!ended)
+        fail($sformatf("burst end: BURST_COUNTS missed a failed burst that LAST_BURST showed (word at %0d)", early));
+      end_trial(REG_BURST_COUNTS, late, read_delay, ended);
+      if (ended)
+        fail($sformatf("burst end: BURST_COUNTS counted a failed burst before LAST_BURST showed it (word at %0d)",
+                       late));
+      note($sformatf("burst end: a read at hclk %0d sees a word sent up to core cycle %0d", read_delay, early));
+    end
+  endtask
+
   task automatic run_events();
     localparam int SWEEP = 40;
     int          outcome [SWEEP];
     int          switched;
     logic [31:0] data;
     longint      base;
-    watchdog_cycles = (wrap_counters != 0) ? 200000 : 60000;
+    watchdog_cycles = (wrap_counters != 0) ? 270000 : 130000;
     write_check(REG_IRQ_ENABLE, 32'h8, "IRQ_ENABLE");
     check_status(4'h0, "events");
 
@@ -1712,6 +1965,10 @@ module peqt_tb;
     if (outcome[SWEEP - 1] != 1) fail("an event well after EVENT_CLEAR was lost");
     note($sformatf("events: flag survives from sweep offset %0d", switched));
     check_counts("swept events");
+
+    // LAST_BURST and the failed count change on the same edge
+    check_burst_end();
+    check_counts("burst end");
 
     // Overflow counter wrap
     if (wrap_counters != 0) begin
