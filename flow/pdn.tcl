@@ -46,6 +46,77 @@ add_pdn_connect -grid buffer_grid -layers {Metal4 TopMetal1}
 
 pdngen
 
+# ============================================================================
+# Staggered rail stacks
+# ============================================================================
+
+# A stack is every via and pad shape of a rail's crossing with a TopMetal1
+# strap, away from the macros, whose grids stay whole
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc over_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+# Stacks are grouped by the rail piece they feed, so that a piece between
+# two macros keeps at least one
+set removed 0
+foreach net_name [list $power_net $ground_net] {
+  set net [$block findNet $net_name]
+  set pieces {}
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set layer ""
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+      }
+      if {$layer eq "Metal1"} {
+        lappend pieces [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+        continue
+      }
+      if {$layer ni {"" Metal2 Metal3 Metal4 Metal5}} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {[over_macro $x $y]} continue
+      dict lappend shapes [list $x $y] $sbox
+    }
+  }
+  set rails [lsort -integer -unique [lmap piece $pieces { lindex $piece 2 }]]
+  set groups {}
+  dict for {place boxes} $shapes {
+    lassign $place x y
+    foreach piece $pieces {
+      lassign $piece x1 x2 rail_y
+      if {abs($rail_y - $y) <= 1 && $x >= $x1 && $x <= $x2} {
+        dict lappend groups [list $x1 $rail_y] [list $x $place]
+        break
+      }
+    }
+  }
+  dict for {group members} $groups {
+    set xs [lsort -integer -unique [lmap member $members { lindex $member 0 }]]
+    if {[llength $xs] < 2} continue
+    set row [lsearch -exact $rails [lindex $group 1]]
+    foreach member $members {
+      lassign $member x place
+      if {([lsearch -exact $xs $x] + $row) % 2 != $core_stack_stagger} continue
+      foreach sbox [dict get $shapes $place] {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "Power grid: $removed rail stack shapes left out on alternate straps"
+
 
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -171,6 +171,11 @@ set core_top_offset     25.00
 # (run r11). A rail's share of the current needs one cut; two are kept.
 set core_via_columns    2
 
+# Each rail reaches every other strap of its net, the next rail of the net
+# the straps between, so that each strap column keeps half of the stacks
+# and their pads. Each rail is still fed every 200 um.
+set core_stack_stagger  1
+
 # Macro grids reach just past the macro, not over its placement halo, so
 # that the rails beside it keep their vias
 set macro_grid_halo     0.5
