@@ -66,6 +66,9 @@ check_placement -verbose
 # Global route
 # ============================================================================
 
+# The router writes its congestion report only when congestion is left,
+# so an old one must not stand in for it
+file delete -force $flow_dir/10_groute.congestion
 global_route -allow_congestion -verbose -congestion_iterations $groute_iterations \
   -congestion_report_file $flow_dir/10_groute.congestion
 estimate_parasitics -global_routing

@@ -72,6 +72,10 @@ route_setting = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTING
 # The global route's overflow in each region of the plan; the regions
 # between the macros must have none
 $(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_report.py $(ROUTE_SETTINGS)
+	@total=$$(awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { print $$NF; exit }' $(FLOW_DIR)/10_groute.log); \
+	if [ -z "$$total" ]; then echo "groute: no final congestion total in $(FLOW_DIR)/10_groute.log"; exit 1; fi; \
+	if [ ! -s $(FLOW_DIR)/10_groute.congestion ] && [ "$$total" != 0 ]; then \
+	  echo "groute: the router left $$total congested edges but wrote no congestion report"; exit 1; fi
 	@test -f $(FLOW_DIR)/10_groute.congestion || : > $(FLOW_DIR)/10_groute.congestion
 	@python3 scripts/region_report.py $< $(FLOW_DIR)/2_floorplan.regions $(FLOW_DIR)/10_groute.congestion \
 	  $(route_lefs) > $@.new
