@@ -256,7 +256,7 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: ci ci-early ci-function ci-final-check ci-power signoff
+.PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
 ci-function:
@@ -278,6 +278,11 @@ ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/peqt.v
 	signoff run signoff/peqt.toml --only power,ir --out build/ci/power
 	$(MAKE) --no-print-directory current-density current-density-bad EM_IR_DIR=build/ci/power/ir
 	$(MAKE) --no-print-directory power-sources power-sources-bad
+
+# The bench on copies of the RTL with the faults that the mutation check
+# once left alive, each of which a run must now catch
+bench-faults:
+	JOBS=3 tb/run_mutants.sh
 
 # The whole sign-off on the routed layout and its GDS
 signoff: $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_DIR)/synth/peqt.v

@@ -34,6 +34,7 @@ step() {
 step model        python3 -m pytest -q model/test_model.py
 step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh"
 step function     make ci-function
+step faults       make bench-faults
 step flow         make ci-flow
 step floorplan    make ci-floorplan-check
 step constraints  make ci-constraints-check-bad
