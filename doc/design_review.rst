@@ -85,30 +85,34 @@ taken into the specification and the test or run that covers it. A cover marked
      - serious
      - Region heights follow from the units' areas at about 50% density: lane
        channels 230 um, north band 125 um.
-     - Planned: per-region density of the trial placement, and global-route
-       overflow in the channels.
+     - Runs r08 and r11: per-region density of the placement (lane channel
+       35.9%, tap channel 32.8%) and the global route's overflow by region,
+       none in any region after run r11's change to the rail stacks.
    * - DR-8
      - A 60 um spine gives about 150 usable vertical tracks against about 218
        loop signals through each of rows B and C.
      - serious
      - A 110 um spine, bank addresses generated in the lanes, and non-loop
        north-south traffic through the west-column corridor.
-     - Planned: the global-route congestion map of the spine and the
-       turnaround's slack.
+     - Runs r08 and r11: no global-route overflow in the spine, and routed
+       setup slack of 0.066 ns at the slow corner in sign-off.
    * - DR-9
      - The SRAM inputs need 1.05 ns (slow) and 0.41 ns (fast) of hold against
        a pin register's clock-to-output of 0.3 and 0.12 ns.
      - minor
      - Each SRAM is clocked about 0.9 ns ahead of its pin registers, and delay
        cells cover the rest.
-     - Planned: hold at both corners into every SRAM pin after the clock tree.
+     - Run r11: the clock report gives every SRAM clock pin 0.92 to 1.08 ns
+       ahead of its pin registers, and sign-off's hold slack at the fast
+       corner is positive in both modes.
    * - DR-10
      - The stack's width exceeded the core, the die was not 3:2, and the cell
        area estimate was below the plan's own flop count.
      - minor
      - The die is the 3:2 rectangle, the core 10 um inside it, and the outline
        follows from the trial synthesis.
-     - Planned: the outline derivation and the floorplan check in CI.
+     - Specification section 13 (outline derivation and freeze), and the
+       floorplan check on the placed and the final layout in integration.
 
 2 Second review
 ===============

@@ -13,7 +13,7 @@ is at the slow corner after detailed placement, on estimated wires with
 ideal clocks, with scan flops, clock gates, 5% derates and 3% setup
 uncertainty. Slack is in ns for the functional mode, with the shift mode
 after the slash. Overflow is the global-route overflow against the adjusted
-capacity, in tracks. No run has been routed, so there is no DRC count yet.
+capacity, in tracks. Runs before r10 were not routed and have no DRC count.
 Area is the standard-cell area after placement.
 
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
@@ -29,6 +29,7 @@ r07    revised units     detailed        0.607 / 3.322    0.000      -0.719     
 r08    one lane          detailed        0.639 / 4.591    0.000      -0.714     2         \-     577,768
 r09    one lane          clock tree      0.195 / 4.577    0.000      0.050      \-        \-     596,415
 r10    one lane          routed          0.216 / 4.683    0.000      0.053      6         0      600,909
+r11    one lane, frozen  whole sign-off  0.066 / 4.189    0.000      0.063      0         0      609,943
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -48,10 +49,13 @@ Run r07: a 150 um spine                A wider spine, tried against the 110 um o
 Run r08: one lane                      Floorplan of the one-lane design, checks of the new plan
 Run r09: clock trees                   Trunk, SRAM clock advance, leaf size, repair margins
 Run r10: routed layout                 Global and detailed route, antennas, routed timing, GDS
+Run r11: whole sign-off                First whole sign-off, DRC, clock gate, rail stacks, overflow
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
 hold WNS is the worst of the two. Run r09 is on estimated wires after the
 clock tree and its repair, and run r10 on the router's extracted wires,
-where sign-off read a setup WNS of 0.074 ns. The overflow of run r10 is that
-of its global route, and its DRC count is the router's.
+where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 and
+r11 is that of their global route. The DRC count of run r10 is the router's,
+and that of run r11 the kit's deck in the whole sign-off, whose slack the
+row gives (slow corner for setup, fast for hold).
