@@ -391,7 +391,9 @@ an assumed chip TopMetal2 grid (2.2 um straps at 75.6 um pitch). The limit is
 10 Timing
 =========
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The derate
+The block is built flat, as one level, so its own timing is the flat
+timing and no partition's timing view enters it. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps. The derate
 is 5% on cells and nets, early and late. Scan flops cost about 0.18 ns a path.
 Multipliers are registered at their inputs and outputs. Any wire of more than
 about 300 um ends in a flop, and the hops from the bank pins to the spine (up
