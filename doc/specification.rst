@@ -251,9 +251,9 @@ gives one coefficient c_j of the convolution. This keeps coefficients 7 to 30
 of the 47, so a main tap at 7 in both w and P lands on c_14, which is tap 7 of
 the result. The main tap therefore stays at index 7 across repeated training.
 
-The result is normalized by the main coefficient m = c_14. If |m|^2 is below
+The result is normalized by the main coefficient m = c_14. If ``|m|^2`` is below
 2^-10 the burst fails, since the taps would be scaled by more than 32.
-Otherwise z = m* . (1/|m|^2) is formed with the reciprocal of section 2.3, each
+Otherwise z = m* . (1/``|m|^2``) is formed with the reciprocal of section 2.3, each
 c_j is multiplied by z (shift 24), rounded to Q2.14 and saturated to 16 bits,
 and tap 7 is set to exactly 0x4000.
 
