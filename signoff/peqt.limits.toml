@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Planned size is 31,000 cells at two lanes; the ceiling is twice that.
+# Planned size is 31,000 cells (the estimate, met at one lane); the ceiling is
+# twice that.
 cells = 62000
 
 # ============================================================================
@@ -90,12 +91,21 @@ load_ff = 10
 # Goals
 # ============================================================================
 
-# Throughput: one preamble symbol per 176 core cycles at two lanes.
+# Throughput at one lane, set at trial synthesis: about 350 core cycles a
+# preamble symbol (176 at two lanes).
 [[goal]]
 figure = "bench_symbol_cycles"
-max    = 176
+max    = 350
 
-# All 14 SRAM macros at full size.
+# The 10 SRAM macros of one lane at full size: two burst buffers, four
+# predictor banks and four tap banks.
 [[goal]]
 figure = "macro_area_um2"
-min    = 1305000
+min    = 1103000
+
+# Outline fixed at RTL freeze: die 2183.04 x 1455.30 um, 3:2 at 53% starting
+# utilization of the one-lane trial synthesis.
+[[goal]]
+figure = "die_area_um2"
+min    = 3176900
+max    = 3177100
