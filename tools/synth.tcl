@@ -33,9 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Modules that a later ECO edits keep their border, and their cells carry
-# the module's path in the flat netlist
-set_keep_hierarchy {*}$keep_modules
+# Modules that a later ECO edits keep their border with the ports of the
+# text, and their cells carry the module's path in the flat netlist. The
+# netlist with those modules kept gives the net on each of their ports.
+set_keep_hierarchy -ports {*}$keep_modules
 
 read_rtl -top $design_top -parameter LANES=$lanes {*}$::env(FLOW_RTL_FILES)
 read_sdc -read_dir /opt/signoff $func_sdc
@@ -52,3 +53,4 @@ report_cell_usage -flat            > $output_dir/1_synth.cells
 report_estimate -path_count 4      > $output_dir/1_synth.estimate
 report_checks -path_count 20       > $output_dir/1_synth.paths
 write_netlist -flat -paths $output_dir/1_synth.v
+write_netlist $output_dir/1_synth.hier.v
