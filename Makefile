@@ -256,6 +256,10 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/scan.mk
 
+# The ECO revision: sources patched into a copy, and its stage on the base's
+# routed database
+-include $(wildcard eco/eco.mk flow/eco.mk)
+
 .PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
