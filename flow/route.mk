@@ -163,8 +163,21 @@ clock-report: $(FLOW_DIR)/checks/clock.log
 VIEWS_DIR          := $(FLOW_DIR)/views
 VIEWS_CORNERS      := slow fast
 VIEWS_SUPPLY_LAYER := TopMetal1
-VIEWS_COMMON       := $(FLOW_DIR)/12_final.odb flow/views.tcl flow/route_open.tcl flow/open.tcl tools/flow.mk \
+VIEWS_LAYOUT       := $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_FINAL_DIR)/peqt.gds
+VIEWS_COMMON       := $(VIEWS_DIR)/stamps/layout.sha flow/views.tcl flow/route_open.tcl flow/open.tcl tools/flow.mk \
                       $(FLOW_SETTINGS) $(ROUTE_SETTINGS)
+
+# With VIEWS_KEEP_LAYOUT=1 the final files are taken as they stand and never
+# remade from earlier stages. The ECO revision needs this, because its
+# folder holds only the files of its own stage.
+VIEWS_KEEP_LAYOUT ?= 0
+
+# The content of the final files, rewritten only when it changes
+$(VIEWS_DIR)/stamps/layout.sha: $(if $(filter 1,$(VIEWS_KEEP_LAYOUT)),,$(VIEWS_LAYOUT)) FLOW_FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_LAYOUT); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@sha256sum $(VIEWS_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The extraction rules hold one nominal model. Each corner scales every
 # capacitance through the unit of the SPEF, by 12% up at the slow corner and
@@ -177,9 +190,8 @@ views_capacitance_fast := 0.88
 views_run = $(route_env) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) $(3) $(flow_pnr_command) flow/views.tcl \
   > $(VIEWS_DIR)/$(2) 2>&1 || { tail -20 $(VIEWS_DIR)/$(2); exit 1; }
 
-$(VIEWS_DIR)/peqt.gds: $(FLOW_FINAL_DIR)/peqt.gds
-	@mkdir -p $(@D)
-	@cp $< $@
+$(VIEWS_DIR)/peqt.gds: $(VIEWS_DIR)/stamps/layout.sha
+	@cp $(FLOW_FINAL_DIR)/peqt.gds $@
 
 $(VIEWS_DIR)/peqt.lef: $(VIEWS_COMMON)
 	@mkdir -p $(@D)
@@ -233,37 +245,84 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.func.$(corner).lib): $(VIEWS
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/peqt.,gds lef v pg.v $(addsuffix .sdc,$(FLOW_MODES)) \
                  $(foreach corner,$(VIEWS_CORNERS),$(corner).spef func.$(corner).lib))
 
-# $(1) fast Liberty, $(2) log
+# The pins of another revision, which these must match where given
+VIEWS_REFERENCE_DEF ?=
+
+# $(1) further arguments, which replace the views of the same name, $(2) log
 views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
   --netlist $(VIEWS_DIR)/peqt.v --pg-netlist $(VIEWS_DIR)/peqt.pg.v \
   --lef $(VIEWS_DIR)/peqt.lef --supply-layer $(VIEWS_SUPPLY_LAYER) \
-  --liberty slow=$(VIEWS_DIR)/peqt.func.slow.lib --liberty fast=$(1) \
-  --spef slow=$(VIEWS_DIR)/peqt.slow.spef --spef fast=$(VIEWS_DIR)/peqt.fast.spef > $(2) 2>&1; \
+  $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/peqt.func.$(corner).lib \
+    --spef $(corner)=$(VIEWS_DIR)/peqt.$(corner).spef --model-log $(corner)=$(VIEWS_DIR)/model.$(corner).log) \
+  $(foreach mode,$(FLOW_MODES),--sdc $(mode)=$(VIEWS_DIR)/peqt.$(mode).sdc) \
+  $(if $(VIEWS_REFERENCE_DEF),--reference-def $(VIEWS_REFERENCE_DEF)) $(strip $(1)) > $(2) 2>&1; \
   status=$$?; cat $(2); grep -q '^VIEW CHECK PASSED' $(2) && [ $$status -eq 0 ]
 
-$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(FLOW_DIR)/12_final.def scripts/check_views.py
-	@$(call views_check,$(VIEWS_DIR)/peqt.func.fast.lib,$@.new) && mv $@.new $@
+$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_DIR)/stamps/layout.sha scripts/check_views.py $(VIEWS_REFERENCE_DEF)
+	@$(call views_check,,$@.new) && mv $@.new $@
 
-# The check on a fast model with the result_ready pin taken out, which it
-# must refuse for that port alone
+# A broken copy must fail the one check named and no other.
+# $(1) log name, $(2) what was broken, $(3) check, $(4) text of its failure,
+# $(5) arguments that name the copy
+views_refused = if ( $(call views_check,$(5),$(VIEWS_DIR)/bad/$(1).log) ) > /dev/null; then \
+    echo "views: the check passed $(2)"; exit 1; \
+  fi; \
+  grep -q '^FAIL $(3): .*$(4)' $(VIEWS_DIR)/bad/$(1).log \
+    || { echo "views: $(2) failed for another reason"; exit 1; }; \
+  if grep '^FAIL' $(VIEWS_DIR)/bad/$(1).log | grep -qv '^FAIL $(3):'; then \
+    echo "views: $(2) failed on more than $(3)"; exit 1; \
+  fi; \
+  echo "views: $(2) is refused, as it must be"
+
+# $(1) original, $(2) copy, $(3) what was to change
+views_changed = if cmp -s $(1) $(2); then echo "views: nothing found to change for $(3)"; exit 1; fi
+
 views-bad: $(VIEWS_DIR)/check.log
 	@mkdir -p $(VIEWS_DIR)/bad
+
 	@awk '/^[[:space:]]*pin[[:space:]]*\("?result_ready"?\)[[:space:]]*\{/ && !cut { cut = 1; depth = 0 } \
 	  cut == 1 { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) cut = 2; next } { print }' \
-	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/peqt.func.fast.lib
-	@if cmp -s $(VIEWS_DIR)/peqt.func.fast.lib $(VIEWS_DIR)/bad/peqt.func.fast.lib; then \
-	  echo "views: no result_ready pin found to take out"; exit 1; \
-	fi
-	@if ( $(call views_check,$(VIEWS_DIR)/bad/peqt.func.fast.lib,$(VIEWS_DIR)/bad/check.log) ) > /dev/null; then \
-	  echo "views: the check passed a model without result_ready"; exit 1; \
-	fi
-	@grep -q '^FAIL liberty/fast/ports: .*missing result_ready' $(VIEWS_DIR)/bad/check.log \
-	  || { echo "views: the model without result_ready failed for another reason"; exit 1; }
-	@if grep '^FAIL' $(VIEWS_DIR)/bad/check.log | grep -qv '^FAIL liberty/fast/ports:'; then \
-	  echo "views: the check failed on more than the missing port"; exit 1; \
-	fi
-	@echo "views: a model without result_ready is refused, as it must be"
+	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/no_port.lib
+	@$(call views_changed,$(VIEWS_DIR)/peqt.func.fast.lib,$(VIEWS_DIR)/bad/no_port.lib,a missing result_ready)
+	@$(call views_refused,no_port,a model without result_ready,liberty/fast/ports,missing result_ready,\
+	  --liberty fast=$(VIEWS_DIR)/bad/no_port.lib)
 
-.PHONY: views views-bad
+	@awk '/^[[:space:]]*pin[[:space:]]*\("?ahb_hsel"?\)/ { inside = 1 } \
+	  inside && !done && /related_pin[[:space:]]*:[[:space:]]*"hclk"/ { sub(/"hclk"/, "\"core_clk\""); done = 1 } { print }' \
+	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/crossing.lib
+	@$(call views_changed,$(VIEWS_DIR)/peqt.func.fast.lib,$(VIEWS_DIR)/bad/crossing.lib,a crossing at ahb_hsel)
+	@$(call views_refused,crossing,a model with ahb_hsel checked against core_clk,liberty/fast/clocks,\
+	  ahb_hsel .[a-z_]* to core_clk,--liberty fast=$(VIEWS_DIR)/bad/crossing.lib)
+
+	@sed 's/^\(Port path ends *hclk  *to core_clk  *max *\)0$$/\13/' $(VIEWS_DIR)/model.slow.log \
+	  > $(VIEWS_DIR)/bad/model.slow.log
+	@$(call views_changed,$(VIEWS_DIR)/model.slow.log,$(VIEWS_DIR)/bad/model.slow.log,a port path from hclk to core_clk)
+	@$(call views_refused,crossing_path,a session with port paths from hclk to core_clk,timing/slow/port_paths,\
+	  from hclk to core_clk,--model-log slow=$(VIEWS_DIR)/bad/model.slow.log)
+
+	@awk '{ statement = statement $$0 "\n" } !/\\$$/ { \
+	  if (!(statement ~ /^set_false_path -hold/ && statement ~ /-from \[get_clocks \{hclk\}\]/)) printf "%s", statement; \
+	  statement = "" }' $(VIEWS_DIR)/peqt.func.sdc > $(VIEWS_DIR)/bad/no_hold_exception.sdc
+	@$(call views_changed,$(VIEWS_DIR)/peqt.func.sdc,$(VIEWS_DIR)/bad/no_hold_exception.sdc,a hold exception)
+	@$(call views_refused,no_hold_exception,an SDC without the hold exception from hclk,sdc/func/crossings,\
+	  wanting hclk to core_clk,--sdc func=$(VIEWS_DIR)/bad/no_hold_exception.sdc)
+
+	@awk '/^PINS / { inside = 1 } inside { print } /^END PINS/ { exit }' $(FLOW_DIR)/12_final.def > $(VIEWS_DIR)/bad/pins.def
+	@grep -q '^END PINS' $(VIEWS_DIR)/bad/pins.def || { echo "views: no PINS section in $(FLOW_DIR)/12_final.def"; exit 1; }
+	@awk '/^ *- ahb_hsel / { pin = 1 } \
+	  pin && /PLACED|FIXED/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 1000; break } pin = 0 } { print }' \
+	  $(VIEWS_DIR)/bad/pins.def > $(VIEWS_DIR)/bad/moved_pin.def
+	@$(call views_changed,$(VIEWS_DIR)/bad/pins.def,$(VIEWS_DIR)/bad/moved_pin.def,a moved ahb_hsel)
+	@$(call views_refused,moved_pin,a reference with ahb_hsel 1 um apart,def/reference_pins,\
+	  moved or changed ahb_hsel,--reference-def $(VIEWS_DIR)/bad/moved_pin.def)
+
+.PHONY: views views-bad views-eco
 
 views: $(VIEWS_DIR)/check.log views-bad
+
+# The ECO revision's views, from the final files of its stage alone
+VIEWS_ECO_DIR ?= build/eco/flow
+
+views-eco:
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(VIEWS_ECO_DIR) VIEWS_KEEP_LAYOUT=1 \
+	  VIEWS_REFERENCE_DEF=$(FLOW_DIR)/12_final.def

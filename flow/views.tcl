@@ -99,4 +99,22 @@ if {$view eq "model"} {
   puts [format "Timing func_%-6s setup %8.3f  hold %8.3f" $corner [worst_slack -max] [worst_slack -min]]
   write_timing_model -library_name ${design_top}_func_$corner -cell_name $design_top \
     $views_dir/$design_top.func.$corner.lib
+
+  # The model writer drops exceptions that name -to, which the crossing
+  # bounds do, so a port path between the clocks would be modelled without
+  # its bound. The ends of port paths are counted for each pair of clocks,
+  # and the pairs that cross must have none.
+  set ports [concat [all_inputs] [all_outputs]]
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      foreach delay {max min} {
+        set ends [find_timing_paths -from $launch -through $ports -to $capture -path_delay $delay \
+          -group_path_count 100000 -endpoint_path_count 1 -unconstrained]
+        puts [format "Port path ends %-8s to %-8s %s %5d" [get_name $launch] [get_name $capture] $delay [llength $ends]]
+        if {$launch ne $capture && [llength $ends]} {
+          report_checks -from $launch -through $ports -to $capture -path_delay $delay -group_path_count 20
+        }
+      }
+    }
+  }
 }

@@ -128,6 +128,52 @@ def read_die(path):
     raise CheckError(f"{path}: no DIEAREA")
 
 
+def read_def_pins(path):
+    """Pins of the PINS section as {name: (direction, use, placement, shapes)}."""
+    pins, statement, inside = {}, [], False
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["PINS"]:
+                inside = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            if not inside:
+                continue
+            statement.extend(words)
+            if statement[-1:] != [";"]:
+                continue
+            if statement[:1] != ["-"] or len(statement) < 3:
+                raise CheckError(f"{path}: cannot read pin statement '{' '.join(statement[:8])}'")
+            name = statement[1].replace("\\", "")
+            direction = use = placement = None
+            shapes, layer = [], None
+            position = 2
+            while position < len(statement):
+                word = statement[position]
+                if word == "DIRECTION":
+                    direction = statement[position + 1]
+                elif word == "USE":
+                    use = statement[position + 1]
+                elif word == "LAYER":
+                    layer = statement[position + 1]
+                    corners = statement[position + 2:position + 10]
+                    shapes.append((layer, *(int(value) for value in corners if value not in "()")))
+                    position += 9
+                elif word in ("PLACED", "FIXED", "COVER"):
+                    placement = tuple(statement[position:position + 6])
+                    position += 5
+                position += 1
+            pins[name] = (direction, use, placement, tuple(sorted(shapes)))
+            statement = []
+    if not inside:
+        raise CheckError(f"{path}: no PINS section")
+    if statement:
+        raise CheckError(f"{path}: PINS section ends inside a statement")
+    return pins
+
+
 # ============================================================================
 # LEF
 # ============================================================================
@@ -399,6 +445,58 @@ def read_spef(path):
 
 
 # ============================================================================
+# SDC
+# ============================================================================
+
+SDC_OBJECTS = re.compile(r"\[get_(clocks|ports|pins)\s+\{([^}]*)\}\]")
+
+
+def sdc_objects(text):
+    """Objects named in get_clocks, get_ports and get_pins, by kind."""
+    found = {"clocks": set(), "ports": set(), "pins": set()}
+    for kind, names in SDC_OBJECTS.findall(text):
+        found[kind].update(names.split())
+    return found
+
+
+def read_sdc(path):
+    """Clocks as {name: port}, port delays as {port: clocks} and the path exceptions."""
+    with open(path) as file:
+        text = file.read().replace("\\\n", " ")
+    clocks, delays, exceptions = {}, {}, []
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        command = words[0]
+        if command == "create_clock":
+            name = re.search(r"-name\s+(\S+)", line)
+            if not name:
+                raise CheckError(f"{path}: clock without a name in '{line.strip()}'")
+            ports = sdc_objects(line)["ports"]
+            clocks[name.group(1)] = ports.pop() if len(ports) == 1 else None
+        elif command in ("set_input_delay", "set_output_delay"):
+            head, _, tail = line.rpartition("[get_ports")
+            clock = sdc_objects(head)["clocks"]
+            ports = sdc_objects("[get_ports" + tail)["ports"]
+            if len(clock) != 1 or not ports:
+                raise CheckError(f"{path}: cannot read '{line.strip()}'")
+            for port in ports:
+                delays.setdefault(port, set()).update(clock)
+        elif command in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
+            parts = re.split(r"\s(-from|-to|-through)\s", line)
+            ends = {"-from": sdc_objects(""), "-to": sdc_objects(""), "-through": sdc_objects("")}
+            for option, part in zip(parts[1::2], parts[2::2]):
+                ends[option] = sdc_objects(part)
+            flags = {word for word in parts[0].split() if word.startswith("-")}
+            value = words[-1] if command in ("set_max_delay", "set_min_delay") else None
+            exceptions.append((command, flags, ends, value))
+    if not clocks:
+        raise CheckError(f"{path}: no create_clock")
+    return clocks, delays, exceptions
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -448,7 +546,7 @@ def check_lef(report, path, module, ports, die, supply_layer, pg_ports):
                       f"supply ports of the netlist {listed(expected)}, supply pins {listed(supplies)}")
 
 
-def check_liberty(report, corner, path, module, ports):
+def check_liberty(report, corner, path, module, ports, constraints):
     lib_ports, arcs, clock_to_output, pg_pins = read_liberty(path, module)
     name = f"liberty/{corner}"
     missing = set(ports) - set(lib_ports)
@@ -473,7 +571,101 @@ def check_liberty(report, corner, path, module, ports):
                   + (f"; outputs without arcs {listed(silent)}" if silent else ""))
     report.result(f"{name}/supply", set(pg_pins.values()) >= {"primary_power", "primary_ground"},
                   ", ".join(f"{pin} {kind}" for pin, kind in sorted(pg_pins.items())) or "no pg pins")
+    check_clocks(report, corner, arcs, *constraints)
     return clock_to_output
+
+
+def check_clocks(report, corner, arcs, clocks, delays):
+    """Every arc of a port against the clock of that port's delays, and none across clocks."""
+    clock_of_pin = {port: clock for clock, port in clocks.items() if port}
+    counts, crossing, unclocked, through = {}, [], set(), 0
+    for pin, timings in arcs.items():
+        if pin in clock_of_pin:
+            continue
+        for timing in timings:
+            kind = timing.attributes.get("timing_type", "combinational")
+            for source in timing.attributes.get("related_pin", "").split():
+                if source in clock_of_pin:
+                    clock = clock_of_pin[source]
+                    if pin not in delays:
+                        unclocked.add(pin)
+                    elif clock in delays[pin]:
+                        counts[clock] = counts.get(clock, 0) + 1
+                    else:
+                        crossing.append(f"{pin} ({kind} to {clock}, port on {'/'.join(sorted(delays[pin]))})")
+                    continue
+                through += 1
+                if not delays.get(source) or delays.get(source) != delays.get(pin):
+                    crossing.append(f"{source} to {pin} ({kind}, ports on "
+                                    f"{'/'.join(sorted(delays.get(source, ()))) or 'no clock'} and "
+                                    f"{'/'.join(sorted(delays.get(pin, ()))) or 'no clock'})")
+    report.result(f"liberty/{corner}/clocks", bool(counts) and not crossing and not unclocked,
+                  ", ".join(f"{count} groups to {clock}" for clock, count in sorted(counts.items()))
+                  + f", each on a port with delays to that clock; {through} from port to port"
+                  + (f"; across clocks {listed(crossing, 4)}" if crossing else "")
+                  + (f"; on ports without delays {listed(unclocked)}" if unclocked else ""))
+
+
+def check_crossings(report, mode, clocks, exceptions):
+    """A latency-free bound and no hold check in each direction between every two clocks."""
+    found, missing = [], []
+    for source in sorted(clocks):
+        for target in sorted(clocks):
+            if source == target:
+                continue
+
+            def matching(command, flag):
+                return [value for name, flags, ends, value in exceptions
+                        if name == command and flag in flags and ends["-from"]["clocks"] == {source}
+                        and ends["-to"]["clocks"] == {target} and not any(ends["-through"].values())]
+
+            bounds = matching("set_max_delay", "-ignore_clock_latency")
+            holds = matching("set_false_path", "-hold")
+            if len(bounds) == 1 and holds:
+                found.append(f"{source} to {target} at most {float(bounds[0]):g} ns, no hold")
+            else:
+                missing.append(f"{source} to {target} ({len(bounds)} latency-free bounds, {len(holds)} hold false paths)")
+    report.result(f"sdc/{mode}/crossings", bool(found) and not missing,
+                  "; ".join(found) + (f"; wanting {', '.join(missing)}" if missing else ""))
+
+
+PORT_PATHS = re.compile(r"^Port path ends\s+(\S+)\s+to\s+(\S+)\s+(max|min)\s+(\d+)\s*$")
+
+
+def check_port_paths(report, corner, path, clocks):
+    """Port paths counted by the model's session: some within each clock, none between two."""
+    counts = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("Port path ends"):
+                match = PORT_PATHS.match(line)
+                if not match:
+                    raise CheckError(f"{path}: cannot read '{line.strip()}'")
+                launch, capture, delay, count = match.groups()
+                counts[(launch, capture, delay)] = int(count)
+    wanted = {(launch, capture, delay) for launch in clocks for capture in clocks for delay in ("max", "min")}
+    absent = wanted - set(counts)
+    within = {key: count for key, count in counts.items() if key[0] == key[1]}
+    across = {key: count for key, count in counts.items() if key[0] != key[1] and count}
+    empty = [key for key, count in within.items() if not count]
+    report.result(f"timing/{corner}/port_paths", not absent and not across and not empty and bool(within),
+                  ", ".join(f"{count} {delay} ends within {launch}" for (launch, _, delay), count in sorted(within.items()))
+                  + (f"; across clocks {', '.join(f'{count} {delay} ends from {launch} to {capture}' for (launch, capture, delay), count in sorted(across.items()))}"
+                     if across else "; none between the clocks")
+                  + (f"; no count for {listed(' '.join(key) for key in absent)}" if absent else "")
+                  + (f"; none found within {listed(' '.join(key) for key in empty)}" if empty else ""))
+
+
+def check_reference_pins(report, path, reference):
+    pins, base = read_def_pins(path), read_def_pins(reference)
+    missing, extra = set(base) - set(pins), set(pins) - set(base)
+    changed = [name for name in set(pins) & set(base) if pins[name] != base[name]]
+    report.result("def/reference_pins", not missing and not extra and not changed,
+                  f"{len(pins)} pins against {len(base)} of the reference"
+                  + (f"; missing {listed(missing)}" if missing else "")
+                  + (f"; added {listed(extra)}" if extra else "")
+                  + (f"; moved or changed {listed(changed)}" if changed else "")
+                  + ("" if missing or extra or changed else ", each with the same direction, use, layer and shape"))
 
 
 def check_corners(report, delays):
@@ -518,21 +710,28 @@ def main():
     parser.add_argument("--supply-layer", required=True, help="layer of the supply pins")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="written constraints of each mode; the models are checked against func")
+    parser.add_argument("--model-log", action="append", default=[], metavar="CORNER=FILE",
+                        help="log of the session that wrote each corner's model")
+    parser.add_argument("--reference-def", help="DEF of another revision whose pins must be the same")
     arguments = parser.parse_args()
 
-    def by_corner(entries, kind):
+    def by_name(entries, kind, wanted):
         found = {}
         for entry in entries:
-            corner, _, path = entry.partition("=")
+            name, _, path = entry.partition("=")
             if not path:
-                parser.error(f"--{kind} takes CORNER=FILE, not {entry}")
-            found[corner] = path
-        if set(found) != {"slow", "fast"}:
-            parser.error(f"--{kind} needs the corners slow and fast, got {sorted(found)}")
+                parser.error(f"--{kind} takes NAME=FILE, not {entry}")
+            found[name] = path
+        if set(found) != set(wanted):
+            parser.error(f"--{kind} needs {' and '.join(sorted(wanted))}, got {sorted(found)}")
         return found
 
-    liberties = by_corner(arguments.liberty, "liberty")
-    spefs = by_corner(arguments.spef, "spef")
+    liberties = by_name(arguments.liberty, "liberty", {"slow", "fast"})
+    spefs = by_name(arguments.spef, "spef", {"slow", "fast"})
+    sdcs = by_name(arguments.sdc, "sdc", {"func", "shift"})
+    model_logs = by_name(arguments.model_log, "model-log", {"slow", "fast"})
 
     report = Report()
     try:
@@ -541,8 +740,18 @@ def main():
         die = read_die(arguments.def_file)
         print(f"Block {module}: {len(ports)} ports, {len(pins) - len(ports)} nets besides ports, "
               f"die {die[0]:.2f} x {die[1]:.2f} um")
+        if arguments.reference_def:
+            check_reference_pins(report, arguments.def_file, arguments.reference_def)
         check_lef(report, arguments.lef, module, ports, die, arguments.supply_layer, pg_ports)
-        delays = {corner: check_liberty(report, corner, path, module, ports) for corner, path in liberties.items()}
+        constraints = {}
+        for mode, path in sorted(sdcs.items()):
+            clocks, port_delays, exceptions = read_sdc(path)
+            check_crossings(report, mode, clocks, exceptions)
+            constraints[mode] = (clocks, port_delays)
+        delays = {corner: check_liberty(report, corner, path, module, ports, constraints["func"])
+                  for corner, path in liberties.items()}
+        for corner, path in sorted(model_logs.items()):
+            check_port_paths(report, corner, path, constraints["func"][0])
         check_corners(report, delays)
         totals = {corner: check_spef(report, corner, path, pins) for corner, path in spefs.items()}
         report.result("spef/corners", totals["slow"] > totals["fast"],
