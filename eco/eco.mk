@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Sources, synthesis and unit benches of the ECO revision
+# ----------------------------------------------------------------------------
+
+ECO_DIR    := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_UNITS  := $(ECO_DIR)/units
+ECO_SEEDS  ?= 1 2 3
+
+eco_folders := rtl tb tests model constraints
+eco_find     = find $(eco_folders) -type f ! -path '*/__pycache__/*' ! -path '*/obj_dir/*' ! -name '*.pyc'
+
+.PHONY: eco-source eco-synth eco-units eco-rtl-bad eco-force
+
+eco-force:
+
+# ============================================================================
+# Patched copy of the sources
+# ============================================================================
+
+# The stamp holds a hash of every copied file, the patches and this file. It
+# is rewritten only when that hash changes, so the copy is redone on a change
+# of content and never on a date alone.
+$(ECO_DIR)/source.sha: eco-force
+	@mkdir -p $(@D)
+	@{ $(eco_find) | LC_ALL=C sort | xargs sha256sum; \
+	   sha256sum design.json eco/eco.mk $(sort $(wildcard eco/*.patch)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The copy is built beside the old one and moved into place only once every
+# patch has applied, so a failed patch leaves no half-patched copy behind.
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+	@rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(ECO_SOURCE).new
+	@$(eco_find) | xargs cp --parents -t $(ECO_SOURCE).new
+	@cp design.json $(ECO_SOURCE).new/
+	@for patch in $(sort $(wildcard eco/*.patch)); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SOURCE).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
+	    > $(ECO_DIR)/$$(basename $$patch .patch).log 2>&1 \
+	    || { cat $(ECO_DIR)/$$(basename $$patch .patch).log; echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ECO_SOURCE)
+	@mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	@touch $@
+
+# Sign-off resolves the paths of a design file from the project root, so the
+# copy's design file is rewritten with paths into the copy. The specification
+# and the flow settings are not copied and keep the base's paths.
+$(ECO_DESIGN): $(ECO_SOURCE)/design.json
+	@python3 -c 'import json, sys; \
+	  root = sys.argv[2]; \
+	  design = json.load(open(sys.argv[1])); \
+	  bench = design["bench"]; \
+	  into = lambda paths: [root + "/" + path for path in paths]; \
+	  design["files"] = into(design["files"]); \
+	  design["inc"] = into(design["inc"]); \
+	  bench["files"] = into(bench["files"]); \
+	  bench["inc"] = into(bench["inc"]); \
+	  bench["data"] = into(bench["data"]); \
+	  design["model"] = root + "/" + design["model"]; \
+	  design["flow"]["sdc"] = into(design["flow"]["sdc"]); \
+	  open(sys.argv[3], "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $< $(ECO_SOURCE) $@
+	@echo "eco: sources in $(ECO_SOURCE), design file $@"
+
+eco-source: $(ECO_DESIGN)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The base's own synthesis rule, on the copy's files in design.json order
+eco_rtl_files = python3 -c 'import json, sys; \
+  print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR)/flow FLOW_THREADS=4 \
+	  FLOW_RTL="$$($(eco_rtl_files))" synth
+	@for name in cells registers; do \
+	  eco=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(ECO_DIR)/flow/1_synth.results); \
+	  base=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(FLOW_DIR)/1_synth.results 2>/dev/null); \
+	  echo "eco: $$name $$eco, base $${base:-not built}"; \
+	done
+
+# ============================================================================
+# Unit benches
+# ============================================================================
+
+# Build the arbiter bench on the arbiter $(1) in the folder $(2), and run it
+# once a seed; status is 0 only when every seed passed
+eco_arbiter_run = mkdir -p $(2); status=0; \
+  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top peqt_tap_arbiter_tb -Mdir $(2)/obj -o peqt_tap_arbiter_tb \
+       $(1) $(ECO_SOURCE)/tb/unit/peqt_tap_arbiter_tb.sv > $(2)/build.log 2>&1; then \
+    tail -20 $(2)/build.log; echo "FAIL: build of peqt_tap_arbiter_tb"; status=1; \
+  else \
+    for seed in $(ECO_SEEDS); do \
+      timeout 120 $(2)/obj/peqt_tap_arbiter_tb +seed=$$seed > $(2)/seed$$seed.log 2>&1; \
+      if [ "$$(grep -v '^- ' $(2)/seed$$seed.log | tail -1)" = "BENCH PASS" ] \
+         && ! grep -q ERROR $(2)/seed$$seed.log; then \
+        echo "pass: peqt_tap_arbiter_tb +seed=$$seed"; \
+      else \
+        grep -m5 -E 'ERROR|BENCH' $(2)/seed$$seed.log; \
+        echo "FAIL: peqt_tap_arbiter_tb +seed=$$seed (log $(2)/seed$$seed.log)"; status=1; \
+      fi; \
+    done; \
+  fi
+
+# Every bench runs even when an earlier one fails, and the target fails if
+# any of them did. The trainer runs with the one lane that is built.
+eco-units: eco-source
+	@mkdir -p $(ECO_UNITS)
+	@failed=""; \
+	$(call eco_arbiter_run,$(ECO_SOURCE)/rtl/peqt_tap_arbiter.sv,$(ECO_UNITS)/arbiter); \
+	[ $$status -eq 0 ] || failed="$$failed arbiter"; \
+	BUILD=$(abspath $(ECO_UNITS))/store JOBS=2 $(ECO_SOURCE)/tb/unit/run_store.sh \
+	  || failed="$$failed store"; \
+	BUILD_DIR=$(abspath $(ECO_UNITS))/regs $(ECO_SOURCE)/tb/unit/run_regs.sh $(ECO_SEEDS) \
+	  || failed="$$failed regs"; \
+	TRAINER_BUILD=$(abspath $(ECO_UNITS))/trainer $(ECO_SOURCE)/tb/unit/run_trainer.sh 1 \
+	  || failed="$$failed trainer"; \
+	if [ -n "$$failed" ]; then echo "eco: unit benches failed:$$failed"; exit 1; fi; \
+	echo "eco: every unit bench passed on the ECO sources"
+
+# ============================================================================
+# Unit bench on wrong arbiters
+# ============================================================================
+
+# Each variant is one edit of the patched arbiter, which the arbiter bench
+# must refuse with the message that names the fault
+eco_bad_dir := $(ECO_DIR)/bad
+eco_comma   := ,
+
+# Edit the patched arbiter with sed program $(2) into variant $(1), run the
+# bench on it and look for message $(3)
+eco_bad_variant = mkdir -p $(eco_bad_dir)/$(1); \
+  sed "$(2)" $(ECO_SOURCE)/rtl/peqt_tap_arbiter.sv > $(eco_bad_dir)/$(1)/peqt_tap_arbiter.sv; \
+  if cmp -s $(ECO_SOURCE)/rtl/peqt_tap_arbiter.sv $(eco_bad_dir)/$(1)/peqt_tap_arbiter.sv; then \
+    echo "eco: no line found to edit for $(1)"; exit 1; \
+  fi; \
+  { $(call eco_arbiter_run,$(eco_bad_dir)/$(1)/peqt_tap_arbiter.sv,$(eco_bad_dir)/$(1)); } > $(eco_bad_dir)/$(1).log; \
+  if [ $$status -eq 0 ]; then \
+    cat $(eco_bad_dir)/$(1).log; echo "eco: the arbiter bench passed the $(1) arbiter"; exit 1; \
+  fi; \
+  if ! grep -q '$(3)' $(eco_bad_dir)/$(1)/seed*.log; then \
+    cat $(eco_bad_dir)/$(1).log; echo "eco: the $(1) arbiter failed for another reason"; exit 1; \
+  fi; \
+  echo "eco: the $(1) arbiter is refused, as it must be"
+
+eco-rtl-bad: eco-source
+	@$(call eco_bad_variant,wait-one,s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/,granted in its cycle 2$(eco_comma) not its third)
+	@$(call eco_bad_variant,no-stall,/assign writeback_grants/$(eco_comma)/;/s/^ *& ~tap_priorities;/ ;/,write-back not stalled)
