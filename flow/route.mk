@@ -119,6 +119,29 @@ clock-report-bad: $(FLOW_DIR)/12_final.def
 	@echo "clock: a tap channel leaf over four sinks is refused, as it must be"
 
 # ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+# The worst setup paths at the slow corner and hold paths at the fast one,
+# by class, on the open extractor and timer that sign-off uses, one corner
+# a session
+PATHS_COUNT ?= 20
+path_pairs  := func.slow func.fast shift.slow shift.fast
+
+$(foreach pair,$(path_pairs),$(FLOW_DIR)/checks/paths/$(pair).txt): $(FLOW_DIR)/checks/paths/%.txt: \
+    $(FLOW_DIR)/12_final.def scripts/path_report.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_SETTINGS)
+	@mkdir -p $(@D)
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTINGS) PATHS_MODE=$(word 1,$(subst ., ,$*)) \
+	  PATHS_CORNER=$(word 2,$(subst ., ,$*)) PATHS_COUNT=$(PATHS_COUNT) PATHS_DEF=$< PATHS_OUT=$@.new \
+	  openroad -threads 2 -no_splash -exit scripts/path_report.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '3,4p' $@ | cut -c1-120
+
+.PHONY: path-report
+path-report: $(foreach pair,$(path_pairs),$(FLOW_DIR)/checks/paths/$(pair).txt)
+
+# ----------------------------------------------------------------------------
 # GDS and picture
 # ----------------------------------------------------------------------------
 
@@ -174,8 +197,8 @@ VIEWS_KEEP_LAYOUT ?= 0
 
 # The content of the final files, rewritten only when it changes
 $(VIEWS_DIR)/stamps/layout.sha: $(if $(filter 1,$(VIEWS_KEEP_LAYOUT)),,$(VIEWS_LAYOUT)) FLOW_FORCE
-	@mkdir -p $(@D)
 	@for file in $(VIEWS_LAYOUT); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@mkdir -p $(@D)
 	@sha256sum $(VIEWS_LAYOUT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
