@@ -542,7 +542,7 @@ set ::clock_tree_built 1
 read_route_constraints
 
 add_sram_hold_margin
-estimate_parasitics -placement
+time_at_signoff_corners placement
 report_scenes "after the tree"
 
 repair_timing -setup -setup_margin $route_setup_margin
@@ -551,7 +551,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+time_at_signoff_corners placement
 report_scenes "after repair"
 report_clock_latency -scenes func_slow
 report_clock_latency -scenes func_fast

@@ -48,19 +48,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # Routed timing
 # ============================================================================
 
-# The timer takes the extracted wires through a SPEF file
-proc extract_routed {} {
-  global flow_dir extraction_rules
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $flow_dir/11_droute.spef
-  read_spef $flow_dir/11_droute.spef
-}
-
+# Each scene is timed on the extracted wires at its sign-off corner. The
+# repair rounds run only while some scene misses.
 define_process_corner -ext_model_index 0 X
-extract_routed
+time_at_signoff_corners extraction
 report_scenes "after detailed route"
 run_hook droute_timing
-extract_routed
+time_at_signoff_corners extraction
+file copy -force $flow_dir/parasitics/extraction.spef $flow_dir/11_droute.spef
 report_scenes "after routed repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

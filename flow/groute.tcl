@@ -71,7 +71,7 @@ check_placement -verbose
 file delete -force $flow_dir/10_groute.congestion
 global_route -allow_congestion -verbose -congestion_iterations $groute_iterations \
   -congestion_report_file $flow_dir/10_groute.congestion
-estimate_parasitics -global_routing
+time_at_signoff_corners global_routing
 report_scenes "at global route"
 
 # ============================================================================
@@ -115,7 +115,7 @@ global_route -end_incremental
 repair_antennas $diode_master -ratio_margin $antenna_margin
 check_antennas -report_file $flow_dir/10_groute.antenna
 
-estimate_parasitics -global_routing
+time_at_signoff_corners global_routing
 report_scenes "after repair"
 
 save_stage 10_groute

@@ -14,14 +14,11 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 # Libraries are read with no corner, and each scene picks its own.
 proc open_route_stage {name} {
   global flow_dir tech_lef cell_lef macro_lefs rc_settings dont_use_cells route_scenes
-  global slow_cell_lib slow_macro_libs fast_cell_lib fast_macro_libs func_sdc shift_sdc
 
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs { read_lef $lef }
-  set libraries [dict create \
-    slow [concat $slow_cell_lib $slow_macro_libs] \
-    fast [concat $fast_cell_lib $fast_macro_libs]]
+  set libraries [corner_libraries]
   foreach lib [concat {*}[dict values $libraries]] { read_liberty $lib }
 
   read_db $flow_dir/$name.odb
@@ -33,6 +30,77 @@ proc open_route_stage {name} {
   read_route_constraints
   source $rc_settings
   set_dont_use $dont_use_cells
+}
+
+proc corner_libraries {} {
+  global slow_cell_lib slow_macro_libs fast_cell_lib fast_macro_libs
+  dict create slow [concat $slow_cell_lib $slow_macro_libs] fast [concat $fast_cell_lib $fast_macro_libs]
+}
+
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, both taken from one nominal extraction by scaling every
+# capacitance. Each scene is timed the same way here, on a SPEF file of the
+# estimate or extraction whose capacitance unit carries its corner's factor.
+# Nets that a repair changes later are estimated again at nominal.
+proc time_at_signoff_corners {source} {
+  global flow_dir route_scenes corner_capacitance extraction_rules
+  set folder $flow_dir/parasitics
+  file mkdir $folder
+  switch -- $source {
+    placement - global_routing {
+      estimate_parasitics -$source -spef_file $folder/$source.spef
+      set nominal [lindex $route_scenes 0]
+      set nominal $folder/${source}_$nominal.spef
+    }
+    extraction {
+      extract_parasitics -ext_model_file $extraction_rules
+      set nominal $folder/$source.spef
+      write_spef $nominal
+    }
+    default { error "time_at_signoff_corners: unknown source '$source'" }
+  }
+
+  set libraries [corner_libraries]
+  foreach {scene mode corner} $route_scenes {
+    set scaled $folder/$source.$corner.spef
+    if {![info exists written($corner)]} {
+      scale_capacitance $nominal $scaled [dict get $corner_capacitance $corner]
+      read_spef -name $corner $scaled
+      set written($corner) 1
+    }
+    define_scene $scene -mode $mode -liberty [dict get $libraries $corner] -spef $corner
+  }
+  set_mode func
+
+  # Port budgets take their reference register from the arrivals, so the
+  # constraints are read again on the new parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_route_constraints
+    add_sram_hold_margin
+  }
+}
+
+# Copies a SPEF file with its capacitance unit multiplied by the factor
+proc scale_capacitance {from to factor} {
+  set input  [open $from]
+  set output [open $to.new w]
+  fconfigure $input  -buffersize 4194304
+  fconfigure $output -buffersize 4194304
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line - value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$scaled} {
+    file delete $to.new
+    error "scale_capacitance: no capacitance unit in $from"
+  }
+  file rename -force $to.new $to
 }
 
 # The SDC takes its port budgets from the clock arrivals, so it is read
@@ -80,6 +148,15 @@ proc report_scenes {title} {
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
+}
+
+# Whether every scene meets setup and hold
+proc route_timing_met {} {
+  global route_scenes
+  foreach {scene mode corner} $route_scenes {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { return 0 }
+  }
+  return 1
 }
 
 # Floorplan regions from the file that the floorplan writes

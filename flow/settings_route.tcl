@@ -65,11 +65,16 @@ set clock_register_delay     0.60
 # Repair after the clock tree
 # ============================================================================
 
-# Setup is repaired to a margin over the placement's, as the router's
-# extraction read 0.16 ns better than sign-off's on the worst path. Hold
-# has a margin everywhere, and a larger one into the SRAMs, which is given
-# as hold uncertainty on their clock pins over that of the constraints.
-set route_setup_margin       0.20
+# Every repair from the tree on sees sign-off's corners: the capacitance
+# of the nominal estimate or extraction is scaled by these factors at the
+# slow and fast corners, as sign-off scales its own extraction.
+set corner_capacitance       {slow 1.12 fast 0.88}
+
+# Setup is repaired to a small margin, which covers the nets that a repair
+# changes and the estimate then times at nominal. Hold has a margin
+# everywhere, and a larger one into the SRAMs, which is given as hold
+# uncertainty on their clock pins over that of the constraints.
+set route_setup_margin       0.05
 set hold_margin              0.05
 set sram_hold_margin         0.10
 set hold_uncertainty         0.05
