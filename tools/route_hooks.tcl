@@ -5,11 +5,18 @@
 # Hooks are sourced inside a proc, so the flow's variables are read with ::
 switch -- $::flow_stage {
   droute_timing {
-    # Setup, hold and limits on extracted wires. Each round is routed
-    # again, and a round that loses is undone.
-    repair_routed_timing -rounds $::routed_repair_rounds -setup_margin $::route_setup_margin -hold_margin $::hold_margin \
-      -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer] \
-      -extract_args [list -ext_model_file $::extraction_rules]
+    # Repair on the parasitics of sign-off's corners, which the stage has
+    # read for each scene. A round places and routes only what the repair
+    # changed, and the stage extracts and scales again after it.
+    for {set round 1} {$round <= $::routed_repair_rounds && ![route_timing_met]} {incr round} {
+      follow_edits
+      repair_timing -setup -setup_margin $::route_setup_margin
+      repair_timing -hold -hold_margin $::hold_margin
+      follow_edits -detailed -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer] \
+        -extract_args [list -ext_model_file $::extraction_rules]
+      time_at_signoff_corners extraction
+      report_scenes "after routed repair round $round"
+    }
   }
   default {
     set_effort normal
