@@ -127,6 +127,61 @@ dict for {clock entries} $latencies {
 puts "==========  ================  =======  ========  ========  ========  ========"
 
 # ============================================================================
+# Insertion by branch
+# ============================================================================
+
+# A register's branch is the clock gate nearest above it, or the free tree.
+# The buffers between that point and the register are its depth.
+proc branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set depth 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq "NULL"} { return [list free $depth] }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      return [list [regsub {\.u_cell$} [string map {\\ {}} [$cell getName]] {}] $depth]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [list free $depth] }
+    set net [$input getNet]
+    incr depth
+  }
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_name [get_property $pin clocks]] ne $clock_root_port} continue
+  lassign [branch_of $inst] branch depth
+  dict lappend branches [list [region_of $inst] $branch] [list [latency [$inst getName]/CLK] $depth]
+}
+
+puts ""
+puts "Register clock latency of $clock_root_port by region and branch (ns), with the buffers from the branch:"
+puts ""
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
+puts "Region            Branch                                      Sinks    Least     Mean      Most      Spread    Depth"
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
+foreach key [lsort [dict keys $branches]] {
+  lassign $key region branch
+  set entries [dict get $branches $key]
+  set values [lmap entry $entries { lindex $entry 0 }]
+  set depths [lmap entry $entries { lindex $entry 1 }]
+  set least [tcl::mathfunc::min {*}$values]
+  set most  [tcl::mathfunc::max {*}$values]
+  puts [format "%-16s  %-42s  %7d  %8.3f  %8.3f  %8.3f  %8.3f  %2d..%-2d" $region $branch [llength $values] \
+    $least [mean $values] $most [expr {$most - $least}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+}
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
+
+# ============================================================================
 # Leaves
 # ============================================================================
 

@@ -102,6 +102,7 @@ proc latencies {end check} {
       if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line - time]} {
         if {$edge eq "" || $side eq "last"} { set edge $time }
       } elseif {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+\S+/(CLK|A_CLK|B_CLK)\s+\(} $line - time]} {
+        if {$edge eq ""} { set edge 0.0 }
         if {$clock_pin eq "" || $side eq "last"} { set clock_pin [expr {$time - $edge}] }
         if {$side eq "first"} break
       }
