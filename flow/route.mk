@@ -4,7 +4,7 @@
 
 ROUTE_SETTINGS ?= flow/settings_route.tcl
 ROUTE_HOOK     ?= tools/route_hooks.tcl
-ROUTE_COMMON   := flow/route_open.tcl flow/open.tcl tools/flow.mk $(ROUTE_HOOK)
+ROUTE_COMMON   := flow/route_open.tcl flow/extract.tcl flow/open.tcl tools/flow.mk $(ROUTE_HOOK)
 
 # A Python with the klayout module, for the GDS and its picture
 PYTHON_EXE ?= python3
