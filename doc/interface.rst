@@ -192,10 +192,11 @@ a core reset, every slot holds unit taps (tap 7 is ``0x0000_4000`` and the
 others are zero). Unit taps can also be written into one slot by the
 SLOT_CLEAR register.
 
-Write-back of a result and its beats on the result port move together: the
-store writes beat *k* when the beat is loaded into the result port's output
-register. While a result is being written, AHB tap reads of any slot in the
-same tap bank (slot mod 4) wait until its last word is written.
+Write-back of a result and its beats on the result port move together. The
+store writes word *k* when beat *k* is loaded into the result port's output
+register, and also in every cycle in which beat *k* waits there for room. An
+AHB tap read of any slot in the same tap bank (slot mod 4) as a result being
+written waits for write-back, as given in section 7.
 
 5 AHB-Lite slave and registers
 ==============================
@@ -209,7 +210,7 @@ IDLE and BUSY transfers get a zero-wait OKAY. Fabric registers (section 5.2)
 answer with zero wait states. Core registers and tap reads pass through a
 handshake to the core domain, and ``ahb_hreadyout`` stays low until the core
 has answered, typically 6 to 10 ``hclk`` cycles, plus any wait for the tap
-bank.
+bank (section 7).
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` high
 with ``ahb_hreadyout`` low, then both high. The causes of ERROR are listed
@@ -272,9 +273,10 @@ pass through the core, so they too end with ERROR while the core is seen in
 reset. Errors that the address alone decides start in the first data-phase
 cycle, without a core access.
 
-After ``hresetn`` is released, the first transfer is served normally. A core
-access waiting in the core when ``hresetn`` fell is completed in the core, and
-its acknowledge is discarded.
+After ``hresetn`` is released, transfers are served normally from the third
+``hclk`` rising edge on (section 7.8). A core access waiting in the core when
+``hresetn`` fell is completed in the core and its acknowledge is discarded.
+The first core access after the release waits until it has completed.
 
 5.4 Configuration
 -----------------
@@ -324,11 +326,17 @@ below.
 ==============================================  ============================================================
 Requests that meet                              Outcome
 ==============================================  ============================================================
-AHB tap read and write-back on one tap bank     The read waits until the 12th word is written, and then
-                                                returns the stored taps, which are the new ones if the slot
-                                                is the one being written.
-AHB tap read and the compounding read of        The compounding read goes first. The AHB read returns the
-previous taps on one bank                       stored taps.
+AHB tap read and write-back on one tap bank     In the base revision the read waits until the 12th word
+                                                is accepted, and returns the new taps if the slot is the
+                                                one being written. In the ECO revision it waits two
+                                                cycles, takes the bank for one cycle and returns new or
+                                                old taps word by word (section 7.4).
+AHB tap read and the compounding read of        The compounding read goes first, for at most 12 cycles.
+previous taps on one bank                       The AHB read returns the stored taps (section 7.5).
+AHB tap read and SLOT_CLEAR                     They never meet, since the core end runs one access at a
+                                                time.
+AHB tap read and tap initialization             The read waits until initialization ends and returns unit
+                                                taps (section 7.7).
 SLOT_CLEAR and write-back of the same slot      The clear waits for the write-back and then sets unit taps.
 SLOT_CLEAR and a burst of the same slot still   The burst compounds on the taps read at its compounding
 in training                                     step: the old ones if the clear came later.
@@ -339,3 +347,371 @@ Capture and training on the burst buffers       Separate buffers. A buffer is fr
 Events in adjacent core cycles                  Each sets its flag; counters count each one.
 Event and EVENT_CLEAR in one cycle              The flag stays set.
 ==============================================  ============================================================
+
+7 Tap bank access
+=================
+
+The tap store keeps slot *s* in tap bank *s* mod 4. Each bank is a
+single-port SRAM behind pin registers and takes one access a cycle. The tap
+arbiter gives each bank to at most one user a cycle. The block ships in
+a base revision and an ECO revision, which differ only in how an AHB tap read
+meets write-back. The ECO revision's rule is given in the specification
+(section 12). Both revisions return the same ID value, so a testbench must be
+told which one it checks.
+
+7.1 Users of a bank
+-------------------
+
+The users of a bank are listed below in the order of the base revision's
+priority.
+
+=====  ================================  ===============================================================
+Order  User                              Claim on the bank
+=====  ================================  ===============================================================
+1      Initialization after core reset   All four banks, for 480 cycles after the release
+2      Compounding's previous-tap read   12 consecutive cycles, one word of the slot in each
+3      Write-back                        From the first cycle in which word 0 is offered until word 11
+                                         is accepted, the cycles between words included
+4      Slot clear                        12 cycles, started over when write-back takes the bank
+5      AHB tap read                      One cycle
+=====  ================================  ===============================================================
+
+Compounding finishes the write-back of one result before it starts the
+previous-tap read of the next, so these two never claim a bank in the same
+cycle. The core end runs one access at a time, so an AHB tap read never meets
+a slot clear. In the ECO revision an AHB tap read can take write-back's place
+for one cycle (section 7.4).
+
+7.2 Signals
+-----------
+
+The cycle tables of this section show the signals below. All are in the
+``core_clk`` domain and lie under ``u_tapstore``.
+
+========  ===================================  ===============================================================
+Column    Signal                               Meaning
+========  ===================================  ===============================================================
+Valid     ``tap_read_valid``                   AHB tap read requested by the core registers
+Request   ``u_arbiter.tap_request``            ``tap_read_valid`` while the read is not yet granted
+Wait      ``u_arbiter.tap_wait``               ECO revision only. Refused cycles under a write-back hold,
+                                               0 to 2.
+Grant     ``tap_grant``                        The read has the bank in this cycle
+Offered   ``writeback_valid``                  Compounding offers a write-back word
+Ready     ``writeback_ready``                  The offered word is accepted when this is high
+Load      ``writeback_accept``                 The result port's output register loads the word
+Pins      ``g_bank[b].pin_enable``,            Pin registers of the bank. "read T" is enable high with write
+          ``pin_write``, ``pin_address``       low, "write Wk" is enable and write high, "\-" is enable low.
+Done      ``tap_read_done``                    ``tap_read_data`` holds the tap
+========  ===================================  ===============================================================
+
+T is the read's word address, 12 (*s* div 4) + *t* div 2 for tap *t* of
+slot *s*, and W\ *k* is word *k* of the slot being written. Cycles are
+``core_clk`` cycles.
+
+7.3 Access timing
+-----------------
+
+A read that finds its bank free is granted in the cycle in which
+``tap_read_valid`` rises. Its pin registers are set in the next cycle and the
+bank reads at the end of that cycle. The timing of a read granted in cycle
+*g* is listed below.
+
+=====  =====  =======  =====  ========  ====  ==========================================================
+Cycle  Valid  Request  Grant  Pins      Done  Event
+=====  =====  =======  =====  ========  ====  ==========================================================
+g      1      1        1      \-        0     Read granted
+g+1    1      0        0      read T    0     Bank read at the end of the cycle
+g+3    1      0        0      \-        0     Word in the bank's read data register
+g+4    1      0        0      \-        1     Tap in ``tap_read_data``
+g+5    0      0        0      \-        0     Read ends
+=====  =====  =======  =====  ========  ====  ==========================================================
+
+A write-back word that is offered and granted in cycle *c* is written at the
+end of cycle *c* + 1, so it counts as written from cycle *c* + 2 on. The read
+and the write never share the single port. A read granted in cycle *g*
+therefore returns the new word *k* exactly when word *k* was offered and
+granted to write-back in a cycle before *g*.
+
+7.4 Write-back
+--------------
+
+At one lane, compounding offers word *k* + 1 of a result 69 cycles after word
+*k* is accepted (workload and ahb runs of the bench). A result thus holds its
+bank for 760 cycles when the result port always has room. A word offered
+while the result port still holds the previous beat (``result_valid`` high,
+``result_ready`` low) sees ``writeback_ready`` low. It is written in every
+such cycle and once more in the cycle in which it is accepted, always with the
+same data. The array therefore holds the new word from the end of the cycle
+after the first of these writes.
+
+7.4.1 Base revision
+~~~~~~~~~~~~~~~~~~~
+
+A read whose bank is held by write-back is refused until the hold ends, and it
+is granted in the cycle after word 11 is accepted. Word 11 is accepted 759 +
+*S* cycles after word 0 is first offered, where *S* is the number of cycles in
+which a word of the result is offered and not accepted. A read that arrives in
+the first cycle of write-back is thus granted 760 + *S* cycles later. *S*
+depends only on ``result_ready``, so the wait has no bound of its own, and the
+AHB-Lite bus is held for all of it.
+
+In the case below a read arrives in cycle 5, between words 0 and 1, and the
+result port always has room.
+
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+Cycle  Request  Grant  Offered  Ready  Load  Pins        Done  Event
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+0      0        0      1        1      1     \-          0     Word 0 offered and accepted
+1      0        0      0        1      0     write W0    0     Hold between words begins
+5      1        0      0        1      0     \-          0     Read arrives and is refused
+69     1        0      1        1      1     \-          0     Word 1 accepted
+70     1        0      0        1      0     write W1    0
+759    1        0      1        1      1     \-          0     Word 11 accepted, hold ends
+760    1        1      0        1      0     write W11   0     Read granted
+761    0        0      0        1      0     read T      0
+764    0        0      0        1      0     \-          1     Tap returned
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+
+In the case below the sink holds ``result_ready`` low from cycle 691 to cycle
+763, so beat 10 stays in the result port and word 11 waits five cycles
+(*S* = 5).
+
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+Cycle  Request  Grant  Offered  Ready  Load  Pins        Done  Event
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+690    1        0      1        1      1     \-          0     Word 10 accepted
+691    1        0      0        0      0     write W10   0     Beat 10 held in the result port
+759    1        0      1        0      0     \-          0     Word 11 offered, not accepted
+760    1        0      1        0      0     write W11   0     Word 11 written, and again each cycle
+764    1        0      1        1      1     write W11   0     Word 11 accepted
+765    1        1      0        1      0     write W11   0     Read granted
+766    0        0      0        1      0     read T      0
+769    0        0      0        1      0     \-          1     Tap returned
+=====  =======  =====  =======  =====  ====  ==========  ====  ============================================
+
+7.4.2 ECO revision
+~~~~~~~~~~~~~~~~~~
+
+A read whose bank is held by write-back is refused in its first two cycles
+(Wait 0 and 1) and granted in the third (Wait 2). In that cycle
+``writeback_ready`` is low, so write-back does not advance its word and the
+result port loads nothing. The result port still presents the beat it holds
+and hands it over if ``result_ready`` is high. The bank's pin registers take
+the read's enable and address without a write, and the clock gate of the
+bank's write data register stays closed, so that register keeps its value.
+Write-back goes on in the next cycle. A read whose hold ends before its third
+cycle is granted in the first cycle without the hold, as in the base revision.
+
+In the first case below the read arrives in cycle 5 and the granted cycle
+falls between words, so write-back loses nothing. Word 1 is offered and
+accepted in cycle 69, as in the base revision.
+
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+Cycle  Request  Wait  Grant  Offered  Ready  Load  Pins        Done  Event
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+5      1        0     0      0        1      0     \-          0     Read arrives and is refused
+6      1        1     0      0        1      0     \-          0     Refused
+7      1        2     1      0        0      0     \-          0     Read granted, write-back stalled
+8      0        0     0      0        1      0     read T      0
+11     0        0     0      0        1      0     \-          1     Tap returned
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+
+In the second case the granted cycle is the first cycle in which word 1 is
+offered, and the result port has room. Word 1 is accepted one cycle later,
+and every later word moves one cycle later too (word 2 is offered in cycle
+139). A read of W1 returns the old word.
+
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+Cycle  Request  Wait  Grant  Offered  Ready  Load  Pins        Done  Event
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+67     1        0     0      0        1      0     \-          0     Read arrives and is refused
+68     1        1     0      0        1      0     \-          0     Refused
+69     1        2     1      1        0      0     \-          0     Read granted, word 1 not accepted
+70     0        0     0      1        1      1     read T      0     Word 1 accepted
+71     0        0     0      0        1      0     write W1    0     Word 1 written
+73     0        0     0      0        1      0     \-          1     Tap returned
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+
+In the third case the sink holds ``result_ready`` low from cycle 0 to cycle
+89, so beat 0 stays in the result port and word 1 waits from cycle 69 on. The
+granted cycle falls in that wait, and write-back writes word 1 again right
+after it. Word 1 was first written at the end of cycle 70, so a read of W1
+returns the new word.
+
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+Cycle  Request  Wait  Grant  Offered  Ready  Load  Pins        Done  Event
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+69     0        0     0      1        0      0     \-          0     Word 1 offered, not accepted
+70     0        0     0      1        0      0     write W1    0     Word 1 written, and again each cycle
+71     1        0     0      1        0      0     write W1    0     Read arrives and is refused
+72     1        1     0      1        0      0     write W1    0     Refused
+73     1        2     1      1        0      0     write W1    0     Read granted
+74     0        0     0      1        0      0     read T      0
+75     0        0     0      1        0      0     write W1    0     Word 1 written again
+77     0        0     0      1        0      0     \-          1     Tap returned
+90     0        0     0      1        1      1     write W1    0     Word 1 accepted
+=====  =======  ====  =====  =======  =====  ====  ==========  ====  ======================================
+
+7.4.3 Taps returned
+~~~~~~~~~~~~~~~~~~~
+
+Each tap read returns one whole tap from one word, either as it was before
+the result or as the result wrote it. For a read of a slot that write-back is
+writing, the word that the read returns is given below. Old means the slot's
+taps before this result. A read of another slot in the same bank returns its
+stored taps in both revisions.
+
+========  ==============================================================  ======
+Revision  Word of the read                                                Returns
+========  ==============================================================  ======
+Base      Any word, read granted before word 0 is first offered           Old
+Base      Any word, read granted after word 11 is accepted                New
+ECO       A word already accepted                                         New
+ECO       The word being offered, first offered before the granted cycle  New
+ECO       The word being offered, first offered in the granted cycle      Old
+ECO       A word not yet offered                                          Old
+========  ==============================================================  ======
+
+In the base revision a read of the slot is never granted while its result is
+being written, so every read granted after word 11 is accepted returns the
+new taps. In the ECO revision, reads of one slot during its write-back can
+return old taps for some words and new taps for others.
+
+7.4.4 Reads back to back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new read in the ECO revision counts from 0 again, so write-back keeps
+the bank for at least the two refused cycles between two granted reads. At
+the tap store's own ports the closest two reads are granted eight cycles
+apart, as listed below for a write-back in its hold between words. Through
+the access handshake, tap reads in the bench's ahb run start 16 to 18 cycles
+apart.
+
+=====  =====  =======  ====  =====  ========  ====  ===========================================================
+Cycle  Valid  Request  Wait  Grant  Pins      Done  Event
+=====  =====  =======  ====  =====  ========  ====  ===========================================================
+5      1      1        0     0      \-        0     First read arrives and is refused
+7      1      1        2     1      \-        0     First read granted
+8      1      0        0     0      read T    0
+11     1      0        0     0      \-        1     First tap returned
+12     0      0        0     0      \-        0     First read ends
+13     1      1        0     0      \-        0     Second read arrives and is refused
+14     1      1        1     0      \-        0     Refused
+15     1      1        2     1      \-        0     Second read granted
+16     1      0        0     0      read T    0
+19     1      0        0     0      \-        1     Second tap returned
+=====  =====  =======  ====  =====  ========  ====  ===========================================================
+
+Write-back has the bank in cycles 8 to 14 between the two reads.
+
+7.5 Compounding's previous-tap read
+-----------------------------------
+
+Compounding reads the 12 words of a slot in 12 consecutive cycles and always
+has the bank first. A tap read that meets it is refused and granted in the
+cycle after compounding's last word, with the same timing in both revisions.
+It returns the stored taps. In the case below compounding reads from cycle 2
+to cycle 13.
+
+=====  =======  =====  ==============  ========  ====  ==========================================================
+Cycle  Request  Grant  Compounding     Pins      Done  Event
+=====  =======  =====  ==============  ========  ====  ==========================================================
+2      0        0      word 0          \-        0     Compounding starts
+5      1        0      word 3          read C2   0     Read arrives and is refused
+13     1        0      word 11         read C10  0     Compounding's last word
+14     1        1      \-              read C11  0     Read granted
+15     0        0      \-              read T    0
+18     0        0      \-              \-        1     Tap returned
+=====  =======  =====  ==============  ========  ====  ==========================================================
+
+C\ *k* is word *k* of the slot that compounding reads. Because compounding
+never claims a bank while write-back holds it (section 7.1), the ECO rule's
+exception for compounding is reached only at the tap store's own ports. There
+a read that has been refused twice under a write-back hold keeps Wait at 2
+while compounding has the bank, and it is granted ahead of write-back in the
+first cycle without compounding, as listed below.
+
+=====  =======  ====  =====  ==============  ======================================================
+Cycle  Request  Wait  Grant  Compounding     Event
+=====  =======  ====  =====  ==============  ======================================================
+r      1        0     0      \-              Read arrives under a write-back hold and is refused
+r+1    1        1     0      \-              Refused
+r+2    1        2     0      word 0          Compounding has the bank
+r+13   1        2     0      word 11         Compounding's last word
+r+14   1        2     1      \-              Read granted, write-back stalled
+=====  =======  ====  =====  ==============  ======================================================
+
+7.6 Slot clear
+--------------
+
+A slot clear writes the 12 words of its slot in 12 cycles. It waits while
+write-back holds its bank and starts over from word 0 when write-back takes
+the bank during the clear. The ECO revision does not change this. An AHB tap
+read never meets a slot clear, because the core end starts neither while the
+other is under way.
+
+7.7 Initialization
+------------------
+
+After ``core_rst_n`` rises, the tap store leaves reset on the second
+``core_clk`` edge, and cycle 0 below is the cycle after that edge.
+Initialization then writes all four banks in every cycle up to cycle 479. A
+tap read that the core takes during initialization is granted in cycle 480,
+482 ``core_clk`` edges after ``core_rst_n`` rises, and returns unit taps. The
+two revisions behave alike, since ``tap_wait`` is 0 after reset and no
+write-back runs. The timing is listed below.
+
+=====  =============  =======  =====  ============  ====  ==============================================
+Cycle  ``init_busy``  Request  Grant  Pins          Done  Event
+=====  =============  =======  =====  ============  ====  ==============================================
+0      1              0        0      \-            0     Initialization starts at word 0 of every bank
+479    1              1        0      write 478     0     Last initialization cycle
+480    0              1        1      write 479     0     Read granted
+481    0              0        0      read T        0
+484    0              0        0      \-            1     Unit tap returned
+=====  =============  =======  =====  ============  ====  ==============================================
+
+7.8 Resets
+----------
+
+A reset of either domain can fall while an AHB tap read waits. The outcomes
+are listed below. They are the same in both revisions, except for how long an
+abandoned read still runs after a fabric reset.
+
+===============  ==================================  ==================================  ==================================
+Reset alone      AHB master                          Tap store                           Restart
+===============  ==================================  ==================================  ==================================
+``core_rst_n``   The transfer ends with ERROR once   Reset at once. The read,            The tap store initializes for 480
+                 the fabric end sees the core in     ``tap_wait``, write-back's word     cycles. The core end takes no
+                 reset (section 5.3).                count and the result port are       request until it has seen the
+                 ``ahb_hrdata`` is zero.             cleared. A slot that write-back     fabric's request low. The fabric
+                                                     was writing keeps its partly        end answers core accesses with
+                                                     written words until initialization  ERROR until it sees the core out
+                                                     rewrites it.                        of reset.
+``hresetn``      The transfer is abandoned at once,  Not reset. The read goes on and is  The fabric end is idle and counts
+                 with ``ahb_hreadyout`` high and     granted by its revision's rule.     the acknowledge as high until it
+                 OKAY.                               Its tap and its acknowledge are     has seen it low. The core end goes
+                                                     discarded.                          idle after the abandoned read. The
+                                                                                         first core access after the
+                                                                                         release waits for it, which in the
+                                                                                         base revision can take up to 760 +
+                                                                                         *S* cycles and in the ECO revision
+                                                                                         a few cycles.
+===============  ==================================  ==================================  ==================================
+
+The first transfers after a reset are served as listed below.
+
+===============  ==============================================  ===================================================
+Reset released   Address phase                                   Outcome
+===============  ==============================================  ===================================================
+``core_rst_n``   In the first ``hclk`` cycle after the release   ERROR (section 5.3)
+``core_rst_n``   Once the core is seen out of reset              Served. A tap read waits for initialization
+                                                                 (section 7.7).
+``hresetn``      On the first or second ``hclk`` rising edge     Not taken, because the slave's own reset is still
+                 after the release                               asserted. Zero-wait OKAY with ``ahb_hrdata`` zero,
+                                                                 and nothing is read or written.
+``hresetn``      From the third ``hclk`` rising edge on          Served normally
+===============  ==============================================  ===================================================
+
+The master must therefore keep ``ahb_htrans`` at IDLE for two ``hclk`` cycles
+after ``hresetn`` rises.
