@@ -443,13 +443,119 @@ of 3,177,000 um2 within 100 um2 (the outline frozen in section 13).
 12 Functional change provision
 ==============================
 
-The tap arbiter is its own module. Write-back holds a tap bank for a modem's
-12 words and AHB tap reads of that bank wait. A later revision lets an AHB tap
-read that has waited two core cycles while write-back holds its bank take the
-bank on the next cycle and stall write-back for that cycle. Compounding reads
-keep their priority. The region around the arbiter keeps room for about 60
-gates and two flops, a clock leaf with spare fanout and a chain segment to
-splice into.
+The tap arbiter is its own module, so that one functional change can be made
+on the routed layout. The block ships in two revisions. The base revision is
+the RTL frozen in section 13. In it, write-back holds a tap bank while it
+writes a modem's 12 words (``writeback_hold``, which is
+``writeback_word != 0``, together with ``writeback_valid``), and an AHB tap
+read of that bank waits until write-back lets go. Compounding's previous-tap
+read always has the bank first, a slot clear comes before an AHB tap read,
+and initialization after a core reset holds all four banks. The ECO revision
+bounds the AHB tap read's wait and changes nothing else. What both revisions
+show at the ports is given in the interface document (section 7).
+
+12.1 Rule
+---------
+
+In the ECO revision, an AHB tap read that has waited two core cycles while
+write-back holds its bank takes the bank on the next cycle, and write-back
+stalls for exactly that cycle. The wait counts only while write-back holds
+the requested bank, so compounding reads keep their priority and need no
+stall path. The arbiter gains the inputs ``clk`` and ``rst_n``, the latter
+being the tap store's own reset, and the logic below. Everything else is as in
+the base revision.
+
+::
+
+    tap_held       = |(tap_requests & writeback_claims);
+    tap_priority   = (tap_wait == 2) & ~init_busy
+                   & |(tap_requests & writeback_claims & ~previous_requests);
+    tap_priorities = {4{tap_priority}} & tap_requests;
+
+    writeback_grants = writeback_target & ~previous_requests & {4{~init_busy}}
+                     & ~tap_priorities;
+    tap_grants       = (tap_requests & ~previous_requests & ~writeback_claims
+                        & ~clear_requests & {4{~init_busy}})
+                     | tap_priorities;
+
+    // tap_wait: 2 bits, asynchronous reset to 0 by rst_n
+    if (!tap_request || tap_grant)       tap_wait <= 0;
+    else if (tap_held && tap_wait != 2)  tap_wait <= tap_wait + 1;
+
+At most one bit of ``tap_priorities`` is set. ``select_writeback``,
+``bank_write``, ``bank_enable``, ``writeback_grant`` and ``tap_grant`` are
+formed from these as in the base revision, and the clear's outputs do not
+change.
+
+A read that arrives while write-back holds its bank is therefore refused in
+its first two cycles (``tap_wait`` 0, then 1) and granted in the third
+(``tap_wait`` 2). If compounding's previous-tap read wants the bank in that
+cycle, the read keeps waiting with ``tap_wait`` at 2. It is then granted in
+the first cycle in which compounding does not want the bank, ahead of
+write-back if write-back still holds it. In the granted cycle
+``writeback_grant`` is low, so ``writeback_ready`` is low, write-back does
+not advance its word and the result port loads nothing. The bank's pin
+registers take the read's enable and address with no write, and the bank's
+data-in clock gate is not enabled. A new read counts from 0 again, so
+write-back has at least two cycles between two forced reads. Because
+compounding finishes a write-back before it starts the next previous-tap
+read, the exception for compounding is reached only at the tap store's own
+ports.
+
+At the arbiter's ports the change is purely additive, which is how it is
+built on the routed layout. With ``P`` the four bits of ``tap_priorities``
+and ``P_any`` their OR, the outputs of the ECO revision are listed below.
+
+==========================================  ========================================
+Output                                      ECO revision
+==========================================  ========================================
+``bank_enable``                             ``bank_enable | P``
+``bank_write``                              ``bank_write & ~P``
+``select_writeback``                        ``select_writeback & ~P``
+``select_tap``                              ``select_tap | P``
+``writeback_grant``                         ``writeback_grant & ~P_any``
+``tap_grant``                               ``tap_grant | P_any``
+``select_previous``, ``select_clear``,      As in the base revision
+``clear_grant``, ``clear_preempted``
+==========================================  ========================================
+
+12.2 Room for the change
+------------------------
+
+The change adds about 50 gates and the two flops of ``tap_wait``. The region
+around the arbiter keeps room for about 60 gates and two flops, a clock leaf
+with spare fanout and a chain segment to splice into. Its boxes are given in
+the floorplan document (section 6). Synthesis keeps the arbiter's ports
+whole, so that the net of every port can be found in the routed netlist.
+
+12.3 Building the ECO revision
+------------------------------
+
+The ECO revision's RTL and bench changes are patches in ``eco/``. Make
+applies them to a copy of the sources in the build folder, and synthesizes
+and simulates that copy. ``rtl/``, the base revision's bench and its scripts
+stay as they are, so make rebuilds the base revision's database unchanged.
+
+The ECO revision is not placed and routed anew. A stage of the flow starts
+from the base revision's routed database and adds the changed logic at the
+arbiter's output ports, in the region kept for it. The two flops of
+``tap_wait`` are joined to an existing leaf of the ``core_clk`` tree, to the
+tap store's reset and to an existing ``core_clk`` scan chain. Only the nets
+that the change touches are rerouted. The routed netlist of the ECO revision
+is proved equal to the synthesized RTL of the ECO revision.
+
+The ECO revision has its own sign-off configuration, with the same limits as
+the base revision. It holds the items listed below to the base revision's
+routed layout, and it sets a goal of at most 200 cells added plus moved.
+
+============================  ==============================================================
+Frozen item                   Kept from the base revision's routed layout
+============================  ==============================================================
+Clock tree                    Every buffer of the clock trees, its place and its wiring.
+                              The two new flops load existing leaves.
+Pins                          Every pin, its place and the order of the pins on each edge
+Outline                       Die and core as frozen in section 13
+============================  ==============================================================
 
 13 RTL freeze
 =============
