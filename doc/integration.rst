@@ -161,11 +161,12 @@ The chip must add the items below.
   recovery at the period of their own clock and carry no hold check on them.
   The block's own bound on these pins, one ``core_clk`` period with clock
   latency ignored, is not in the models. In the base revision's run of
-  ``make views`` the slow model's setup values at the smallest transitions
-  are -1.741 ns for ``core_rst_n`` and -0.294 ns for ``hresetn``, which are
-  those of a plain recovery check at the clock period. The release is
-  synchronized inside the block (section 2), so the chip may keep these
-  checks or leave the pins untimed. No further constraint is needed.
+  ``make views`` the slow model's setup values at the smallest transitions,
+  -1.72 ns for ``core_rst_n`` and -0.28 ns for ``hresetn``, are the delay
+  from the pin to the synchronizer and its recovery time less the clock
+  latency there, as in a plain recovery check at the clock period. The
+  release is synchronized inside the block (section 2), so the chip may keep
+  these checks or leave the pins untimed. No further constraint is needed.
 
 6 Pins
 ======
