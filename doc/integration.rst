@@ -224,27 +224,30 @@ otherwise show that the added capacitance is covered by the block's slack.
 8 ECO revision
 ==============
 
-The ECO revision changes the tap arbiter as the specification, section 8
-(Floorplan), describes. An AHB tap read that has waited two core cycles while
-write-back holds its tap bank takes the bank on the next cycle, and
-write-back stalls for that cycle. The change was made on the base's routed
-layout. It differs from the base as listed below.
+The ECO revision changes the tap arbiter by the rule of the specification,
+section 12 (Functional change provision). An AHB tap read that has waited two
+core cycles while write-back holds its tap bank takes the bank on the next
+cycle, and write-back stalls for that cycle. What this changes at the result
+port and the AHB port is given cycle by cycle in the interface document,
+section 7 (Tap bank access). The change is made on the base's routed layout,
+and the revision differs from the base as listed below.
 
 ==========================  ===============================================================================
 Item                        ECO revision against the base
 ==========================  ===============================================================================
-Ports and pins              None. The views check compares every pin of the ECO's final DEF with the
-                            base's, in name, direction, layer, shape and place.
+Ports and pins              None. The views check of ``make views-eco`` compares every pin of the ECO's
+                            final DEF with the base's, in name, direction, layer, shape and place.
 Constraints, port budgets   None
 Registers                   Two flops added, the ``tap_wait`` bits of ``u_tapstore.u_arbiter``, on
                             ``core_clk``
-Scan                        The two flops join one ``core_clk`` chain, which becomes 2 flops longer. The
-                            other chains and every chain's ends are unchanged.
+Scan                        Chain 6 (``core_clk``) holds the two flops and grows from 568 to 570 flops.
+                            Its scan ports and last flop, and every other chain, are as in the base.
 Logic                       About 50 gates in the ECO region of the tap channel
 ==========================  ===============================================================================
 
-The chip's test program must take the longer chain into account. The ECO's
-chain report gives the length of each chain.
+The chain lengths are those of the chain report that the ECO stage writes
+beside its final files. The chip's test program must shift chain 6 two
+cycles longer in the ECO revision.
 
 9 Hand-off views
 ================
