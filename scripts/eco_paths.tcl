@@ -1,0 +1,289 @@
+# ----------------------------------------------------------------------------
+# eco_paths.tcl    Worst slack through each tap arbiter port
+# ----------------------------------------------------------------------------
+
+# Run alone, it reports one database. The ECO stage sources it for its
+# procedures, with eco_paths_library set.
+
+# ============================================================================
+# Ports from the netlist with the arbiter kept
+# ============================================================================
+
+proc plain_net {name} {
+  string trim [string map {\\ {}} $name]
+}
+
+# Port bits of the arbiter instance as {port direction net}, the port named
+# as in the RTL (tap_bank[0]) and the net as in the flat netlist
+proc arbiter_ports {netlist module path} {
+  set stream [open $netlist]
+  set text [read $stream]
+  close $stream
+
+  if {![regexp -indices "\nmodule $module\\(" $text header]} {
+    error "eco_paths: no module $module in $netlist"
+  }
+  set body [string range $text [lindex $header 0] [string first "\nendmodule" $text [lindex $header 0]]]
+  set directions {}
+  foreach {- direction - msb lsb name} [regexp -all -inline -line \
+      {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $body] {
+    dict set directions $name [list $direction $msb $lsb]
+  }
+
+  set pattern "\n\\s*$module\\s+\\\\[string map {. \\.} $path]\\s+\\("
+  if {![regexp -indices $pattern $text start]} {
+    error "eco_paths: no instance $path of $module in $netlist"
+  }
+  set connections [string range $text [lindex $start 1] [string first "\n  );" $text [lindex $start 1]]]
+
+  set ports {}
+  foreach {- port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
+    if {![dict exists $directions $port]} {
+      error "eco_paths: $path connects $port, which $module does not declare"
+    }
+    lassign [dict get $directions $port] direction msb lsb
+    set nets [lmap item [split [string trim $expression " {}"] ,] { plain_net $item }]
+    set bits {}
+    if {$msb eq ""} {
+      lappend bits $port
+    } else {
+      set step [expr {$msb >= $lsb ? -1 : 1}]
+      for {set bit $msb} {1} {incr bit $step} {
+        lappend bits "$port\[$bit\]"
+        if {$bit == $lsb} break
+      }
+    }
+    if {[llength $bits] != [llength $nets]} {
+      error "eco_paths: $path.$port has [llength $bits] bits and [llength $nets] nets"
+    }
+    foreach bit $bits net $nets {
+      if {$net eq "" || [string match {*'*} $net]} {
+        error "eco_paths: $path.$bit is tied to '$net', not to a net"
+      }
+      lappend ports [list $bit $direction $net]
+    }
+    dict unset directions $port
+  }
+  if {[dict size $directions]} {
+    error "eco_paths: $path leaves [dict keys $directions] unconnected"
+  }
+  return $ports
+}
+
+# Buffers that synthesis put on a net, as {output input}, so that a net that
+# a later repair took out can be traced to the one it copied
+proc synthesized_buffers {netlist} {
+  set stream [open $netlist]
+  set text [read $stream]
+  close $stream
+  set buffers {}
+  foreach {- output input} [regexp -all -inline \
+      {sg13g2_buf_\d+\s+\S+\s*\(\s*\.X\(([^()]*)\),\s*\.A\(([^()]*)\)\s*\);} $text] {
+    dict set buffers [plain_net $output] [plain_net $input]
+  }
+  return $buffers
+}
+
+# ============================================================================
+# Port nets in the database
+# ============================================================================
+
+proc in_arbiter {inst} {
+  string match "$::eco_arbiter_path.*" [plain_net [$inst getName]]
+}
+
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc signal_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+
+proc find_net {name} {
+  [ord::get_db_block] findNet $name
+}
+
+# An output bit is the net that an arbiter cell drives. A repair buffer on
+# the named net is followed back to that cell.
+proc output_port_net {name} {
+  set net [find_net $name]
+  if {$net eq "NULL"} { error "eco_paths: no net $name for an arbiter output" }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[in_arbiter $inst]} { return $net }
+    if {![is_buffer $inst]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco_paths: no arbiter cell drives $name"
+}
+
+# An input bit is its named net and the buffered copies of it, of which
+# those that arbiter cells load. A net that repair took out is found
+# through the synthesized buffer that made it.
+proc input_port_nets {name buffers} {
+  set net [find_net $name]
+  for {set depth 0} {$net eq "NULL" && $depth < 8 && [dict exists $buffers $name]} {incr depth} {
+    set name [dict get $buffers $name]
+    set net [find_net $name]
+  }
+  if {$net eq "NULL"} { error "eco_paths: no net $name for an arbiter input" }
+
+  set nets [list $net]
+  set loaded {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set candidate [lindex $nets $i]
+    foreach iterm [signal_loads $candidate] {
+      set inst [$iterm getInst]
+      if {[in_arbiter $inst] && $candidate ni $loaded} { lappend loaded $candidate }
+      if {[is_buffer $inst]} { lappend nets [[$inst findITerm X] getNet] }
+    }
+  }
+  expr {[llength $loaded] ? $loaded : [list $net]}
+}
+
+# Port bits with their database nets, as {port direction nets}
+proc arbiter_port_nets {netlist} {
+  set buffers [synthesized_buffers $netlist]
+  lmap entry [arbiter_ports $netlist $::eco_arbiter_module $::eco_arbiter_path] {
+    lassign $entry port direction name
+    if {$direction eq "input"} {
+      set nets [input_port_nets $name $buffers]
+    } else {
+      set nets [list [output_port_net $name]]
+    }
+    list $port $direction $nets
+  }
+}
+
+# ============================================================================
+# Slack through a port
+# ============================================================================
+
+proc sta_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} [plain_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# The arbiter's own pins on a port: the cell that drives an output, and
+# the cells that an input reaches through the buffers and inverters that
+# repair put in. Where an input reaches no arbiter cell, its nets stand in.
+proc port_pins {direction nets} {
+  set pins {}
+  if {$direction eq "output"} {
+    foreach net $nets { lappend pins [sta_pin [net_driver $net]] }
+    return $pins
+  }
+  set pending $nets
+  for {set depth 0} {$depth < 4 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [signal_loads $net] {
+        set inst [$iterm getInst]
+        if {[in_arbiter $inst]} {
+          lappend pins [sta_pin $iterm]
+        } elseif {[is_buffer $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  if {![llength $pins]} {
+    set pins [get_nets [lmap net $nets { string map {[ \\[ ] \\]} [plain_net [$net getName]] }]]
+  }
+  return $pins
+}
+
+# Worst slack over the paths through the objects, or "-" where none is timed
+proc worst_through {objects delay scene} {
+  set worst ""
+  foreach path [find_timing_paths -through $objects -path_delay $delay -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  expr {$worst eq "" ? "-" : $worst}
+}
+
+proc net_names {nets} {
+  join [lmap net $nets { plain_net [$net getName] }] ,
+}
+
+# Setup at the slow corner and hold at the fast one in the functional mode,
+# as a dict from port to {nets setup hold}
+proc port_slacks {ports} {
+  set slacks {}
+  foreach entry $ports {
+    lassign $entry port direction nets
+    set pins [port_pins $direction $nets]
+    dict set slacks $port [list [net_names $nets] \
+      [worst_through $pins max func_slow] [worst_through $pins min func_fast]]
+  }
+  return $slacks
+}
+
+proc slack_text {value} {
+  if {$value eq "-"} { return - }
+  format %.3f $value
+}
+
+# ============================================================================
+# Alone: one database
+# ============================================================================
+
+if {![info exists ::eco_paths_library]} {
+  source flow/route_open.tcl
+  source $::env(ECO_SETTINGS)
+
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+  set libraries [corner_libraries]
+  foreach lib [concat {*}[dict values $libraries]] { read_liberty $lib }
+  read_db $::env(ECO_PATHS_DB)
+
+  set ::clock_tree_built 1
+  read_route_constraints
+  source $rc_settings
+
+  # Scaled SPEF files of each corner where given, else an extraction that
+  # the route stages' procedure scales
+  if {[info exists ::env(ECO_PATHS_SPEFS)] && $::env(ECO_PATHS_SPEFS) ne ""} {
+    foreach {corner file} $::env(ECO_PATHS_SPEFS) {
+      read_spef -name $corner $file
+    }
+    foreach {scene mode corner} $route_scenes {
+      define_scene $scene -mode $mode -liberty [dict get $libraries $corner] -spef $corner
+    }
+    read_route_constraints
+    add_sram_hold_margin
+  } else {
+    time_at_signoff_corners extraction
+  }
+
+  set ports [arbiter_port_nets $::env(ECO_PATHS_NETLIST)]
+  set slacks [port_slacks $ports]
+
+  set file [open $::env(ECO_PATHS_REPORT) w]
+  puts $file "# generated by scripts/eco_paths.tcl: worst slack (ns) through each tap arbiter port, func mode"
+  puts $file "# database $::env(ECO_PATHS_DB)"
+  puts $file [format "%-20s %-4s %-52s %10s %10s" port dir nets setup_slow hold_fast]
+  foreach entry $ports {
+    lassign $entry port direction
+    lassign [dict get $slacks $port] nets setup hold
+    puts $file [format "%-20s %-4s %-52s %10s %10s" $port [string range $direction 0 2] $nets \
+      [slack_text $setup] [slack_text $hold]]
+  }
+  close $file
+  puts "Port slacks written to $::env(ECO_PATHS_REPORT)"
+}
