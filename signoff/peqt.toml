@@ -2,13 +2,11 @@
 # peqt.toml    Sign-off configuration of the trainer
 # ----------------------------------------------------------------------------
 
-include = ["signoff/peqt.limits.toml", "signoff/peqt.sources.toml"]
-design  = "design.json"
-
-[files]
-synth = "build/flow/synth/peqt.v"
-def   = "build/flow/12_final.def"
-gds   = "build/flow/final/peqt.gds"
+# One configuration for both revisions: the base, and the ECO made on the
+# base's routed database. Each revision's own file gives its design, its
+# files and what it adds (-D revision=eco).
+name    = "peqt-$revision"
+include = ["signoff/peqt.limits.toml", "signoff/peqt.sources.toml", "signoff/peqt.$revision.toml"]
 
 # ============================================================================
 # Modes
@@ -113,6 +111,7 @@ reason = "scan flops are swapped and stitched after placement"
 # slow corner here, and at the fast one with -D ir_corner=fast_1p32V_m40C.
 
 [vars]
+revision  = "base"
 ir_corner = "slow_1p08V_125C"
 
 [power]
