@@ -153,3 +153,72 @@ eco_bad_variant = mkdir -p $(eco_bad_dir)/$(1); \
 eco-rtl-bad: eco-source
 	@$(call eco_bad_variant,wait-one,s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/,granted in its cycle 2$(eco_comma) not its third)
 	@$(call eco_bad_variant,no-stall,/assign writeback_grants/$(eco_comma)/;/s/^ *& ~tap_priorities;/ ;/,write-back not stalled)
+
+# ============================================================================
+# Tap store benches on wrong tap stores
+# ============================================================================
+
+.PHONY: eco-bench-bad
+
+# The ECO revision's tap store benches must refuse the base RTL, whose
+# arbiter holds a read until write-back lets go, and each wrong ECO arbiter
+# below, with the message that names the fault
+eco_bench_bad_dir := $(ECO_DIR)/bench_bad
+eco_store_sram    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+eco_store_rtl     := peqt_pkg.sv peqt_tapstore.sv peqt_tap_arbiter.sv peqt_result_port.sv peqt_tap_bank.sv \
+                     peqt_clock_gate.sv
+
+# Build bench $(1) on the RTL folder $(2) in folder $(3), run it on seed 1
+# and require it to fail with message $(4). A bench that does not build
+# fails the target.
+eco_store_refuses = mkdir -p $(3); \
+  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --output-split 0 --output-split-cfuncs 0 +define+FUNCTIONAL --top $(1)_tb -Mdir $(3)/obj -o $(1)_tb \
+       $(addprefix $(2)/,$(eco_store_rtl)) $(ECO_SOURCE)/tb/unit/sg13g2_slgcp_1.v \
+       $(eco_store_sram)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(eco_store_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       $(ECO_SOURCE)/tb/unit/$(1)_tb.sv > $(3)/build.log 2>&1; then \
+    tail -20 $(3)/build.log; echo "eco: $(1)_tb does not build on $(2)"; exit 1; \
+  fi; \
+  timeout 300 $(3)/obj/$(1)_tb +seed=1 > $(3)/run.log 2>&1; \
+  if [ "$$(grep -v '^- ' $(3)/run.log | tail -1)" = "BENCH PASS" ] && ! grep -q ERROR $(3)/run.log; then \
+    echo "eco: $(1)_tb passed on $(2)"; exit 1; \
+  fi; \
+  if ! grep -q '$(4)' $(3)/run.log; then \
+    grep -m5 -E 'ERROR|BENCH' $(3)/run.log; echo "eco: $(1)_tb failed on $(2) for another reason"; exit 1; \
+  fi; \
+  echo "eco: $(1)_tb refuses $(2), as it must"
+
+# Copy of the ECO RTL whose arbiter is edited by sed program $(2)
+eco_wrong_arbiter = rm -rf $(eco_bench_bad_dir)/$(1)/rtl; mkdir -p $(eco_bench_bad_dir)/$(1); \
+  cp -r $(ECO_SOURCE)/rtl $(eco_bench_bad_dir)/$(1)/rtl; \
+  sed "$(2)" $(ECO_SOURCE)/rtl/peqt_tap_arbiter.sv > $(eco_bench_bad_dir)/$(1)/rtl/peqt_tap_arbiter.sv; \
+  if cmp -s $(ECO_SOURCE)/rtl/peqt_tap_arbiter.sv $(eco_bench_bad_dir)/$(1)/rtl/peqt_tap_arbiter.sv; then \
+    echo "eco: no line found to edit for $(1)"; exit 1; \
+  fi
+
+# Wrong arbiters: granted after one refused cycle, no stall of write-back,
+# priority during initialization, priority over compounding, refused
+# cycles kept through a reset, and refused cycles counted without a claim
+eco_edit_wait_one       := s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/
+eco_edit_no_stall       := /assign writeback_grants/,/;/s/^ *& ~tap_priorities;/ ;/
+eco_edit_init           := /assign tap_priority /,/;/s/& ~init_busy/\& 1'b1/
+eco_edit_compounding    := /assign tap_priority /,/;/s/ & ~previous_requests)/)/
+eco_edit_reset          := /if (!rst_n) begin/{n;s/tap_wait <= '0;/tap_wait <= tap_wait;/}
+eco_edit_held           := s/assign tap_held     = |(tap_requests & writeback_claims);/assign tap_held     = |tap_requests;/
+
+eco-bench-bad: eco-source
+	@$(call eco_store_refuses,peqt_tapstore_eco,rtl,$(eco_bench_bad_dir)/base/eco,not granted in its third cycle under the write-back claim)
+	@$(call eco_store_refuses,peqt_tapstore,rtl,$(eco_bench_bad_dir)/base/store,same-bank tap read waited for the twelfth word)
+	@$(call eco_wrong_arbiter,wait-one,$(eco_edit_wait_one))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/wait-one/rtl,$(eco_bench_bad_dir)/wait-one/eco,read between words: granted in cycle 1)
+	@$(call eco_store_refuses,peqt_tapstore,$(eco_bench_bad_dir)/wait-one/rtl,$(eco_bench_bad_dir)/wait-one/store,claim after 1 refused cycles)
+	@$(call eco_wrong_arbiter,no-stall,$(eco_edit_no_stall))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/no-stall/rtl,$(eco_bench_bad_dir)/no-stall/eco,write-back not stalled in the cycle of a forced tap read)
+	@$(call eco_wrong_arbiter,init,$(eco_edit_init))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/init/rtl,$(eco_bench_bad_dir)/init/eco,granted during initialization)
+	@$(call eco_wrong_arbiter,compounding,$(eco_edit_compounding))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/compounding/rtl,$(eco_bench_bad_dir)/compounding/eco,granted while compounding has its bank)
+	@$(call eco_wrong_arbiter,reset,$(eco_edit_reset))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/reset/rtl,$(eco_bench_bad_dir)/reset/eco,with one refused cycle: granted in cycle 481)
+	@$(call eco_wrong_arbiter,held,$(eco_edit_held))
+	@$(call eco_store_refuses,peqt_tapstore_eco,$(eco_bench_bad_dir)/held/rtl,$(eco_bench_bad_dir)/held/eco,with one refused cycle: granted in cycle 480)
