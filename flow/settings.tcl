@@ -70,10 +70,12 @@ set signal_layers         Metal1-Metal5
 set pin_layer_horizontal  Metal3
 set pin_layer_vertical    Metal4
 
-# Global-route capacity kept back for detailed routing
+# Global-route capacity kept back for detailed routing. Metal3 keeps back
+# 40%: with 50% the banks' and the regressor's horizontal wires into the
+# spine's west mouth in the tap channel left one track over (run r12).
 set route_adjustments {
   Metal2  0.65
-  Metal3  0.50
+  Metal3  0.40
   Metal4  0.15
   Metal5  0.15
 }
