@@ -91,9 +91,10 @@ Core registers         Return to their reset values. Flags and counters      No 
                        clear.                                                core is applied; one not yet taken is not.
 Fabric registers       No effect on IRQ_ENABLE. STATUS flags clear within    Return to reset values. ``irq`` low.
                        three ``hclk`` cycles.
-AHB transfer           A transfer waiting on the core ends with ERROR.       Abandoned. ``ahb_hreadyout`` high, OKAY.
-                       Core-side accesses get ERROR while the core is seen
-                       in reset (section 5.3).
+AHB transfer           A transfer waiting on the core ends with ERROR,       Abandoned. ``ahb_hreadyout`` high, OKAY.
+                       unless the core had just answered it (section
+                       7.8). Core-side accesses get ERROR while the core
+                       is seen in reset (section 5.3).
 =====================  ====================================================  ==============================================
 
 Each reset must be held low for at least two ``hclk`` cycles (20 ns), so that
@@ -193,10 +194,13 @@ others are zero). Unit taps can also be written into one slot by the
 SLOT_CLEAR register.
 
 Write-back of a result and its beats on the result port move together. The
-store writes word *k* when beat *k* is loaded into the result port's output
-register, and also in every cycle in which beat *k* waits there for room. An
-AHB tap read of any slot in the same tap bank (slot mod 4) as a result being
-written waits for write-back, as given in section 7.
+store writes word *k* in every cycle in which compounding offers it, except a
+cycle that the ECO revision grants to an AHB tap read (section 7.4.2). A word
+offered while the result port's output register still holds beat *k* - 1 is
+therefore written in every cycle of that wait, and once more in the cycle in
+which it is loaded as beat *k*, always with the same data. An AHB tap read of
+any slot in the same tap bank (slot mod 4) as a result being written waits for
+write-back, as given in section 7.
 
 5 AHB-Lite slave and registers
 ==============================
@@ -210,7 +214,10 @@ IDLE and BUSY transfers get a zero-wait OKAY. Fabric registers (section 5.2)
 answer with zero wait states. Core registers and tap reads pass through a
 handshake to the core domain, and ``ahb_hreadyout`` stays low until the core
 has answered, typically 6 to 10 ``hclk`` cycles, plus any wait for the tap
-bank (section 7).
+bank (section 7). A SLOT_CLEAR write is answered only once its clear has
+written the whole slot, so it also waits for write-back on that slot's bank
+(section 7.6). The next transfer's address phase is held while
+``ahb_hreadyout`` is low, so every transfer behind a waiting one waits as well.
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` high
 with ``ahb_hreadyout`` low, then both high. The causes of ERROR are listed
@@ -233,7 +240,8 @@ read as zero and are ignored on writes.
 ========  ============  ======  ======  ==========  ======================================================
 Address   Name          Access  Domain  Reset       Fields
 ========  ============  ======  ======  ==========  ======================================================
-0x0000    ID            R       fabric  0x50450100  Block identifier
+0x0000    ID            R       fabric  0x50450100  Block identifier, the same in both revisions
+                                                    (section 7)
 0x0004    STATUS        R       fabric  0           3:0 event flags as seen in the fabric domain
                                                     (section 5.5); 8 core seen in reset
 0x0008    IRQ_ENABLE    RW      fabric  0           3:0 interrupt enable for each event flag
@@ -259,13 +267,30 @@ the next core reset.
 
 A core access is carried by a four-phase request and acknowledge. The fabric
 end holds the address, direction and write data stable from the request until
-the acknowledge has returned, and starts no new request until the core end has
-dropped its acknowledge. The core end performs the access once per request.
+the acknowledge has returned, and starts no new request until it has seen the
+acknowledge low. The core end sees the request and the fabric's reset through
+two-flop synchronizers in the ``core_clk`` domain. It counts an access as
+withdrawn in any cycle in which it sees the request low or the fabric in
+reset, and it follows the rules below, so that it performs each access once
+and answers only the request that started it.
+
+* It starts an access only when it is idle, with no tap read or slot clear
+  running, no answer pending and its acknowledge low, and only if it has seen
+  the request low since it started the previous access.
+* A started access always runs to its end. A register write takes effect at
+  the end of the cycle in which the access starts, a tap read reads its tap
+  and a slot clear writes its whole slot.
+* At the end of the access it raises the acknowledge only if it has not seen
+  the access withdrawn since the access started.
+* A raised acknowledge falls at the end of the first cycle in which it sees
+  the access withdrawn. In normal operation that is when the fabric end has
+  dropped the request.
 
 The fabric end sees the core in reset from two ``hclk`` cycles after
 ``core_rst_n`` falls until two ``core_clk`` cycles and three ``hclk`` cycles
 after it rises. During that time every core access ends with ERROR, and a
-core access already waiting ends with ERROR as well. In particular, a core
+core access already waiting ends with ERROR as well, unless the core end had
+answered it just before the reset (section 7.8). In particular, a core
 access whose address phase is in the first ``hclk`` cycle after ``core_rst_n``
 rises always ends with ERROR. A core write that the core had not yet taken
 when its reset began is not applied. Reads of EVENT_CLEAR and SLOT_CLEAR also
@@ -274,9 +299,17 @@ reset. Errors that the address alone decides start in the first data-phase
 cycle, without a core access.
 
 After ``hresetn`` is released, transfers are served normally from the third
-``hclk`` rising edge on (section 7.8). A core access waiting in the core when
-``hresetn`` fell is completed in the core and its acknowledge is discarded.
-The first core access after the release waits until it has completed.
+``hclk`` rising edge on (section 7.8). The fabric end holds the request low
+throughout its reset, so the core end sees an access that it had started as
+withdrawn. That access runs to its end and is never acknowledged. A write that
+the core end had started is applied, and a SLOT_CLEAR still clears its slot.
+The core end may have raised the acknowledge of an access that ended just as
+``hresetn`` fell, before it saw the withdrawal. That acknowledge falls while
+the fabric end is still in reset, and the fabric end counts the acknowledge
+as high after its reset until it has sampled it low, so it never takes it.
+The first core access after the release therefore starts in the core only
+after the abandoned access has ended, and it is answered by its own
+acknowledge. How long it waits is given in section 7.8.
 
 5.4 Configuration
 -----------------
@@ -333,13 +366,22 @@ AHB tap read and write-back on one tap bank     In the base revision the read wa
                                                 old taps word by word (section 7.4).
 AHB tap read and the compounding read of        The compounding read goes first, for at most 12 cycles.
 previous taps on one bank                       The AHB read returns the stored taps (section 7.5).
-AHB tap read and SLOT_CLEAR                     They never meet, since the core end runs one access at a
-                                                time.
+AHB tap read and SLOT_CLEAR                     The core end runs one access at a time, so a tap read
+                                                behind a SLOT_CLEAR waits until the clear has written its
+                                                slot, in both revisions. The ECO revision's bound does
+                                                not cover this wait (section 7.6).
 AHB tap read and tap initialization             The read waits until initialization ends and returns unit
                                                 taps (section 7.7).
-SLOT_CLEAR and write-back of the same slot      The clear waits for the write-back and then sets unit taps.
-SLOT_CLEAR and a burst of the same slot still   The burst compounds on the taps read at its compounding
-in training                                     step: the old ones if the clear came later.
+SLOT_CLEAR and write-back on one tap bank       The clear waits for the write-back, and the SLOT_CLEAR
+                                                write holds the bus until the clear ends (section 7.6).
+                                                A slot that is being written ends with unit taps.
+SLOT_CLEAR and the compounding read of          They never overlap. A clear under way finishes first, and
+previous taps                                   a clear not yet started on that bank waits for the
+                                                compounding read (section 7.6).
+SLOT_CLEAR and a burst of the same slot still   The burst compounds on unit taps if the clear started
+in training                                     first and on the old taps if it came later, except in the
+                                                one-cycle case of section 7.6. The burst's result then
+                                                replaces the slot's taps unless the burst fails.
 Configuration write during training             Applies from the next burst that is taken for training.
 Two configuration writes back to back           Applied in bus order, each whole.
 Capture and training on the burst buffers       Separate buffers. A buffer is free again once training
@@ -356,8 +398,17 @@ single-port SRAM behind pin registers and takes one access a cycle. The tap
 arbiter gives each bank to at most one user a cycle. The block ships in
 a base revision and an ECO revision, which differ only in how an AHB tap read
 meets write-back. The ECO revision's rule is given in the specification
-(section 12). Both revisions return the same ID value, so a testbench must be
-told which one it checks.
+(section 12).
+
+The block has no revision field, and ID reads ``0x50450100`` in both
+revisions. A chip carries one of them, so software tells them apart by the
+chip's own identification, and a testbench of the block is told which one it
+checks.
+
+The block is built with one lane (``LANES`` = 1, specification section 11),
+and every cycle count in this section is for that build. The spacing of
+write-back words depends on the lane count, and so does every figure that
+follows from it, such as 760 + *S*.
 
 7.1 Users of a bank
 -------------------
@@ -378,9 +429,11 @@ Order  User                              Claim on the bank
 
 Compounding finishes the write-back of one result before it starts the
 previous-tap read of the next, so these two never claim a bank in the same
-cycle. The core end runs one access at a time, so an AHB tap read never meets
-a slot clear. In the ECO revision an AHB tap read can take write-back's place
-for one cycle (section 7.4).
+cycle (section 7.5 gives the gaps). Compounding's previous-tap read and a slot
+clear are kept apart as given in section 7.6. The core end runs one access at
+a time, so an AHB tap read never meets a slot clear at the arbiter, but waits
+for the whole clear when it follows one. In the ECO revision an AHB tap read
+can take write-back's place for one cycle (section 7.4).
 
 7.2 Signals
 -----------
@@ -423,7 +476,7 @@ g      1      1        1      \-        0     Read granted
 g+1    1      0        0      read T    0     Bank read at the end of the cycle
 g+3    1      0        0      \-        0     Word in the bank's read data register
 g+4    1      0        0      \-        1     Tap in ``tap_read_data``
-g+5    0      0        0      \-        0     Read ends
+g+5    0      0        0      \-        0     Read ends. The acknowledge rises at the end of the cycle.
 =====  =====  =======  =====  ========  ====  ==========================================================
 
 A write-back word that is offered and granted in cycle *c* is written at the
@@ -440,9 +493,10 @@ At one lane, compounding offers word *k* + 1 of a result 69 cycles after word
 bank for 760 cycles when the result port always has room. A word offered
 while the result port still holds the previous beat (``result_valid`` high,
 ``result_ready`` low) sees ``writeback_ready`` low. It is written in every
-such cycle and once more in the cycle in which it is accepted, always with the
-same data. The array therefore holds the new word from the end of the cycle
-after the first of these writes.
+such cycle, except a cycle that the ECO revision grants to a tap read, and
+once more in the cycle in which it is accepted, always with the same data. The
+array therefore holds the new word from the end of the cycle after the first
+of these writes.
 
 7.4.1 Base revision
 ~~~~~~~~~~~~~~~~~~~
@@ -575,7 +629,10 @@ ECO       A word not yet offered                                          Old
 In the base revision a read of the slot is never granted while its result is
 being written, so every read granted after word 11 is accepted returns the
 new taps. In the ECO revision, reads of one slot during its write-back can
-return old taps for some words and new taps for others.
+return old taps for some words and new taps for others. Firmware cannot see
+such a mixed set in BURST_COUNTS alone, because the count of results written
+changes only after word 11 is accepted. The integration notes (section 8)
+give the rule by which firmware reads a consistent set of 24 taps.
 
 7.4.4 Reads back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,9 +666,9 @@ Write-back has the bank in cycles 8 to 14 between the two reads.
 
 Compounding reads the 12 words of a slot in 12 consecutive cycles and always
 has the bank first. A tap read that meets it is refused and granted in the
-cycle after compounding's last word, with the same timing in both revisions.
-It returns the stored taps. In the case below compounding reads from cycle 2
-to cycle 13.
+cycle after compounding's last word, with the same timing in both revisions,
+so it is refused for at most 12 cycles. It returns the stored taps. In the
+case below compounding reads from cycle 2 to cycle 13.
 
 =====  =======  =====  ==============  ========  ====  ==========================================================
 Cycle  Request  Grant  Compounding     Pins      Done  Event
@@ -624,12 +681,29 @@ Cycle  Request  Grant  Compounding     Pins      Done  Event
 18     0        0      \-              \-        1     Tap returned
 =====  =======  =====  ==============  ========  ====  ==========================================================
 
-C\ *k* is word *k* of the slot that compounding reads. Because compounding
-never claims a bank while write-back holds it (section 7.1), the ECO rule's
-exception for compounding is reached only at the tap store's own ports. There
-a read that has been refused twice under a write-back hold keeps Wait at 2
-while compounding has the bank, and it is granted ahead of write-back in the
-first cycle without compounding, as listed below.
+C\ *k* is word *k* of the slot that compounding reads.
+
+Compounding's previous-tap read is accepted at least 230 cycles after word 11
+of the previous result is accepted. That gap is reached when a one-symbol
+burst waits behind the result, and the smallest gap in the bench's
+capture_rules run is 276 cycles. Word 0 of compounding's own result is first
+offered 147 cycles after its last previous-tap word, in every result of the
+bench's workload, rescue and long runs. A tap read therefore never waits for
+compounding and then for write-back, or the other way round. In the base
+revision the longest wait of a tap read stays the 760 + *S* cycles of section
+7.4.1.
+
+The requirement says only that a tap read that has waited two core cycles
+takes its bank on the next cycle. That the wait counts only under a
+write-back hold, and that compounding keeps the bank first, is the
+specification's reading of it (section 12.1), because compounding's reads
+cannot be stalled. Under this reading a read can be refused for up to 12
+cycles by compounding in both revisions. The reading also decides the case
+below, which the block never reaches, because of the 230-cycle gap. At the tap
+store's own ports, a read that has been refused twice under a write-back hold
+keeps Wait at 2 while compounding has the bank. It is granted ahead of
+write-back in the first cycle without compounding, after at most 14 refused
+cycles, as listed below.
 
 =====  =======  ====  =====  ==============  ======================================================
 Cycle  Request  Wait  Grant  Compounding     Event
@@ -645,10 +719,36 @@ r+14   1        2     1      \-              Read granted, write-back stalled
 --------------
 
 A slot clear writes the 12 words of its slot in 12 cycles. It waits while
-write-back holds its bank and starts over from word 0 when write-back takes
-the bank during the clear. The ECO revision does not change this. An AHB tap
-read never meets a slot clear, because the core end starts neither while the
-other is under way.
+compounding's previous-tap read or write-back holds its bank, and it starts
+over from word 0 when write-back takes the bank during the clear. A clear that
+meets write-back is therefore granted its words in the 12 cycles after word 11
+is accepted. The ECO revision does not change any of this.
+
+The core end answers a SLOT_CLEAR write at the end of the second cycle after
+the clear's last word is granted, and only then does the write end on the
+bus. The longest clear is one that has written 11 words when word 0 of a
+result is first offered on its bank. Its last word is granted 782 + *S* cycles
+after the clear reached the tap store, with *S* as in section 7.4.1. *S* has
+no bound, so neither has the SLOT_CLEAR write, in either revision. Every
+transfer behind the write waits as long (section 5.1), a tap read included,
+and the ECO revision's bound on tap reads does not apply to it. Firmware that
+needs every bus wait bounded must therefore write SLOT_CLEAR only while no
+result can be written back, that is while the burst input is idle and
+CORE_STATUS bit 0 reads low.
+
+Compounding's previous-tap read and a slot clear are kept apart. The read is
+accepted only in a cycle in which no clear is part-way through its slot, and
+once accepted it holds its bank for 12 cycles, in which no clear on that bank
+is granted. A clear under way thus finishes before compounding reads, and
+compounding then reads unit taps if the clear was of its slot. A clear that
+has not started waits until compounding has read the old taps, and then
+writes its slot. The one exception is a clear whose first word is granted in
+the cycle in which compounding's read is accepted. Compounding then reads word
+0 of its slot as cleared and words 1 to 11 old, and the clear writes words 1
+to 11 after compounding's last word. In every case the clear has ended before
+compounding offers word 0 of its result, 147 cycles after its last
+previous-tap word (section 7.5). The firmware rule above also keeps a clear
+away from a burst in training.
 
 7.7 Initialization
 ------------------
@@ -684,20 +784,29 @@ Reset alone      AHB master                          Tap store                  
 ``core_rst_n``   The transfer ends with ERROR once   Reset at once. The read,            The tap store initializes for 480
                  the fabric end sees the core in     ``tap_wait``, write-back's word     cycles. The core end takes no
                  reset (section 5.3).                count and the result port are       request until it has seen the
-                 ``ahb_hrdata`` is zero.             cleared. A slot that write-back     fabric's request low. The fabric
-                                                     was writing keeps its partly        end answers core accesses with
-                                                     written words until initialization  ERROR until it sees the core out
-                                                     rewrites it.                        of reset.
+                 ``ahb_hrdata`` is zero. A reset     cleared. A slot that write-back     fabric's request low. The fabric
+                 just after the core end has         was writing keeps its partly        end answers core accesses with
+                 answered is the exception given     written words until initialization  ERROR until it sees the core out
+                 below.                              rewrites it.                        of reset.
 ``hresetn``      The transfer is abandoned at once,  Not reset. The read goes on and is  The fabric end is idle and counts
-                 with ``ahb_hreadyout`` high and     granted by its revision's rule.     the acknowledge as high until it
-                 OKAY.                               Its tap and its acknowledge are     has seen it low. The core end goes
-                                                     discarded.                          idle after the abandoned read. The
-                                                                                         first core access after the
-                                                                                         release waits for it, which in the
-                                                                                         base revision can take up to 760 +
-                                                                                         *S* cycles and in the ECO revision
-                                                                                         a few cycles.
+                 with ``ahb_hreadyout`` high and     granted by its revision's rule. It  the acknowledge as high until it
+                 OKAY.                               is never acknowledged, and its tap  has sampled it low. The core end
+                                                     is discarded (section 5.3).         takes the first core access after
+                                                                                         the release once the abandoned
+                                                                                         read has ended, as given below.
 ===============  ==================================  ==================================  ==================================
+
+The first core access after a fabric reset waits for the abandoned access to
+end. An abandoned tap read that reaches the tap store in cycle *a* and is
+granted in cycle *g* ends in its answering cycle *g* + 5 (section 7.3), and
+the core end can start the next access from cycle *g* + 6. In the base
+revision *g* is at most *a* + 760 + *S*, for a read that arrives in the first
+cycle of a write-back (section 7.4.1). In the ECO revision *g* is at most
+*a* + 12 when compounding has the bank (section 7.5) and *a* + 2 under a
+write-back hold, so the next access can start at most 18 cycles after *a*. In
+both revisions a read taken during initialization is granted in cycle 480
+(section 7.7), and an abandoned SLOT_CLEAR runs until its slot is written
+(section 7.6).
 
 The first transfers after a reset are served as listed below.
 
@@ -715,3 +824,32 @@ Reset released   Address phase                                   Outcome
 
 The master must therefore keep ``ahb_htrans`` at IDLE for two ``hclk`` cycles
 after ``hresetn`` rises.
+
+A core reset that falls just after the core end has answered a core access
+can end the transfer with OKAY. The fabric end samples the acknowledge through
+two flops on ``hclk`` rising edges. With E1 the first such edge after the
+acknowledge rises, it raises ``ahb_hreadyout`` on the third, E3, and loads
+``ahb_hrdata`` there from the core's read data register. A core reset clears
+the acknowledge and that register at once, and the fabric end sees the core
+in reset from the second ``hclk`` rising edge after ``core_rst_n`` falls. The
+outcomes are listed below.
+
+=================================  ==========================================
+``core_rst_n`` falls               Transfer ends with
+=================================  ==========================================
+Before E1                          ERROR, ``ahb_hrdata`` zero
+Between E1 and E3                  OKAY, ``ahb_hrdata`` zero
+After E3                           OKAY, ``ahb_hrdata`` holding the tap
+=================================  ==========================================
+
+A fall close to E1 or E3 can give the outcome on either side of it, and at E3
+each bit of ``ahb_hrdata`` can come from the tap or be zero. E3 comes at most
+30 ns after the acknowledge rises. For a tap read granted in cycle *g* the
+acknowledge rises at the end of cycle *g* + 5. A verifier must therefore
+accept every outcome above for a fall of ``core_rst_n`` in cycles *g* + 6 to
+*g* + 9, taking any ``ahb_hrdata`` that has no bit set where the tap has a
+zero. A fall before the end of cycle *g* + 5 must give ERROR, and a fall in
+cycle *g* + 10 or later must give OKAY with the tap. A register access has the
+same window after its acknowledge, with the register's value in place of the
+tap. Software that resets the core while it may be reading from the core must
+discard the data of a read that ends as the reset begins.
