@@ -249,6 +249,27 @@ The chain lengths are those of the chain report that the ECO stage writes
 beside its final files. The chip's test program must shift chain 6 two
 cycles longer in the ECO revision.
 
+The ECO revision bounds the wait of an AHB tap read only. The chip's firmware
+must allow for the two limits below.
+
+- **Mixed taps.** A tap read of a slot while write-back is writing that slot
+  returns each word either old or new, as the interface document, section
+  7.4.3 (Taps returned), gives. The 24 taps of a slot read one by one during
+  its write-back can therefore be partly old and partly new. The count of results
+  written (BURST_COUNTS bits 15:0) changes only after the last word, so the
+  same count before and after the reads does not show such a set. Firmware
+  that needs a consistent set must read the slot while no burst of that slot
+  is in the block, that is after the done or failed event of the slot's last
+  burst (its tag in LAST_BURST) and before the slot's next burst is sent.
+  Where it cannot know this, it reads BURST_COUNTS, then the 24 taps, then
+  CORE_STATUS and BURST_COUNTS again, in that order. The set is consistent if
+  CORE_STATUS bit 0 (training busy) reads low and the count is unchanged.
+  Otherwise firmware reads the set again.
+- **Slot clear.** A SLOT_CLEAR write still waits for a write-back on its tap
+  bank, without bound, and holds the bus while it waits. The interface
+  document, section 7.6 (Slot clear), gives the wait and the firmware rule
+  that keeps bus waits bounded.
+
 9 Hand-off views
 ================
 
