@@ -216,3 +216,130 @@ worked through in the same way. The cases below were found and settled.
        one lane (at most 350 cycles, at least 1,103,000 um2 of macros) and the
        die area goal set to the frozen outline.
      - Bench run ``workload`` (symbol interval) and the sign-off's goals.
+
+4 Tap bank access
+=================
+
+The tap bank access of both revisions, as the interface document gives it,
+was worked through in the same way. The cases below were found. Each was
+checked against the RTL of both revisions by reading it, and DR-19 to DR-21,
+DR-23 and DR-27 also in short simulations of the block or of the tap store
+outside the bench. The RTL is frozen, so every fix is in the documents, and a
+row says so where the RTL has a fault.
+
+.. list-table:: Tap bank access
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-19
+     - ECO revision: write-back holds bank 1 with ``result_ready`` low after
+       word 0, SLOT_CLEAR of slot 9 is written in cycle 10 and a tap read of
+       slot 2 follows. The clear waits for the write-back, so the write and
+       the read behind it hold the bus for 759 + *S* cycles, which the ECO
+       revision was meant to bound.
+     - serious
+     - None in the RTL. The interface document states that a SLOT_CLEAR write
+       ends only when its clear has written the slot, at most 782 + *S*
+       cycles after the clear reaches the tap store, that every transfer
+       behind it waits, and the firmware rule: SLOT_CLEAR only while the burst
+       input and training are idle (sections 5.1, 6 and 7.6). The integration
+       notes list it as a limit of the ECO revision (section 8).
+     - Planned: ECO unit bench case ``clear_ahead_of_read``.
+   * - DR-20
+     - Base revision: a tap read waits in the core for write-back,
+       ``hresetn`` falls for two ``hclk`` cycles, and a CONFIG write follows
+       on the third edge after the release. As the document read, the
+       abandoned read's acknowledge could answer the write, which would then
+       never be applied.
+     - minor (the RTL has no fault)
+     - The interface document gives the core end's rules (sections 5.3 and
+       7.8). An access that the core end sees withdrawn, by the request low or
+       the fabric in reset, runs to its end without an acknowledge, and no
+       access starts until the core end is idle and has seen the request low.
+       The wait of the first access after the release is bounded for each
+       revision.
+     - Bench run ``fabric_reset`` (a read after the release returns its own
+       register). Planned: ECO unit bench case ``abandoned_read``.
+   * - DR-21
+     - Both revisions: a clear of slot 9 writes word *k* in cycle *k*, and
+       compounding starts its previous-tap read of slot 9 in cycle 5, so it
+       would read words 0 to 4 as unit taps and words 5 to 11 old.
+     - serious
+     - The RTL accepts compounding's read only while no clear is part-way
+       through its slot, and grants no clear on the bank while compounding
+       reads, so the case above cannot occur. One case is left: a clear whose
+       first word is granted in the cycle in which compounding's read is
+       accepted. Compounding then reads word 0 cleared and words 1 to 11 old.
+       The interface document states the interlock, this case and its outcome
+       (sections 6 and 7.6), and the firmware rule of DR-19 avoids it.
+     - Base tap store unit bench, the clear test's compounding read after a
+       clear under way (clear first). Planned: ECO unit bench case
+       ``clear_then_previous`` (same cycle, and read first).
+   * - DR-22
+     - Section 4.2 said that the store writes word *k* in every cycle in which
+       beat *k* waits in the output register. Read so, word 1 in the third
+       case of section 7.4.2 is written only from cycle 90, and a read of W1
+       returns the old word, where the table gives the new one.
+     - minor
+     - Sections 4.2 and 7.4 say, as the RTL does, that word *k* is written in
+       every cycle in which it is offered, except a cycle that the ECO
+       revision grants to a tap read.
+     - Document only.
+   * - DR-23
+     - At the tap store's ports, a read refused twice under a hold that ends
+       as compounding starts on its bank is granted at *r* + 14, and a base
+       read that arrives as compounding starts would wait 772 + *S* cycles.
+       The document gave neither the gaps that rule these out in the block
+       nor a number for the ECO revision's wait after a fabric reset.
+     - minor
+     - Section 7.5 gives the gaps at one lane: compounding's previous-tap
+       read comes at least 230 cycles after word 11 is accepted, and word 0
+       of its result 147 cycles after its last word, so neither case arises
+       in the block. It states that the exception for compounding is the
+       specification's reading of the requirement. Section 7.8 bounds the ECO
+       revision's wait at 18 cycles.
+     - Document only.
+   * - DR-24
+     - ECO revision: firmware reads the 24 taps of a slot one by one while
+       write-back writes it and gets some old and some new taps. BURST_COUNTS
+       changes only after word 11, so the same count before and after the
+       reads hides the mixed set.
+     - minor
+     - A limit of the ECO revision in the integration notes (section 8), with
+       the firmware rule for a consistent set, and in the interface document
+       (section 7.4.3).
+     - Document only.
+   * - DR-25
+     - Both revisions return the same ID value, so firmware cannot tell them
+       apart from the block.
+     - minor
+     - None in the block, which has no revision field. The interface document
+       states that a system tells the revisions apart by the chip's own
+       identification (sections 5.2 and 7).
+     - Document only.
+   * - DR-26
+     - Write-back timing was given for one lane only, while 759 + *S* and
+       760 + *S* read as general figures.
+     - minor
+     - Section 7 states that its cycle counts are for the one-lane block that
+       is built (``LANES`` = 1) and that every figure that follows from the
+       word spacing depends on the lane count.
+     - Document only.
+   * - DR-27
+     - A tap read is granted in cycle *g*, its acknowledge rises at the end of
+       *g* + 5, and ``core_rst_n`` falls in *g* + 6. The reset clears the
+       acknowledge after about one ``core_clk`` period, which the fabric end
+       may or may not have sampled, while the document gave only ERROR.
+     - minor
+     - None in the RTL. Section 7.8 gives the outcomes of a core reset up to
+       30 ns after the acknowledge: ERROR, OKAY with ``ahb_hrdata`` zero
+       (the reset clears the core's read data register before the fabric end
+       loads it), or OKAY with the tap. A verifier accepts all of them for a
+       fall in cycles *g* + 6 to *g* + 9, and software discards a read that
+       ends as it resets the core.
+     - Planned: ECO unit bench case ``late_core_reset``.
