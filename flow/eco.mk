@@ -26,7 +26,7 @@ eco_inputs := $(addprefix $(ECO_BASE_DIR)/,12_final.odb 1_synth.hier.v 2_floorpl
               $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
 
 eco_outputs := $(addprefix $(ECO_FLOW_DIR)/,12_final.odb 12_final.def 12_final.v 6_stitch.chains \
-                 2_floorplan.regions 13_eco.record)
+                 2_floorplan.regions 13_eco.record 13_eco.ports)
 
 eco_env = FLOW_DIR=$(ECO_FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS) \
   ROUTE_SETTINGS=$(ROUTE_SETTINGS) FLOW_HOOK=$(ROUTE_HOOK) ECO_BASE_DIR=$(ECO_BASE_DIR) \

@@ -12,13 +12,15 @@ set eco_arbiter_module   peqt_tap_arbiter
 set eco_arbiter_path     u_tapstore.u_arbiter
 set eco_prefix           eco_
 
-# The wait counter: its register in the ECO RTL, the scan flop that holds
-# it, and the tap store flop whose reset it shares. Without the ECO
-# synthesis at hand the flops take the name that synthesis gives such a
-# register.
+# The arbiter's clock and reset ports in the ECO RTL
+set eco_clock_port       clk
+set eco_reset_port       rst_n
+
+# The wait counter: its register in the ECO RTL and the tap store flop
+# whose reset it shares. Without the ECO synthesis at hand the flops take
+# the name that synthesis gives such a register.
 set eco_wait_register    tap_wait
 set eco_wait_bits        2
-set eco_wait_master      sg13g2_sdfrbpq_1
 set eco_wait_suffix      {$_DFFE_PN0P_}
 set eco_reset_flop       {u_tapstore.tap_taken$*}
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_picture.tcl    Arbiter box of the ECO with its cells marked
+# eco_picture.tcl    Arbiter and ECO cells, added and moved marked
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SETTINGS)
