@@ -288,9 +288,47 @@ ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/peqt.v
 bench-faults:
 	JOBS=3 tb/run_mutants.sh
 
-# The whole sign-off on the routed layout and its GDS
-signoff: $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_DIR)/synth/peqt.v
-	signoff run signoff/peqt.toml
+# ============================================================================
+# Sign-off of both revisions
+# ============================================================================
+
+# The whole sign-off of each revision, then the project's own checks on its
+# layout: the four-state reset check of its RTL, the floorplan targets, the
+# global-route regions (base; the ECO routes incrementally), the clock
+# report, the scan shift of every chain, the current density on sign-off's
+# supply currents and the feed points, and for the ECO revision the proof
+# of its netlist against its RTL. A failing check does not stop the others;
+# the target fails at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff_out   = build/signoff/peqt-$(1)
+signoff_run   = signoff run signoff/peqt.toml -D revision=$(1) --out $(call signoff_out,$(1)) $(SIGNOFF_ARGS)
+signoff_check = $(MAKE) --no-print-directory $(1) || { echo "signoff: $(1) failed"; status=1; }
+
+.PHONY: signoff signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_DIR)/synth/peqt.v
+	@status=0; \
+	$(call signoff_run,base) || status=1; \
+	$(call signoff_check,ci-xcheck); \
+	$(call signoff_check,ci-final-check); \
+	$(call signoff_check,groute); \
+	$(call signoff_check,clock-report); \
+	$(call signoff_check,scan-shift scan-shift-bad); \
+	$(call signoff_check,current-density current-density-bad EM_IR_DIR=$(call signoff_out,base)/ir); \
+	$(call signoff_check,power-sources power-sources-bad); \
+	exit $$status
+
+signoff-eco: eco-final eco-source eco-synth
+	@status=0; \
+	$(call signoff_run,eco) || status=1; \
+	$(call signoff_check,ci-xcheck XCHECK_DIR=build/eco/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
+	$(call signoff_check,eco-checks); \
+	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
+	$(call signoff_check,current-density EM_IR_DIR=$(call signoff_out,eco)/ir EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
+	$(call signoff_check,power-sources EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
+	exit $$status
 
 ci:
 	scripts/ci_steps.sh
