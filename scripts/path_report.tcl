@@ -129,6 +129,33 @@ set ends {}
 foreach path $paths {
   lappend ends [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
 }
+# Worst slack of each interface's input and output paths
+set interfaces {
+  demodulator {burst_valid burst_data[*] burst_tag[*]}           {burst_ready}
+  result      {result_ready}                                     {result_valid result_data[*] result_tag[*] result_last}
+  fabric      {ahb_*}                                            {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}
+  resets      {core_rst_n hresetn}                               {}
+  scan        {scan_in[*] scan_en test_mode}                     {scan_out[*]}
+}
+set port_rows {}
+foreach {name inputs outputs} $interfaces {
+  set row [list $name]
+  foreach side {from to} ports [list $inputs $outputs] {
+    set worst "-"
+    set pins [get_ports -quiet $ports]
+    if {[llength $pins]} {
+      set found [find_timing_paths -path_delay $check -$side $pins -group_path_count 1 -sort_by_slack]
+      foreach path $found {
+        set slack [get_property $path slack]
+        if {$worst eq "-" || $slack < $worst} { set worst $slack }
+      }
+    }
+    if {$worst ne "-"} { set worst [format %.3f $worst] }
+    lappend row $worst
+  }
+  lappend port_rows $row
+}
+
 set rows {}
 foreach entry $ends {
   lassign $entry slack start end
@@ -146,5 +173,11 @@ foreach row $rows {
 set tally {}
 foreach row $rows { dict incr tally [lindex $row 1] }
 puts $file "classes: [join [lmap {name number} $tally { string cat $name " " $number }] {, }]"
+
+puts $file ""
+puts $file [format "%-12s %-10s %-10s" interface inputs outputs]
+foreach row $port_rows {
+  puts $file [format "%-12s %-10s %-10s" {*}$row]
+}
 close $file
 puts "path_report: $output"
