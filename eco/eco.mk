@@ -122,6 +122,7 @@ eco-units: eco-source
 	  || failed="$$failed regs"; \
 	TRAINER_BUILD=$(abspath $(ECO_UNITS))/trainer $(ECO_SOURCE)/tb/unit/run_trainer.sh 1 \
 	  || failed="$$failed trainer"; \
+	ACCESS_DEFINES=+define+ECO_REVISION BUILD_DIR=$(abspath $(ECO_UNITS))/access $(ECO_SOURCE)/tb/unit/run_access.sh || failed="$$failed access"; \
 	if [ -n "$$failed" ]; then echo "eco: unit benches failed:$$failed"; exit 1; fi; \
 	echo "eco: every unit bench passed on the ECO sources"
 
