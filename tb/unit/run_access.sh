@@ -48,13 +48,18 @@ models=(tb/unit/sg13g2_slgcp_1.v "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 
 # Build into folder $1 with $2 jobs and the RTL of folder rtl/, or of folder
 # $3 for the files that it holds. A run takes seconds, so the C++ is built
-# without optimization, which halves the build.
+# without optimization, which halves the build. On one thread the build is
+# faster with the C++ in one file.
 build() {
   local folder=$1
   local jobs=$2
   local replacements=${3:-}
   local sources=()
+  local split=()
   local file
+  if [ "$jobs" -eq 1 ]; then
+    split=(--output-split 0 --output-split-cfuncs 0)
+  fi
   for file in "${rtl_files[@]}"; do
     if [ -n "$replacements" ] && [ -f "$replacements/$file" ]; then
       sources+=("$replacements/$file")
@@ -64,7 +69,7 @@ build() {
   done
   mkdir -p "$folder"
   if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --output-split 0 --output-split-cfuncs 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+       "${split[@]}" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
        +define+FUNCTIONAL $defines --top peqt_access_tb -Mdir "$folder/obj" -o peqt_access_tb \
        "${sources[@]}" "${models[@]}" tb/unit/peqt_access_tb.sv > "$folder/build.log" 2>&1; then
     tail -n 30 "$folder/build.log"
