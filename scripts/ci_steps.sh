@@ -32,7 +32,7 @@ step() {
 # ============================================================================
 
 step model        python3 -m pytest -q model/test_model.py
-step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh"
+step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh && tb/unit/run_access.sh && tb/unit/run_access.sh --bad"
 step function     make ci-function
 step faults       make bench-faults
 step flow         make ci-flow
