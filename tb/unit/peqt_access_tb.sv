@@ -1296,6 +1296,7 @@ module peqt_access_tb;
   // Outcome counts of each run kind
   int abandoned_runs[4][3];
   int bound_runs[4];
+  int earliest_request[4];
 
   int hold_release;
 
@@ -1507,6 +1508,9 @@ module peqt_access_tb;
         check(write_start >= grant + 6,
               $sformatf("CONFIG write started in g+%0d, before the abandoned read ended", write_start - grant));
         if (!access.done) begin
+          if (request_up - arrival < earliest_request[int'(kind)]) begin
+            earliest_request[int'(kind)] = request_up - arrival;
+          end
           if (request_up <= grant + 6) begin
             bound_runs[int'(kind)]++;
             check(write_start == grant + 6,
@@ -1561,7 +1565,8 @@ module peqt_access_tb;
     int  steps;
     case_name = "abandoned_read";
     for (int kind = 0; kind < 4; kind++) begin
-      bound_runs[kind] = 0;
+      bound_runs[kind]       = 0;
+      earliest_request[kind] = 1000000;
       for (int outcome = 0; outcome < 3; outcome++) begin
         abandoned_runs[kind][outcome] = 0;
       end
@@ -1606,12 +1611,12 @@ module peqt_access_tb;
       abandoned_run(ACCESS_WRITE, offset);
     end
 
-    $display("abandoned_read: hold runs withdrawn before the answer %0d, answered first %0d, ended first %0d; next access bounded in %0d",
+    $display("abandoned_read: hold runs withdrawn before the answer %0d, answered first %0d, ended first %0d; next request seen from a+%0d, up before the read ended in %0d",
              abandoned_runs[ACCESS_HOLD][0], abandoned_runs[ACCESS_HOLD][1], abandoned_runs[ACCESS_HOLD][2],
-             bound_runs[ACCESS_HOLD]);
-    $display("abandoned_read: compounding runs withdrawn before the answer %0d, answered first %0d, ended first %0d; next access bounded in %0d",
+             earliest_request[ACCESS_HOLD], bound_runs[ACCESS_HOLD]);
+    $display("abandoned_read: compounding runs withdrawn before the answer %0d, answered first %0d, ended first %0d; next request seen from a+%0d, up before the read ended in %0d",
              abandoned_runs[ACCESS_COMPOUND][0], abandoned_runs[ACCESS_COMPOUND][1],
-             abandoned_runs[ACCESS_COMPOUND][2], bound_runs[ACCESS_COMPOUND]);
+             abandoned_runs[ACCESS_COMPOUND][2], earliest_request[ACCESS_COMPOUND], bound_runs[ACCESS_COMPOUND]);
     $display("abandoned_read: %0d abandoned clears (%0d with the next request up), %0d abandoned CONFIG writes",
              abandoned_runs[ACCESS_CLEAR][0], bound_runs[ACCESS_CLEAR], abandoned_runs[ACCESS_WRITE][0]);
     check(abandoned_runs[ACCESS_HOLD][0] > 0 && abandoned_runs[ACCESS_HOLD][1] > 0,
