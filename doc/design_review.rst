@@ -249,7 +249,9 @@ row says so where the RTL has a fault.
        behind it waits, and the firmware rule: SLOT_CLEAR only while the burst
        input and training are idle (sections 5.1, 6 and 7.6). The integration
        notes list it as a limit of the ECO revision (section 8).
-     - Planned: ECO unit bench case ``clear_ahead_of_read``.
+     - Tap bank access unit bench, case ``clear_ahead_of_read``, on both
+       revisions: the clear granted in *W* + 1 to *W* + 12 and answered in
+       *W* + 14, and the worst case's last word in *q* + 782 + *S*.
    * - DR-20
      - Base revision: a tap read waits in the core for write-back,
        ``hresetn`` falls for two ``hclk`` cycles, and a CONFIG write follows
@@ -264,7 +266,9 @@ row says so where the RTL has a fault.
        The wait of the first access after the release is bounded for each
        revision.
      - Bench run ``fabric_reset`` (a read after the release returns its own
-       register). Planned: ECO unit bench case ``abandoned_read``.
+       register), in the runs of both revisions. Tap bank access unit bench,
+       case ``abandoned_read``, on both revisions, with ``hresetn`` swept
+       from the grant to *g* + 7.
    * - DR-21
      - Both revisions: a clear of slot 9 writes word *k* in cycle *k*, and
        compounding starts its previous-tap read of slot 9 in cycle 5, so it
@@ -278,8 +282,9 @@ row says so where the RTL has a fault.
        The interface document states the interlock, this case and its outcome
        (sections 6 and 7.6), and the firmware rule of DR-19 avoids it.
      - Base tap store unit bench, the clear test's compounding read after a
-       clear under way (clear first). Planned: ECO unit bench case
-       ``clear_then_previous`` (same cycle, and read first).
+       clear under way (clear first). Tap bank access unit bench, case
+       ``clear_then_previous``, on both revisions (clear first, same cycle and
+       read first).
    * - DR-22
      - Section 4.2 said that the store writes word *k* in every cycle in which
        beat *k* waits in the output register. Read so, word 1 in the third
@@ -342,4 +347,6 @@ row says so where the RTL has a fault.
        loads it), or OKAY with the tap. A verifier accepts all of them for a
        fall in cycles *g* + 6 to *g* + 9, and software discards a read that
        ends as it resets the core.
-     - Planned: ECO unit bench case ``late_core_reset``.
+     - Tap bank access unit bench, case ``late_core_reset``, on both
+       revisions, for a tap read and a CONFIG read at three ``hclk``
+       phases.
