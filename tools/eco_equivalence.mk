@@ -4,15 +4,17 @@
 
 ECO_FLOW_DIR    ?= build/eco/flow
 ECO_EQUIV_DIR   ?= build/eco/equiv
-ECO_EQUIV_WALL  ?= 600
+ECO_EQUIV_WALL  ?= 1200
 ECO_SETTINGS    ?= flow/settings_eco.tcl
 
-# Repair rebuilt logic after synthesis, so the routed netlist is searched
-# with the stages of both syntheses as hints: the ECO's for the arbiter,
-# the base's for the rest, whose cells keep their base names
+# The routed netlist outside the arbiter keeps the base synthesis' names,
+# so its proof against the ECO RTL takes the base's stages as hints. With
+# the ECO's stages among them, alone or after the base's, 33 to 96 points
+# of the scalar multiplier stayed undecided after 600 to 3600 s; with the
+# base's alone the proof ended in 580 s.
 ECO_BASE_STAGES ?= $(ECO_BASE_DIR)/1_synth.stages
 
-eco_both_stages = sed "s|^hints: .*|hints: ['in/stages', 'in/base_stages']|"
+eco_base_stages = sed "s|^hints: .*|hints: ['in/base_stages']|"
 eco_eco_stages  = cat
 
 eco_setting = $(shell ECO_SETTINGS=$(ECO_SETTINGS) tclsh <<< 'source $$env(ECO_SETTINGS); puts [set $(1)]')
@@ -70,7 +72,7 @@ $(ECO_EQUIV_DIR)/bad/netlist_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v
 	  { print } END { exit done != 1 }' $< > $@ \
 	  || { echo "equivalence: no OR gate $(eco_bad_gate) found to change"; rm -f $@; exit 1; }
 
-eco_equiv_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stages/ladder.txt base_stages/ladder.txt) \
+eco_equiv_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v base_stages/ladder.txt) \
                       tools/equivalence_job.tcl design.json
 eco_arbiter_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladder.txt) \
                       tools/equivalence_job.tcl design.json
@@ -110,10 +112,10 @@ $(eco_proofs): EQUIV_WALL = $(ECO_EQUIV_WALL)
 
 # The ECO's routed netlist against the ECO RTL
 eco-equivalence: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_equiv_inputs)
-	@$(call eco_equiv_pass,job,ref.v,in/netlist_func.v,both_stages,the ECO's routed netlist equals the ECO RTL)
+	@$(call eco_equiv_pass,job,ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the ECO RTL)
 
 eco-equivalence-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_equiv_inputs)
-	@$(call eco_equiv_fail,job_bad,ref.v,both_stages)
+	@$(call eco_equiv_fail,job_bad,ref.v,base_stages)
 
 # The ECO's routed netlist against the base's with the ECO RTL's arbiter,
 # which proves the change made on the layout and leaves the rest to the
