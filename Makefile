@@ -258,7 +258,7 @@ include tools/scan.mk
 
 # The ECO revision: sources patched into a copy, and its stage on the base's
 # routed database
--include $(wildcard eco/eco.mk flow/eco.mk)
+-include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
 
 .PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults
 
