@@ -436,8 +436,10 @@ foreach line [split $eco_cells \n] {
   if {$inst eq "NULL"} { error "eco: no cell $inst_name of $master made" }
   lappend eco_insts $inst
   foreach {pin signal} $pins {
+    # Nets take a suffix, as a net and a cell of one name stop the netlist
+    # readers
     if {![dict exists $signals $signal]} {
-      dict set signals $signal [new_net "$eco_arbiter_path.$eco_prefix$signal"]
+      dict set signals $signal [new_net "$eco_arbiter_path.$eco_prefix${signal}_net"]
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco: $master has no pin $pin" }
