@@ -87,6 +87,12 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/1_synth.sha
 	  $(flow_synth_command) > $(FLOW_DIR)/1_synth.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
 
+# Files that a stage writes beside its database, named so that a parallel
+# make waits for the stage
+$(FLOW_DIR)/1_synth.hier.v $(FLOW_DIR)/1_synth.stages: $(FLOW_DIR)/1_synth.v ;
+$(FLOW_DIR)/2_floorplan.regions: $(FLOW_DIR)/2_floorplan.odb ;
+$(FLOW_DIR)/6_stitch.chains: $(FLOW_DIR)/6_stitch.odb ;
+
 # Sign-off reads the synthesized netlist under its own name
 $(FLOW_DIR)/synth/peqt.v: $(FLOW_DIR)/1_synth.v
 	@mkdir -p $(@D)
