@@ -42,10 +42,14 @@ step equivalence  make ci-equivalence
 step xcheck       make ci-xcheck ci-xcheck-bad
 step equiv-bad    make ci-equivalence-bad
 step early        make ci-early
-step route        make final clock-report ci-final-check
+step route        make final groute clock-report ci-final-check
 step scan         make scan-shift scan-shift-bad
 step views        make views
 step power        make ci-power
+step eco-units    make eco-units eco-bench-bad
+step eco-function signoff run signoff/peqt.toml -D revision=eco --only lock,design,bench --out build/ci/eco_function
+step eco-layout   make eco-final eco-equivalence-arbiter eco-equivalence-arbiter-bad eco-checks
+step eco-views    make views-eco
 
 echo
 if [ "$failed" -gt 0 ]; then
