@@ -4,14 +4,16 @@
 
 ECO_FLOW_DIR    ?= build/eco/flow
 ECO_EQUIV_DIR   ?= build/eco/equiv
-ECO_EQUIV_WALL  ?= 1200
+ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= flow/settings_eco.tcl
 
 # The routed netlist outside the arbiter keeps the base synthesis' names,
 # so its proof against the ECO RTL takes the base's stages as hints. With
 # the ECO's stages among them, alone or after the base's, 33 to 96 points
 # of the scalar multiplier stayed undecided after 600 to 3600 s; with the
-# base's alone the proof ended in 580 s.
+# base's alone the proof ended in 580 s on the first layout, and on the
+# final one left 31 points undecided after 1,193 s while two sign-off runs
+# shared the machine, so the budget is twice that.
 ECO_BASE_STAGES ?= $(ECO_BASE_DIR)/1_synth.stages
 
 eco_base_stages = sed "s|^hints: .*|hints: ['in/base_stages']|"
