@@ -13,3 +13,32 @@ peqt,setup_slack_ns,0.066066
 peqt,synth_cells,30574
 peqt,timed_endpoints,24166
 peqt,wire_length_um,2.58731e+06
+peqt-base,bench_symbol_cycles,220
+peqt-base,cell_area_um2,619137
+peqt-base,core_area_um2,3.09859e+06
+peqt-base,die_area_um2,3.17698e+06
+peqt-base,excepted_endpoints,556
+peqt-base,exceptions,15
+peqt-base,hold_slack_ns,0.088591
+peqt-base,max_delays_ns,8.474
+peqt-base,period_ns,8.474
+peqt-base,power_mw,27.6111
+peqt-base,setup_slack_ns,0.041251
+peqt-base,synth_cells,30584
+peqt-base,timed_endpoints,24166
+peqt-base,wire_length_um,2.57275e+06
+peqt-eco,bench_symbol_cycles,220
+peqt-eco,cell_area_um2,619683
+peqt-eco,core_area_um2,3.09859e+06
+peqt-eco,die_area_um2,3.17698e+06
+peqt-eco,eco_cells_added_or_moved,46
+peqt-eco,excepted_endpoints,556
+peqt-eco,exceptions,15
+peqt-eco,hold_slack_ns,0.088591
+peqt-eco,max_delays_ns,8.474
+peqt-eco,period_ns,8.474
+peqt-eco,power_mw,27.6223
+peqt-eco,setup_slack_ns,0.040249
+peqt-eco,synth_cells,30541
+peqt-eco,timed_endpoints,24176
+peqt-eco,wire_length_um,2.57613e+06
