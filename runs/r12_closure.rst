@@ -226,7 +226,8 @@ Arbiter ports                              Setup, slow (ns)            Hold, fas
 =========================================  ==========================  ==========================
 
 The least is +2.132 ns of setup and +0.347 ns of hold, so the ECO's gates
-have room on every path they join.
+have room on every path they join. These figures are of this run's layout;
+run r13 gives them again on the final layout, beside the ECO's.
 
 5 Global-route overflow
 =======================
