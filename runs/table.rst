@@ -30,12 +30,17 @@ r08    one lane          detailed        0.639 / 4.591    0.000      -0.714     
 r09    one lane          clock tree      0.195 / 4.577    0.000      0.050      \-        \-     596,415
 r10    one lane          routed          0.216 / 4.683    0.000      0.053      6         0      600,909
 r11    one lane, frozen  whole sign-off  0.066 / 4.189    0.000      0.063      0         0      609,943
+r12    one lane, frozen  whole sign-off  0.060 / 4.498    0.000      0.087      1         0      618,739
+r12b   one lane, frozen  routed          0.365 / 4.652    0.000      0.087      0         0      626,511
+r13    one lane, frozen  whole sign-off  0.041 / 4.526    0.000      0.089      0         0      619,137
+r13    ECO revision      whole sign-off  0.040 / 4.522    0.000      0.089      \-        0      619,683
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
 instance paths, written before the units were in ``rtl/``, and are not kept.
 The runs that decided something have records of their own, listed below.
-Run r07 is an experiment whose setting was not taken into the flow. Runs r01
+Runs r07 and r12b are experiments whose settings were not taken into the
+flow. Runs r01
 to r07 had two lanes, and run r08 is the first with one.
 
 =====================================  ==============================================================
@@ -50,12 +55,17 @@ Run r08: one lane                      Floorplan of the one-lane design, checks 
 Run r09: clock trees                   Trunk, SRAM clock advance, leaf size, repair margins
 Run r10: routed layout                 Global and detailed route, antennas, routed timing, GDS
 Run r11: whole sign-off                First whole sign-off, DRC, clock gate, rail stacks, overflow
+Run r12: the flow at sign-off's        Corners of the flow, worst paths by class, clock branches,
+corners                                ECO paths, Metal3 overflow
+Run r13: both revisions                Whole sign-off of the base and the ECO revision, the ECO stage
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
 hold WNS is the worst of the two. Run r09 is on estimated wires after the
 clock tree and its repair, and run r10 on the router's extracted wires,
-where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 and
-r11 is that of their global route. The DRC count of run r10 is the router's,
-and that of run r11 the kit's deck in the whole sign-off, whose slack the
-row gives (slow corner for setup, fast for hold).
+where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 to
+r13 is that of their global route (the ECO revision routes incrementally and
+has none of its own). The DRC count of run r10 is the router's, and that of
+runs r11 to r13 the kit's deck in the whole sign-off, whose slack the row
+gives (slow corner for setup, fast for hold). Run r12b is timed by the path
+report on the open extractor and the router's DRC count.
