@@ -131,9 +131,14 @@ eco-units: eco-source
 # ============================================================================
 
 # Each variant is one edit of the patched arbiter, which the arbiter bench
-# must refuse with the message that names the fault
+# must refuse with the message that names the fault: granted after one
+# refused cycle, and no stall of write-back. The tap store benches below
+# take the same edits.
 eco_bad_dir := $(ECO_DIR)/bad
 eco_comma   := ,
+
+eco_edit_wait_one := s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/
+eco_edit_no_stall := /assign writeback_grants/,/;/s/^ *& ~tap_priorities;/ ;/
 
 # Edit the patched arbiter with sed program $(2) into variant $(1), run the
 # bench on it and look for message $(3)
@@ -152,8 +157,8 @@ eco_bad_variant = mkdir -p $(eco_bad_dir)/$(1); \
   echo "eco: the $(1) arbiter is refused, as it must be"
 
 eco-rtl-bad: eco-source
-	@$(call eco_bad_variant,wait-one,s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/,granted in its cycle 2$(eco_comma) not its third)
-	@$(call eco_bad_variant,no-stall,/assign writeback_grants/$(eco_comma)/;/s/^ *& ~tap_priorities;/ ;/,write-back not stalled)
+	@$(call eco_bad_variant,wait-one,$(eco_edit_wait_one),granted in its cycle 2$(eco_comma) not its third)
+	@$(call eco_bad_variant,no-stall,$(eco_edit_no_stall),write-back not stalled)
 
 # ============================================================================
 # Tap store benches on wrong tap stores
@@ -197,11 +202,9 @@ eco_wrong_arbiter = rm -rf $(eco_bench_bad_dir)/$(1)/rtl; mkdir -p $(eco_bench_b
     echo "eco: no line found to edit for $(1)"; exit 1; \
   fi
 
-# Wrong arbiters: granted after one refused cycle, no stall of write-back,
-# priority during initialization, priority over compounding, refused
-# cycles kept through a reset, and refused cycles counted without a claim
-eco_edit_wait_one       := s/(tap_wait == 2'd2)/(tap_wait == 2'd1)/
-eco_edit_no_stall       := /assign writeback_grants/,/;/s/^ *& ~tap_priorities;/ ;/
+# Wrong arbiters beside the two above: priority during initialization,
+# priority over compounding, refused cycles kept through a reset, and
+# refused cycles counted without a claim
 eco_edit_init           := /assign tap_priority /,/;/s/& ~init_busy/\& 1'b1/
 eco_edit_compounding    := /assign tap_priority /,/;/s/ & ~previous_requests)/)/
 eco_edit_reset          := /if (!rst_n) begin/{n;s/tap_wait <= '0;/tap_wait <= tap_wait;/}
