@@ -11,13 +11,27 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
-FLOW_DIR      ?= build/flow
-FLOW_SETTINGS ?= flow/settings.tcl
+# The released one-lane block is the default. DESIGN=peqt2 builds the
+# two-lane derivative from its own design file and settings, in build/peqt2.
+DESIGN ?= peqt
+ifeq ($(DESIGN),peqt)
+DESIGN_FILE    ?= design.json
+BUILD_DIR      ?= build
+FLOW_SETTINGS  ?= flow/settings.tcl
+ROUTE_SETTINGS ?= flow/settings_route.tcl
+else
+DESIGN_FILE    ?= $(DESIGN)/design.json
+BUILD_DIR      ?= build/$(DESIGN)
+FLOW_SETTINGS  ?= $(DESIGN)/settings.tcl
+ROUTE_SETTINGS ?= $(DESIGN)/settings_route.tcl
+endif
+
+FLOW_DIR      ?= $(BUILD_DIR)/flow
 FLOW_THREADS  ?= 8
 
-# Sources in design.json order, else the package first and the rest of rtl/
-FLOW_RTL ?= $(shell if [ -f design.json ]; then \
-                python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+# Sources in the design file's order, else the package first and the rest of rtl/
+FLOW_RTL ?= $(shell if [ -f $(DESIGN_FILE) ]; then \
+                python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'; \
               else \
                 echo rtl/peqt_pkg.sv $$(ls rtl/*.sv | grep -v '^rtl/peqt_pkg.sv$$'); \
               fi)
@@ -94,7 +108,7 @@ $(FLOW_DIR)/2_floorplan.regions: $(FLOW_DIR)/2_floorplan.odb ;
 $(FLOW_DIR)/6_stitch.chains: $(FLOW_DIR)/6_stitch.odb ;
 
 # Sign-off reads the synthesized netlist under its own name
-$(FLOW_DIR)/synth/peqt.v: $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/synth/$(DESIGN).v: $(FLOW_DIR)/1_synth.v
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -155,7 +169,7 @@ $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.def scripts/picture.tcl $(FLOW_SETTING
 
 .PHONY: synth floorplan pdn scan gplace stitch repair place flow-timing flow-report flow-pictures flow flow-clean FLOW_FORCE
 
-synth:     $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/synth/peqt.v
+synth:     $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn:       $(FLOW_DIR)/3_pdn.odb
 scan:      $(FLOW_DIR)/4_scan.odb
@@ -270,11 +284,11 @@ include tools/scan.mk
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
 ci-function:
-	signoff run signoff/peqt.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
 
 # Sign-off's check of constraints and taps on the stitched layout
 ci-early: $(FLOW_DIR)/6_stitch.def
-	signoff run signoff/peqt.toml --early $< --out build/ci/early
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD_DIR)/ci/early
 
 # Targets of the routed layout that sign-off does not measure (utilization
 # without fill, outline, macro plan, pins and chains) on the final DEF
@@ -284,9 +298,9 @@ ci-final-check: $(FLOW_DIR)/12_final.def
 
 # Sign-off's power and drop checks, whose supply currents the density check
 # reads, and the feed points against the layout
-ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/peqt.v
-	signoff run signoff/peqt.toml --only power,ir --out build/ci/power
-	$(MAKE) --no-print-directory current-density current-density-bad EM_IR_DIR=build/ci/power/ir
+ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/$(DESIGN).v
+	signoff run signoff/$(DESIGN).toml --only power,ir --out $(BUILD_DIR)/ci/power
+	$(MAKE) --no-print-directory current-density current-density-bad EM_IR_DIR=$(BUILD_DIR)/ci/power/ir
 	$(MAKE) --no-print-directory power-sources power-sources-bad
 
 # The bench on copies of the RTL with the faults that the mutation check
@@ -306,15 +320,15 @@ bench-faults:
 # of its netlist against its RTL. A failing check does not stop the others;
 # the target fails at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff_out   = build/signoff/peqt-$(1)
-signoff_run   = signoff run signoff/peqt.toml -D revision=$(1) --out $(call signoff_out,$(1)) $(SIGNOFF_ARGS)
+signoff_out   = $(BUILD_DIR)/signoff/$(DESIGN)-$(1)
+signoff_run   = signoff run signoff/$(DESIGN).toml -D revision=$(1) --out $(call signoff_out,$(1)) $(SIGNOFF_ARGS)
 signoff_check = $(MAKE) --no-print-directory $(1) || { echo "signoff: $(1) failed"; status=1; }
 
 .PHONY: signoff signoff-base signoff-eco
 
 signoff: signoff-base signoff-eco
 
-signoff-base: $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_DIR)/synth/peqt.v
+signoff-base: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
 	@status=0; \
 	$(call signoff_run,base) || status=1; \
 	$(call signoff_check,ci-xcheck); \

@@ -2,16 +2,16 @@
 # power.mk    Current density and feed point checks of peqt
 # ----------------------------------------------------------------------------
 
-EM_DIR      := build/em
+EM_DIR      := $(BUILD_DIR)/em
 EM_BAD_DIR  := $(EM_DIR)/bad
-EM_IR_DIR   ?= build/signoff/peqt/ir
+EM_IR_DIR   ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
 EM_DEF      ?= $(FLOW_DIR)/12_final.def
 EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Chip straps over the block, as the integration notes give them
 EM_STRAP_PITCH := 75.6
 EM_STRAP_WIDTH := 2.2
-EM_SOURCES     := signoff/peqt.sources.toml
+EM_SOURCES     := signoff/$(DESIGN).sources.toml
 
 em_lefs = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< \
   'source $$env(FLOW_SETTINGS); foreach lef [concat $$cell_lef $$macro_lefs] { puts "--lef $$lef" }')

@@ -151,7 +151,7 @@ route_gds_inputs = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETT
   'source $$env(FLOW_SETTINGS); source $$env(ROUTE_SETTINGS); \
    puts "--map $$layer_map --lef $$tech_lef $$cell_lef $$macro_lefs --gds $$cell_gds $$macro_gds --allow-empty '"'"'$$gds_allow_empty'"'"'"')
 
-$(FLOW_FINAL_DIR)/peqt.gds: $(FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
+$(FLOW_FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
 	@mkdir -p $(@D)
 	@echo "flow: gds"
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $< $(route_gds_inputs) --out $@.new.gds > $(FLOW_FINAL_DIR)/gds.log 2>&1 \
@@ -159,7 +159,7 @@ $(FLOW_FINAL_DIR)/peqt.gds: $(FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUT
 	@mv $@.new.gds $@
 	@tail -1 $(FLOW_FINAL_DIR)/gds.log
 
-$(FLOW_FINAL_DIR)/peqt.png: $(FLOW_FINAL_DIR)/peqt.gds scripts/layout_picture.py $(ROUTE_SETTINGS)
+$(FLOW_FINAL_DIR)/$(DESIGN).png: $(FLOW_FINAL_DIR)/$(DESIGN).gds scripts/layout_picture.py $(ROUTE_SETTINGS)
 	@$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(call route_setting,picture_layers_file) \
 	  --width $(call route_setting,picture_width) --out $@ > $(FLOW_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_FINAL_DIR)/picture.log; exit 1; }
@@ -174,7 +174,7 @@ $(FLOW_FINAL_DIR)/peqt.png: $(FLOW_FINAL_DIR)/peqt.gds scripts/layout_picture.py
 cts:    $(FLOW_DIR)/9_cts.odb
 groute: $(FLOW_DIR)/10_groute.odb $(FLOW_DIR)/10_groute.regions.rst
 route:  $(FLOW_DIR)/11_droute.odb
-final:  $(FLOW_FINAL_DIR)/peqt.gds $(FLOW_FINAL_DIR)/peqt.png
+final:  $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_FINAL_DIR)/$(DESIGN).png
 
 clock-report: $(FLOW_DIR)/checks/clock.log
 	@$(MAKE) --no-print-directory clock-report-bad
@@ -186,7 +186,7 @@ clock-report: $(FLOW_DIR)/checks/clock.log
 VIEWS_DIR          := $(FLOW_DIR)/views
 VIEWS_CORNERS      := slow fast
 VIEWS_SUPPLY_LAYER := TopMetal1
-VIEWS_LAYOUT       := $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_FINAL_DIR)/peqt.gds
+VIEWS_LAYOUT       := $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_FINAL_DIR)/$(DESIGN).gds
 VIEWS_COMMON       := $(VIEWS_DIR)/stamps/layout.sha flow/views.tcl flow/route_open.tcl flow/open.tcl tools/flow.mk \
                       $(FLOW_SETTINGS) $(ROUTE_SETTINGS)
 
@@ -213,20 +213,20 @@ views_capacitance_fast := 0.88
 views_run = $(route_env) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) $(3) $(flow_pnr_command) flow/views.tcl \
   > $(VIEWS_DIR)/$(2) 2>&1 || { tail -20 $(VIEWS_DIR)/$(2); exit 1; }
 
-$(VIEWS_DIR)/peqt.gds: $(VIEWS_DIR)/stamps/layout.sha
-	@cp $(FLOW_FINAL_DIR)/peqt.gds $@
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/stamps/layout.sha
+	@cp $(FLOW_FINAL_DIR)/$(DESIGN).gds $@
 
-$(VIEWS_DIR)/peqt.lef: $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_COMMON)
 	@mkdir -p $(@D)
 	@echo "views: abstract"
 	@$(call views_run,abstract,abstract.log)
 
-$(VIEWS_DIR)/peqt.v $(VIEWS_DIR)/peqt.pg.v &: $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v &: $(VIEWS_COMMON)
 	@mkdir -p $(@D)
 	@echo "views: netlists"
 	@$(call views_run,netlist,netlist.log)
 
-$(VIEWS_DIR)/peqt.nominal.spef: $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(DESIGN).nominal.spef: $(VIEWS_COMMON)
 	@mkdir -p $(@D)
 	@echo "views: extraction"
 	@$(call views_run,parasitics,parasitics.log)
@@ -237,14 +237,14 @@ $(VIEWS_DIR)/stamps/%.capacitance: FLOW_FORCE
 	@echo "$(views_capacitance_$*)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.$(corner).spef): $(VIEWS_DIR)/peqt.%.spef: \
-    $(VIEWS_DIR)/peqt.nominal.spef $(VIEWS_DIR)/stamps/%.capacitance
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef): $(VIEWS_DIR)/$(DESIGN).%.spef: \
+    $(VIEWS_DIR)/$(DESIGN).nominal.spef $(VIEWS_DIR)/stamps/%.capacitance
 	@sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(views_capacitance_$*) PF/' $< > $@.new
 	@grep -qx '\*C_UNIT $(views_capacitance_$*) PF' $@.new || { echo "views: no capacitance unit of 1 PF in $<"; rm $@.new; exit 1; }
 	@mv $@.new $@
 
 define views_mode_rule
-$(VIEWS_DIR)/peqt.$(1).sdc: $(FLOW_SDC_$(2)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.$(corner).spef) $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(DESIGN).$(1).sdc: $(FLOW_SDC_$(2)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef) $(VIEWS_COMMON)
 	@echo "views: constraints $(1)"
 	@$$(call views_run,constraints,constraints.$(1).log,VIEWS_MODE=$(1) VIEWS_SDC=$(FLOW_SDC_$(2)))
 	@grep '^Timing' $(VIEWS_DIR)/constraints.$(1).log
@@ -253,19 +253,19 @@ $(eval $(call views_mode_rule,func,FUNC))
 $(eval $(call views_mode_rule,shift,SHIFT))
 
 # The models' copy of the functional constraints, without driving cells
-$(VIEWS_DIR)/model/peqt_func.sdc: $(FLOW_SDC_FUNC)
+$(VIEWS_DIR)/model/$(DESIGN)_func.sdc: $(FLOW_SDC_FUNC)
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
 	@if grep -q set_driving_cell $@.new; then echo "views: set_driving_cell left in $@"; rm $@.new; exit 1; fi
 	@mv $@.new $@
 
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/peqt.func.$(corner).lib): $(VIEWS_DIR)/peqt.func.%.lib: \
-    $(VIEWS_DIR)/model/peqt_func.sdc $(VIEWS_DIR)/peqt.%.spef $(VIEWS_COMMON)
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).func.$(corner).lib): $(VIEWS_DIR)/$(DESIGN).func.%.lib: \
+    $(VIEWS_DIR)/model/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).%.spef $(VIEWS_COMMON)
 	@echo "views: timing model $*"
-	@$(call views_run,model,model.$*.log,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/model/peqt_func.sdc)
+	@$(call views_run,model,model.$*.log,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/model/$(DESIGN)_func.sdc)
 	@grep '^Timing' $(VIEWS_DIR)/model.$*.log
 
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/peqt.,gds lef v pg.v $(addsuffix .sdc,$(FLOW_MODES)) \
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef v pg.v $(addsuffix .sdc,$(FLOW_MODES)) \
                  $(foreach corner,$(VIEWS_CORNERS),$(corner).spef func.$(corner).lib))
 
 # The pins of another revision, which these must match where given
@@ -273,11 +273,11 @@ VIEWS_REFERENCE_DEF ?=
 
 # $(1) further arguments, which replace the views of the same name, $(2) log
 views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
-  --netlist $(VIEWS_DIR)/peqt.v --pg-netlist $(VIEWS_DIR)/peqt.pg.v \
-  --lef $(VIEWS_DIR)/peqt.lef --supply-layer $(VIEWS_SUPPLY_LAYER) \
-  $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/peqt.func.$(corner).lib \
-    --spef $(corner)=$(VIEWS_DIR)/peqt.$(corner).spef --model-log $(corner)=$(VIEWS_DIR)/model.$(corner).log) \
-  $(foreach mode,$(FLOW_MODES),--sdc $(mode)=$(VIEWS_DIR)/peqt.$(mode).sdc) \
+  --netlist $(VIEWS_DIR)/$(DESIGN).v --pg-netlist $(VIEWS_DIR)/$(DESIGN).pg.v \
+  --lef $(VIEWS_DIR)/$(DESIGN).lef --supply-layer $(VIEWS_SUPPLY_LAYER) \
+  $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(DESIGN).func.$(corner).lib \
+    --spef $(corner)=$(VIEWS_DIR)/$(DESIGN).$(corner).spef --model-log $(corner)=$(VIEWS_DIR)/model.$(corner).log) \
+  $(foreach mode,$(FLOW_MODES),--sdc $(mode)=$(VIEWS_DIR)/$(DESIGN).$(mode).sdc) \
   $(if $(VIEWS_REFERENCE_DEF),--reference-def $(VIEWS_REFERENCE_DEF)) $(strip $(1)) > $(2) 2>&1; \
   status=$$?; cat $(2); grep -q '^VIEW CHECK PASSED' $(2) && [ $$status -eq 0 ]
 
@@ -305,15 +305,15 @@ views-bad: $(VIEWS_DIR)/check.log
 
 	@awk '/^[[:space:]]*pin[[:space:]]*\("?result_ready"?\)[[:space:]]*\{/ && !cut { cut = 1; depth = 0 } \
 	  cut == 1 { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) cut = 2; next } { print }' \
-	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/no_port.lib
-	@$(call views_changed,$(VIEWS_DIR)/peqt.func.fast.lib,$(VIEWS_DIR)/bad/no_port.lib,a missing result_ready)
+	  $(VIEWS_DIR)/$(DESIGN).func.fast.lib > $(VIEWS_DIR)/bad/no_port.lib
+	@$(call views_changed,$(VIEWS_DIR)/$(DESIGN).func.fast.lib,$(VIEWS_DIR)/bad/no_port.lib,a missing result_ready)
 	@$(call views_refused,no_port,a model without result_ready,liberty/fast/ports,missing result_ready,\
 	  --liberty fast=$(VIEWS_DIR)/bad/no_port.lib)
 
 	@awk '/^[[:space:]]*pin[[:space:]]*\("?ahb_hsel"?\)/ { inside = 1 } \
 	  inside && !done && /related_pin[[:space:]]*:[[:space:]]*"hclk"/ { sub(/"hclk"/, "\"core_clk\""); done = 1 } { print }' \
-	  $(VIEWS_DIR)/peqt.func.fast.lib > $(VIEWS_DIR)/bad/crossing.lib
-	@$(call views_changed,$(VIEWS_DIR)/peqt.func.fast.lib,$(VIEWS_DIR)/bad/crossing.lib,a crossing at ahb_hsel)
+	  $(VIEWS_DIR)/$(DESIGN).func.fast.lib > $(VIEWS_DIR)/bad/crossing.lib
+	@$(call views_changed,$(VIEWS_DIR)/$(DESIGN).func.fast.lib,$(VIEWS_DIR)/bad/crossing.lib,a crossing at ahb_hsel)
 	@$(call views_refused,crossing,a model with ahb_hsel checked against core_clk,liberty/fast/clocks,\
 	  ahb_hsel .[a-z_]* to core_clk,--liberty fast=$(VIEWS_DIR)/bad/crossing.lib)
 
@@ -325,8 +325,8 @@ views-bad: $(VIEWS_DIR)/check.log
 
 	@awk '{ statement = statement $$0 "\n" } !/\\$$/ { \
 	  if (!(statement ~ /^set_false_path -hold/ && statement ~ /-from \[get_clocks \{hclk\}\]/)) printf "%s", statement; \
-	  statement = "" }' $(VIEWS_DIR)/peqt.func.sdc > $(VIEWS_DIR)/bad/no_hold_exception.sdc
-	@$(call views_changed,$(VIEWS_DIR)/peqt.func.sdc,$(VIEWS_DIR)/bad/no_hold_exception.sdc,a hold exception)
+	  statement = "" }' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(VIEWS_DIR)/bad/no_hold_exception.sdc
+	@$(call views_changed,$(VIEWS_DIR)/$(DESIGN).func.sdc,$(VIEWS_DIR)/bad/no_hold_exception.sdc,a hold exception)
 	@$(call views_refused,no_hold_exception,an SDC without the hold exception from hclk,sdc/func/crossings,\
 	  wanting hclk to core_clk,--sdc func=$(VIEWS_DIR)/bad/no_hold_exception.sdc)
 
