@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 EQUIV_TOOL    := eqcheck
-EQUIV_DIR     ?= build/equiv
+EQUIV_DIR     ?= $(BUILD_DIR)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL    ?= 300
 

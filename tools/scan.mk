@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SCAN_TOOL      := poppy
-SCAN_DIR       ?= build/scan
+SCAN_DIR       ?= $(BUILD_DIR)/scan
 SCAN_NETLIST   ?= $(FLOW_DIR)/12_final.v
 SCAN_CHAINS    ?= $(FLOW_DIR)/6_stitch.chains
 SCAN_THREADS   ?= 3

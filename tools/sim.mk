@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SIM_TOOL       := poppy
-XCHECK_DIR     ?= build/xcheck
+XCHECK_DIR     ?= $(BUILD_DIR)/xcheck
 XCHECK_THREADS ?= 4
 XCHECK_WALL    ?= 300
 
