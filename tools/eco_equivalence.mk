@@ -4,17 +4,20 @@
 
 ECO_FLOW_DIR    ?= build/eco/flow
 ECO_EQUIV_DIR   ?= build/eco/equiv
-ECO_EQUIV_WALL  ?= 2400
+ECO_EQUIV_WALL  ?= 600
 ECO_SETTINGS    ?= flow/settings_eco.tcl
 
-# The routed netlist outside the arbiter keeps the base synthesis' names,
-# so its proof against the ECO RTL takes the base's stages as hints. With
-# the ECO's stages among them, alone or after the base's, 33 to 96 points
-# of the scalar multiplier stayed undecided after 600 to 3600 s; with the
-# base's alone the proof ended in 580 s on the first layout, and on the
-# final one left 31 points undecided after 1,193 s while two sign-off runs
-# shared the machine, so the budget is twice that.
-ECO_BASE_STAGES ?= $(ECO_BASE_DIR)/1_synth.stages
+# The ECO's routed netlist is proved equal to the ECO RTL in two steps,
+# each a refinement, so that together they prove the whole: the routed
+# netlist against the base's stitched netlist with the ECO arbiter put in
+# (gate for gate outside the arbiter), and that netlist against the ECO
+# RTL (synthesis' own names, with its stages as hints). The direct proof
+# of the routed netlist against the ECO RTL ended in 580 s and 1,478 s on
+# two layouts, but left 31 to 96 scalar multiplier points undecided after
+# 600 to 3,600 s in other runs, as the routed cells no longer follow the
+# synthesis stages.
+ECO_BASE_STAGES   ?= $(ECO_BASE_DIR)/1_synth.stages
+eco_base_stitched := $(EQUIV_DIR)/in/netlist.v
 
 eco_base_stages = sed "s|^hints: .*|hints: ['in/base_stages']|"
 eco_eco_stages  = cat
@@ -65,6 +68,45 @@ $(ECO_EQUIV_DIR)/in/base_stages/ladder.txt: $(ECO_BASE_STAGES)/ladder.txt
 	@mkdir -p $(ECO_EQUIV_DIR)/in
 	@cp -r $(ECO_BASE_STAGES) $(@D)
 
+# The base's stitched netlist with the ECO arbiter's own gates in place of
+# the arbiter's cells, on the nets of its ports there
+$(ECO_EQUIV_DIR)/stitched/ports: $(eco_base_stitched) $(ECO_BASE_DIR)/1_synth.hier.v \
+    scripts/eco_port_nets.tcl scripts/eco_paths.tcl $(ECO_SETTINGS)
+	@mkdir -p $(@D)
+	@ECO_SETTINGS=$(ECO_SETTINGS) tclsh scripts/eco_port_nets.tcl $(ECO_BASE_DIR)/1_synth.hier.v $< $@.new
+	@mv $@.new $@
+
+$(ECO_EQUIV_DIR)/stitched/arbiter.v: $(ECO_SOURCE)/design.json $(FLOW_SETTINGS) $(ECO_SETTINGS)
+	@mkdir -p $(@D)
+	@$(FLOW_SYNTH_TOOL) --top $(call eco_setting,eco_arbiter_module) --lib $(call equiv_setting,slow_cell_lib) \
+	  --lef $(call equiv_setting,tech_lef) --same-polarity --threads $(EQUIV_THREADS) -o $@ \
+	  $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv > $(@D)/arbiter.log 2>&1 \
+	  || { tail -20 $(@D)/arbiter.log; exit 1; }
+
+$(ECO_EQUIV_DIR)/stitched/netlist.v: $(eco_base_stitched) $(ECO_EQUIV_DIR)/stitched/ports \
+    $(ECO_EQUIV_DIR)/stitched/arbiter.v scripts/eco_reference.py
+	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_EQUIV_DIR)/stitched/ports \
+	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  --out $(@D)/top.v
+	@cat $(@D)/top.v $(ECO_EQUIV_DIR)/stitched/arbiter.v > $@
+
+$(ECO_EQUIV_DIR)/in/stitched_func.v: $(ECO_EQUIV_DIR)/stitched/netlist.v tools/remove_ports.py
+	@mkdir -p $(@D)
+	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
+
+$(ECO_EQUIV_DIR)/in/stitched_ref.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+	  --findings $(@D)/stitched_ref.findings -o $@ $< > $(ECO_EQUIV_DIR)/stitched_ref.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIV_DIR)/stitched_ref.log; exit 1; }
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
 # The OR that adds the forced read to a bank's tap select becomes an AND
 eco_bad_gate := u_tapstore.u_arbiter.eco_select_tap_0
 
@@ -74,10 +116,44 @@ $(ECO_EQUIV_DIR)/bad/netlist_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v
 	  { print } END { exit done != 1 }' $< > $@ \
 	  || { echo "equivalence: no OR gate $(eco_bad_gate) found to change"; rm -f $@; exit 1; }
 
-eco_equiv_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v base_stages/ladder.txt) \
-                      tools/equivalence_job.tcl design.json
-eco_arbiter_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladder.txt) \
-                      tools/equivalence_job.tcl design.json
+# The first AND gate outside the arbiter becomes an OR
+$(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_SETTINGS)
+	@mkdir -p $(@D)
+	@awk -v path='\\$(call eco_setting,eco_arbiter_path).' \
+	  '!done && $$1 == "sg13g2_and2_1" && index($$2, path) != 1 { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); \
+	     print "equivalence: " $$2 " made an OR" > "$(@D)/outside.gate"; done = 1 } \
+	   { print } END { exit !done }' $< > $@ \
+	  || { echo "equivalence: no AND gate outside the arbiter found to change"; rm -f $@; exit 1; }
+
+# ECO sources that also change a second module: the result port passes
+# result_ready no longer
+eco_bad_module_file := rtl/peqt_result_port.sv
+eco_bad_module_edit := s/assign space = ~result_valid | result_ready;/assign space = ~result_valid;/
+
+$(ECO_EQUIV_DIR)/bad_source/design.json: $(ECO_SOURCE)/design.json
+	@rm -rf $(@D)
+	@cp -r $(ECO_SOURCE) $(@D)
+	@sed -i '$(eco_bad_module_edit)' $(@D)/$(eco_bad_module_file)
+	@if cmp -s $(ECO_SOURCE)/$(eco_bad_module_file) $(@D)/$(eco_bad_module_file); then \
+	  echo "equivalence: no line of $(eco_bad_module_file) found to change"; rm -f $@; exit 1; \
+	fi
+
+$(ECO_EQUIV_DIR)/in/bad_ref.v: $(ECO_EQUIV_DIR)/bad_source/design.json $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+	  --findings $(@D)/bad_ref.findings -o $@ \
+	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
+	     $< $(<D)) > $(ECO_EQUIV_DIR)/bad_ref.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIV_DIR)/bad_ref.log; exit 1; }
+
+eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladder.txt) \
+                       tools/equivalence_job.tcl design.json
+eco_routed_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
+                       tools/equivalence_job.tcl design.json
+eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stitched_func.v base_stages/ladder.txt) \
+                       tools/equivalence_job.tcl design.json
 
 # ============================================================================
 # Proofs
@@ -88,42 +164,76 @@ eco_arbiter_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladd
 eco_equiv_pass = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(eco_$(4)) > $(ECO_EQUIV_DIR)/$(1).yaml; \
   $(call equiv_run,$(1)); \
   if [ $$status -ne 0 ]; then \
-    tail -15 $(1).out; echo "equivalence: failed with exit $$status after $$seconds s"; exit 1; \
+    tail -15 $(1).out; echo "equivalence: failed with exit $$status after $$seconds s of $(EQUIV_WALL)"; exit 1; \
   fi; \
   grep -m1 'Verdict:' $(1).out | sed 's/.*Verdict: //'; \
-  echo "equivalence: $(5) ($$seconds s)"
+  echo "equivalence: $(5) ($$seconds s of $(EQUIV_WALL))"
 
-# $(1) job, $(2) reference, $(3) hints. The proof must end in exit 1, a
-# difference found.
-eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) bad/netlist_func.v in/stages $(1) | $(eco_$(3)) \
+# $(1) job, $(2) reference, $(3) netlist, $(4) hints, $(5) the bad input.
+# The proof must end in exit 1, a difference found.
+eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(eco_$(4)) \
     > $(ECO_EQUIV_DIR)/$(1).yaml; \
   $(call equiv_run,$(1)); \
-  echo "equivalence: $(eco_bad_gate) made an AND"; \
+  echo "equivalence: $(5)"; \
   grep -m1 'Verdict:' $(1).out | sed 's/.*Verdict: //'; \
-  grep -m2 'diagnosis: ' $(1).out | sed 's/.*diagnosis: //'; \
-  if [ $$status -eq 0 ]; then echo "equivalence: the proof passed a netlist with a changed ECO gate"; exit 1; fi; \
-  if [ $$status -ne 1 ]; then tail -15 $(1).out; echo "equivalence: no answer on the changed gate (exit $$status)"; exit 1; fi; \
-  echo "equivalence: the changed ECO gate is found, as it must be ($$seconds s)"
+  grep -m2 'diagnosis: ' $(1).out | sed 's/.*diagnosis: //' | cut -c1-240; \
+  if [ $$status -eq 0 ]; then echo "equivalence: the proof passed $(5)"; exit 1; fi; \
+  if [ $$status -ne 1 ]; then tail -15 $(1).out; echo "equivalence: no answer on $(5) (exit $$status)"; exit 1; fi; \
+  echo "equivalence: the difference is found, as it must be ($$seconds s)"
 
-.PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
+eco_sources_check = python3 scripts/eco_sources.py --base $(DESIGN_FILE) --eco $(1) \
+  --module $(call eco_setting,eco_arbiter_module)
+
+.PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-routed eco-equivalence-stitched eco-sources \
+  eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-sources-bad \
+  eco-equivalence-arbiter eco-equivalence-arbiter-bad
 
 # The base's job and run, in the ECO's folder
-eco_proofs := eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
+eco_proofs := eco-equivalence-routed eco-equivalence-stitched eco-equivalence-routed-bad \
+  eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
 $(eco_proofs): EQUIV_DIR = $(ECO_EQUIV_DIR)
 $(eco_proofs): EQUIV_WALL = $(ECO_EQUIV_WALL)
 
-# The ECO's routed netlist against the ECO RTL
-eco-equivalence: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_equiv_inputs)
-	@$(call eco_equiv_pass,job,ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the ECO RTL)
+# The ECO's routed netlist against the ECO RTL, as the two proofs and the
+# source check below
+eco-equivalence: eco-equivalence-routed eco-equivalence-stitched eco-sources
 
-eco-equivalence-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_equiv_inputs)
-	@$(call eco_equiv_fail,job_bad,ref.v,base_stages)
+eco-equivalence-bad: eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-sources-bad
 
-# The ECO's routed netlist against the base's with the ECO RTL's arbiter,
-# which proves the change made on the layout and leaves the rest to the
-# base's own proof
+eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_routed_inputs)
+	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the base's stitched netlist with the ECO arbiter)
+
+eco-equivalence-stitched: $(eco_stitched_inputs)
+	@$(call eco_equiv_pass,stitched,ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals the ECO RTL)
+
+# The ECO sources differ from the base's in the arbiter alone, which the
+# stitched netlist takes from the ECO
+eco-sources: $(ECO_SOURCE)/design.json scripts/eco_sources.py
+	@$(call eco_sources_check,$<)
+
+eco-equivalence-routed-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_routed_inputs)
+	@$(call eco_equiv_fail,routed_bad,stitched_ref.v,bad/netlist_func.v,base_stages,a routed netlist with $(eco_bad_gate) made an AND)
+
+eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(eco_routed_inputs)
+	@cat $(ECO_EQUIV_DIR)/bad/outside.gate
+	@$(call eco_equiv_fail,outside_bad,stitched_ref.v,bad/outside_func.v,base_stages,a routed netlist with a gate outside the arbiter changed)
+
+eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(eco_stitched_inputs)
+	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/stitched_func.v,base_stages,ECO sources that change $(eco_bad_module_file) too)
+
+eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/design.json scripts/eco_sources.py
+	@if $(call eco_sources_check,$<) > $(ECO_EQUIV_DIR)/bad_source.log; then \
+	  cat $(ECO_EQUIV_DIR)/bad_source.log; echo "eco_sources: sources that change $(eco_bad_module_file) too passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_EQUIV_DIR)/bad_source.log
+	@grep -q '^FAIL module $(basename $(notdir $(eco_bad_module_file))) ' $(ECO_EQUIV_DIR)/bad_source.log \
+	  || { echo "eco_sources: the changed sources failed for another reason"; exit 1; }
+	@echo "eco_sources: sources that change $(eco_bad_module_file) too are refused, as they must be"
+
+# The ECO's routed netlist against the base's routed netlist with the ECO
+# RTL's arbiter, which shows that the layout changed the arbiter alone
 eco-equivalence-arbiter: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_arbiter_inputs)
 	@$(call eco_equiv_pass,arbiter,arbiter_ref.v,in/netlist_func.v,eco_stages,the ECO's routed netlist equals the base's with the ECO RTL arbiter)
 
 eco-equivalence-arbiter-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_arbiter_inputs)
-	@$(call eco_equiv_fail,arbiter_bad,arbiter_ref.v,eco_stages)
+	@$(call eco_equiv_fail,arbiter_bad,arbiter_ref.v,bad/netlist_func.v,eco_stages,a routed netlist with $(eco_bad_gate) made an AND)
