@@ -125,7 +125,7 @@ Every path through the changed logic keeps more than 1.2 ns of setup and
 Sign-off's own proofs pass on the ECO revision: its routed netlist against
 the resynthesized ECO RTL (equiv, 6 items) and against the ECO RTL (rtl, 7
 items, with 157 multiplier points resting on random cycles as in the base).
-The project's proofs with eqcheck:
+The project's own equivalence proofs (tools listed in ``tools/README.rst``):
 
 ==========================================  ================================================
 Proof                                       Result

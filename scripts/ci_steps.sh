@@ -48,7 +48,8 @@ step views        make views
 step power        make ci-power
 step eco-units    make eco-units eco-bench-bad
 step eco-function signoff run signoff/peqt.toml -D revision=eco --only lock,design,bench --out build/ci/eco_function
-step eco-layout   make eco-final eco-equivalence-arbiter eco-equivalence-arbiter-bad eco-checks
+step eco-layout   make eco-final eco-checks
+step eco-proof    make eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
 step eco-views    make views-eco
 
 echo
