@@ -280,6 +280,9 @@ include tools/scan.mk
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
 
+# The two-lane derivative's generated sources and benches
+include peqt2/function.mk
+
 .PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
