@@ -37,6 +37,7 @@ proc new_buffer {name master x y input output} {
 }
 
 set regions [read_regions]
+set balanced {}
 
 # ============================================================================
 # SRAM clock pins
@@ -374,7 +375,9 @@ foreach gate [dict keys $sram_gates] {
     if {[$iterm isOutputSignal]} continue
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
   }]
+  set end [lindex [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
   set pads [delay_until $loads $sampled [expr {$before + $clock_register_delay}] clock_pad_[$inst getId]]
+  dict set balanced $gate [list $end [llength $loads] $sampled [mean_arrival $sampled]]
   puts [format "Clock: %-50s up to %s past %d buffers, %d pads behind it, registers %.3f to %.3f" \
     $gate [$net getName] [llength $hoisted] $pads $before [mean_arrival $sampled]]
 }
@@ -389,7 +392,9 @@ foreach net_name [dict values $branch_nets] {
     if {[$iterm isOutputSignal]} continue
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
   }]
+  set end [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
   set pads [delay_until $loads $sampled [expr {$before + $clock_register_delay}] ${net_name}_pad]
+  dict set balanced $net_name [list $end [llength $loads] $sampled [mean_arrival $sampled]]
   puts [format "Clock: %-50s %d pads, registers %.3f to %.3f" $net_name $pads $before [mean_arrival $sampled]]
 }
 
@@ -502,6 +507,32 @@ foreach entry $sram_clocks {
   puts [format "Clock: %-50s %-5s from %-36s %d buffers, %d delays, %3d registers, advance %.3f" \
     $inst_name $pin [lindex $candidates $chosen] [llength $chain] $delays [llength $registers] $advance]
   incr index
+}
+
+# ============================================================================
+# Trim
+# ============================================================================
+
+# The chains load nets of branches that were balanced before them, and the
+# lane's gate drives weakly, which left the lane's registers 0.19 ns late.
+# Where the settings ask for it, each branch then loses pads from the
+# register end while that brings its registers nearer the arrival it was
+# balanced to. A pad whose output also feeds a chain stays, so no SRAM moves.
+if {![info exists clock_branch_trim] || !$clock_branch_trim} { set balanced {} }
+foreach {name entry} $balanced {
+  lassign $entry end count sampled target
+  set removed 0
+  while {1} {
+    set net [$end getNet]
+    set pad [[driver_of $net] getInst]
+    if {![string match *_pad_* [$pad getName]] || [llength [$net getITerms]] != $count + 1} break
+    set delay [expr {[clock_arrival [$pad getName]/X] - [clock_arrival [$pad getName]/A]}]
+    if {[mean_arrival $sampled] - $target <= $delay / 2.0} break
+    remove_buffers [list [$pad getName]]
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "Clock: %-50s %d pads off, registers %.3f against %.3f" $name $removed [mean_arrival $sampled] $target]
 }
 
 # Setup repair sizes and removes buffers anywhere, the tree's too, so the

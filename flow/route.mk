@@ -100,7 +100,7 @@ route_clock_report = FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTI
 
 # The figures are judged on the routed layout with extracted wires, as
 # sign-off reads it
-$(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def scripts/clock_report.tcl $(ROUTE_SETTINGS)
+$(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def $(wildcard $(FLOW_DIR)/9_cts.def) scripts/clock_report.tcl $(ROUTE_SETTINGS)
 	@mkdir -p $(@D)
 	@$(call route_clock_report,$<,1,$@.new) && mv $@.new $@
 

@@ -7,54 +7,89 @@ cd "$(dirname "$0")/.."
 
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-failures=()
+rm -f "$LOG_DIR"/*.result
 
+# Runs one step and appends its result line to the group's file
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" >"$LOG_DIR/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
+    echo "PASS  $name  ($((SECONDS - start)) s)" >>"$LOG_DIR/$group.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
-    tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+      tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
+    } >>"$LOG_DIR/$group.result"
   fi
 }
 
+# ============================================================================
+# Groups
+# ============================================================================
+
+# The groups share no build folder, so they run side by side. The ECO's
+# steps all stay in one group, as they share its patched sources.
+
+sources() {
+  group=sources
+  step model        python3 -m pytest -q model/test_model.py
+  step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh && tb/unit/run_access.sh && tb/unit/run_access.sh --bad"
+  step function     make ci-function
+  step faults       make bench-faults
+  step peqt2-source make derivative-sources-check derivative-sources-check-bad
+  step peqt2-bench  make derivative-benches derivative-benches-bad
+  step peqt2-func   make DESIGN=peqt2 ci-function
+}
+
+one_lane() {
+  group=one_lane
+  step flow         make ci-flow
+  step floorplan    make ci-floorplan-check
+  step constraints  make ci-constraints-check-bad
+  step equivalence  make ci-equivalence
+  step xcheck       make ci-xcheck ci-xcheck-bad
+  step equiv-bad    make ci-equivalence-bad
+  step early        make ci-early
+  step route        make final groute clock-report ci-final-check
+  step scan         make scan-shift scan-shift-bad
+  step views        make views
+  step power        make ci-power
+  step eco-units    make eco-units eco-bench-bad
+  step eco-function signoff run signoff/peqt.toml -D revision=eco --only lock,design,bench --out build/ci/eco_function
+  step eco-layout   make eco-final eco-checks
+  step eco-proof    make eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
+  step eco-views    make views-eco
+}
+
+two_lane() {
+  group=two_lane
+  step peqt2-flow   make DESIGN=peqt2 FLOW_THREADS=4 ci-flow ci-floorplan-check
+  step peqt2-route  make DESIGN=peqt2 FLOW_THREADS=4 final groute clock-report ci-final-check
+  step peqt2-scan   make DESIGN=peqt2 scan-shift
+}
+
+sources &
+one_lane &
+two_lane &
+wait
 
 # ============================================================================
-# Steps
+# Results
 # ============================================================================
 
-step model        python3 -m pytest -q model/test_model.py
-step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh && tb/unit/run_access.sh && tb/unit/run_access.sh --bad"
-step function     make ci-function
-step faults       make bench-faults
-step flow         make ci-flow
-step floorplan    make ci-floorplan-check
-step constraints  make ci-constraints-check-bad
-step equivalence  make ci-equivalence
-step xcheck       make ci-xcheck ci-xcheck-bad
-step equiv-bad    make ci-equivalence-bad
-step early        make ci-early
-step route        make final groute clock-report ci-final-check
-step scan         make scan-shift scan-shift-bad
-step views        make views
-step power        make ci-power
-step eco-units    make eco-units eco-bench-bad
-step eco-function signoff run signoff/peqt.toml -D revision=eco --only lock,design,bench --out build/ci/eco_function
-step eco-layout   make eco-final eco-checks
-step eco-proof    make eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
-step eco-views    make views-eco
+passed=0
+failed=0
+for group in sources one_lane two_lane; do
+  echo "$group:"
+  cat "$LOG_DIR/$group.result"
+  passed=$((passed + $(grep -c '^PASS' "$LOG_DIR/$group.result")))
+  failed=$((failed + $(grep -c '^FAIL' "$LOG_DIR/$group.result")))
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $(grep -h '^FAIL' "$LOG_DIR"/*.result | awk '{ print $2 }' | xargs)"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -26,12 +26,16 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_settings
 
-# Routed layouts are extracted, placed ones estimated
+# Routed layouts are extracted, placed ones estimated, unless parasitics
+# are given. The extraction goes through a temporary file, as one beside
+# the DEF was overwritten by a second report on the same layout.
 set routed [expr {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)}]
-if {$routed} {
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
-  set spef [file rootname $::env(CLOCK_DEF)].clock.spef
+  close [file tempfile spef]
   write_spef $spef
   read_spef $spef
   file delete $spef
@@ -163,12 +167,67 @@ foreach inst [$block getInsts] {
   dict lappend branches [list [region_of $inst] $branch] [list [latency [$inst getName]/CLK] $depth]
 }
 
+# A session that only times the branches of another layout for the report
+# below writes their sinks and mean latency and stops here
+if {[info exists ::env(CLOCK_BRANCHES_OUT)]} {
+  set file [open $::env(CLOCK_BRANCHES_OUT) w]
+  dict for {key entries} $branches {
+    puts $file [join [list {*}$key [llength $entries] [mean [lmap entry $entries { lindex $entry 0 }]]] \t]
+  }
+  close $file
+  exit 0
+}
+
+# ============================================================================
+# Tree-stage estimate
+# ============================================================================
+
+# The tree stage balances its branches on its own placement estimate, and
+# leaves that beside its DEF. A routed layout's branches are set against
+# the same branches timed on those parasitics, in a session of its own, as
+# one session holds one layout. Where the tree stage's files are absent (a
+# stage folder of the ECO) or not of one run, the column stays empty.
+set tree_means {}
+set tree_note ""
+if {$routed} {
+  set folder    [file dirname $::env(CLOCK_DEF)]
+  set tree_def  [limit CLOCK_TREE_DEF $folder/9_cts.def]
+  set tree_spef [limit CLOCK_TREE_SPEF $folder/parasitics/placement_[lindex $route_scenes 0].spef]
+  if {![file exists $tree_def] || ![file exists $tree_spef]} {
+    set tree_note "no tree-stage estimate, as $tree_def or $tree_spef is missing"
+  } elseif {[file mtime $tree_spef] > [file mtime $tree_def] || [file mtime $tree_spef] < [file mtime $tree_def] - 600} {
+    set tree_note "no tree-stage estimate, as $tree_spef was not written with $tree_def"
+  } else {
+    close [file tempfile table]
+    if {[catch {exec env CLOCK_DEF=$tree_def CLOCK_SPEF=$tree_spef CLOCK_EXTRACT=0 CLOCK_BRANCHES_OUT=$table \
+                 [limit CLOCK_TOOL openroad] -no_splash -exit [info script] 2>@1} output]} {
+      file delete $table
+      puts $output
+      error "clock_report: the tree-stage estimate of $tree_def failed"
+    }
+    set file [open $table]
+    foreach line [split [string trim [read $file]] \n] {
+      lassign [split $line \t] region branch sinks value
+      dict set tree_means [list $region $branch] $value
+    }
+    close $file
+    file delete $table
+    set tree_note "tree-stage estimate from $tree_def and $tree_spef"
+  }
+}
+
+proc tree_mean {key} {
+  if {[dict exists $::tree_means $key]} { return [format %8.3f [dict get $::tree_means $key]] }
+  return [format %8s -]
+}
+
 puts ""
-puts "Register clock latency of $clock_root_port by region and branch (ns), with the buffers from the branch:"
+puts "Register clock latency of $clock_root_port by region and branch (ns), with the buffers from the branch,"
+puts "and the branch mean at the tree stage's estimate (Tree) and routed less that (Shift):"
 puts ""
-puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
-puts "Region            Branch                                      Sinks    Least     Mean      Most      Spread    Depth"
-puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======  ========  ========"
+puts "Region            Branch                                      Sinks    Least     Mean      Most      Spread    Depth   Tree      Shift"
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======  ========  ========"
 foreach key [lsort [dict keys $branches]] {
   lassign $key region branch
   set entries [dict get $branches $key]
@@ -176,10 +235,40 @@ foreach key [lsort [dict keys $branches]] {
   set depths [lmap entry $entries { lindex $entry 1 }]
   set least [tcl::mathfunc::min {*}$values]
   set most  [tcl::mathfunc::max {*}$values]
-  puts [format "%-16s  %-42s  %7d  %8.3f  %8.3f  %8.3f  %8.3f  %2d..%-2d" $region $branch [llength $values] \
-    $least [mean $values] $most [expr {$most - $least}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+  set shift [format %8s -]
+  if {[dict exists $tree_means $key]} { set shift [format %+8.3f [expr {[mean $values] - [dict get $tree_means $key]}]] }
+  puts [format "%-16s  %-42s  %7d  %8.3f  %8.3f  %8.3f  %8.3f  %2d..%-2d  %s  %s" $region $branch [llength $values] \
+    $least [mean $values] $most [expr {$most - $least}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+    [tree_mean $key] $shift]
 }
-puts "================  ==========================================  =======  ========  ========  ========  ========  ======"
+puts "================  ==========================================  =======  ========  ========  ========  ========  ======  ========  ========"
+if {$tree_note ne ""} { puts "Tree: $tree_note" }
+
+# Each region's latest branch against the other registers of its region,
+# sink for sink, routed and at the tree stage
+proc behind {means key} {
+  lassign $key region
+  set sinks 0
+  set sum 0.0
+  dict for {other entries} $::branches {
+    if {[lindex $other 0] ne $region || $other eq $key || ![dict exists $means $other]} continue
+    set count [llength $entries]
+    set sinks [expr {$sinks + $count}]
+    set sum [expr {$sum + $count * [dict get $means $other]}]
+  }
+  if {!$sinks || ![dict exists $means $key]} { return {} }
+  expr {[dict get $means $key] - $sum / $sinks}
+}
+set routed_means [dict map {key entries} $branches { mean [lmap entry $entries { lindex $entry 0 }] }]
+set latest {}
+dict for {key -} $branches {
+  set late [behind $routed_means $key]
+  if {$late eq ""} continue
+  set region [lindex $key 0]
+  if {![dict exists $latest $region] || $late > [lindex [dict get $latest $region] 1]} {
+    dict set latest $region [list [lindex $key 1] $late [behind $tree_means $key]]
+  }
+}
 
 # ============================================================================
 # Leaves
@@ -321,6 +410,11 @@ verdict leaf/tap_channel [expr {[lindex $worst_tap_leaf 0] <= $tap_leaf_most}] \
   "most sinks on a leaf in the tap channel [lindex $worst_tap_leaf 0], $tap_leaf_most allowed"
 dict for {clock spread} $clock_spread {
   puts [format "INFO clock/%s: register latency spread %.3f ns" $clock $spread]
+}
+dict for {region entry} $latest {
+  lassign $entry branch late tree_late
+  set at_tree [expr {$tree_late eq "" ? "no tree-stage figure" : [format "%.3f ns at the tree stage" $tree_late]}]
+  puts [format "INFO clock/%s: latest branch %s, %.3f ns behind the rest routed, %s" $region $branch $late $at_tree]
 }
 
 if {$failures} {
