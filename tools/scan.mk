@@ -10,6 +10,8 @@ SCAN_THREADS   ?= 3
 SCAN_WALL      ?= 280
 SCAN_SEED      ?= 1
 SCAN_BAD_CHAIN ?= 3
+SCAN_BENCH     ?= $(if $(filter peqt2,$(DESIGN)),tb/scan/peqt2_scan_shift_tb.sv,tb/scan/scan_shift_tb.sv)
+SCAN_TOP       ?= $(basename $(notdir $(SCAN_BENCH)))
 
 scan_cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -135,9 +137,9 @@ scan_inputs = mkdir -p $(1) && \
 
 # Simulates the netlist $(1) with the include of folder $(2) into the log $(3)
 scan_run = start=$$SECONDS; \
-  timeout --kill-after=10 $(SCAN_WALL) $(SCAN_TOOL) sim --top scan_shift_tb --timescale 1ns/1ps \
+  timeout --kill-after=10 $(SCAN_WALL) $(SCAN_TOOL) sim --top $(SCAN_TOP) --timescale 1ns/1ps \
     -nospecify +define+FUNCTIONAL --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed $(SCAN_SEED) \
-    -I $(2) $(SCAN_MODELS) $(1) tb/scan/scan_shift_tb.sv > $(3) 2>&1; \
+    -I $(2) $(SCAN_MODELS) $(1) $(SCAN_BENCH) > $(3) 2>&1; \
   status=$$?; seconds=$$(( SECONDS - start )); \
   grep -E '^(chain|SCAN)' $(3)
 

@@ -6,6 +6,8 @@ SIM_TOOL       := poppy
 XCHECK_DIR     ?= $(BUILD_DIR)/xcheck
 XCHECK_THREADS ?= 4
 XCHECK_WALL    ?= 300
+XCHECK_BENCH   ?= $(if $(filter peqt2,$(DESIGN)),tb/peqt2_xcheck_tb.sv,tb/xcheck_tb.sv)
+XCHECK_TOP     ?= $(basename $(notdir $(XCHECK_BENCH)))
 
 xcheck_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -19,8 +21,8 @@ XCHECK_MODELS := tb/unit/sg13g2_slgcp_1.v \
 
 # Simulate with the RTL files $(1) into the log $(2)
 xcheck_run = start=$$SECONDS; \
-  timeout --kill-after=10 $(XCHECK_WALL) $(SIM_TOOL) sim --top xcheck_tb --timescale 1ns/1ps \
-    +define+FUNCTIONAL --threads $(XCHECK_THREADS) $(1) $(XCHECK_MODELS) tb/xcheck_tb.sv > $(2) 2>&1; \
+  timeout --kill-after=10 $(XCHECK_WALL) $(SIM_TOOL) sim --top $(XCHECK_TOP) --timescale 1ns/1ps \
+    +define+FUNCTIONAL --threads $(XCHECK_THREADS) $(1) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(2) 2>&1; \
   status=$$?; seconds=$$(( SECONDS - start )); \
   grep -E 'initialization|note' $(2) | head -6; grep -m3 ' FAIL ' $(2); grep '^XCHECK' $(2)
 
