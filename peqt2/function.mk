@@ -19,10 +19,15 @@ derive_top := python3 scripts/derive_top.py
 # Source, output and options of each generated file. The derivative's top is
 # a full copy rather than a wrapper, so that its flattened instance names are
 # those of the one-lane block, by which the flow finds macros and regions.
-derive_rtl   := rtl/peqt.sv rtl/peqt2.sv --rename peqt=peqt2 --parameter LANES=2 \
-                --description "Two-lane pre-equalizer trainer top level"
-derive_bench := tb/peqt_tb.sv tb/peqt2_tb.sv --rename peqt_tb=peqt2_tb --rename peqt=peqt2 \
-                --description "Self-checking testbench of the two-lane trainer"
+derive_rtl    := rtl/peqt.sv rtl/peqt2.sv --rename peqt=peqt2 --parameter LANES=2 \
+                 --description "Two-lane pre-equalizer trainer top level"
+derive_bench  := tb/peqt_tb.sv tb/peqt2_tb.sv --rename peqt_tb=peqt2_tb --rename peqt=peqt2 \
+                 --description "Self-checking testbench of the two-lane trainer"
+derive_xcheck := tb/xcheck_tb.sv tb/peqt2_xcheck_tb.sv --rename xcheck_tb=peqt2_xcheck_tb --rename peqt=peqt2 \
+                 --description "Four-state check of two-lane outputs after reset"
+derive_scan   := tb/scan/scan_shift_tb.sv tb/scan/peqt2_scan_shift_tb.sv \
+                 --rename scan_shift_tb=peqt2_scan_shift_tb --rename peqt=peqt2 \
+                 --description "Shift test of every chain in the two-lane netlist"
 
 # Compares the file $(2) with what the generator makes now from the options
 # $(1), in the folder $(3)
@@ -41,11 +46,15 @@ derive_compare = mkdir -p $(3); \
 derivative-sources:
 	$(derive_top) $(derive_rtl)
 	$(derive_top) $(derive_bench)
+	$(derive_top) $(derive_xcheck)
+	$(derive_top) $(derive_scan)
 
 derivative-sources-check:
 	@status=0; \
 	{ $(call derive_compare,$(derive_rtl),rtl/peqt2.sv,$(DERIVATIVE_DIR)/fresh); } || status=1; \
 	{ $(call derive_compare,$(derive_bench),tb/peqt2_tb.sv,$(DERIVATIVE_DIR)/fresh); } || status=1; \
+	{ $(call derive_compare,$(derive_xcheck),tb/peqt2_xcheck_tb.sv,$(DERIVATIVE_DIR)/fresh); } || status=1; \
+	{ $(call derive_compare,$(derive_scan),tb/scan/peqt2_scan_shift_tb.sv,$(DERIVATIVE_DIR)/fresh); } || status=1; \
 	exit $$status
 
 # A copy of the generated top with its lane count edited by hand, which the

@@ -39,6 +39,7 @@ sources() {
   step faults       make bench-faults
   step peqt2-source make derivative-sources-check derivative-sources-check-bad
   step peqt2-bench  make derivative-benches derivative-benches-bad
+  step peqt2-xcheck make DESIGN=peqt2 ci-xcheck ci-xcheck-bad
   step peqt2-func   make DESIGN=peqt2 ci-function
 }
 
@@ -66,7 +67,7 @@ two_lane() {
   group=two_lane
   step peqt2-flow   make DESIGN=peqt2 FLOW_THREADS=4 ci-flow ci-floorplan-check
   step peqt2-route  make DESIGN=peqt2 FLOW_THREADS=4 final groute clock-report ci-final-check
-  step peqt2-scan   make DESIGN=peqt2 scan-shift
+  step peqt2-scan   make DESIGN=peqt2 scan-shift scan-shift-bad
 }
 
 sources &
