@@ -34,6 +34,8 @@ r12    one lane, frozen  whole sign-off  0.060 / 4.498    0.000      0.087      
 r12b   one lane, frozen  routed          0.365 / 4.652    0.000      0.087      0         0      626,511
 r13    one lane, frozen  whole sign-off  0.041 / 4.526    0.000      0.089      0         0      619,137
 r13    ECO revision      whole sign-off  0.040 / 4.522    0.000      0.089      \-        0      619,683
+r14    one lane, frozen  whole sign-off  0.041 / 4.526    0.000      0.089      0         0      619,137
+r14    ECO revision      whole sign-off  0.040 / 4.522    0.000      0.089      \-        0      619,683
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -58,14 +60,15 @@ Run r11: whole sign-off                First whole sign-off, DRC, clock gate, ra
 Run r12: the flow at sign-off's        Corners of the flow, worst paths by class, clock branches,
 corners                                ECO paths, Metal3 overflow
 Run r13: both revisions                Whole sign-off of the base and the ECO revision, the ECO stage
+Run r14: release 1.0.1                 The release command from a clean checkout, the ECO proof in steps
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
 hold WNS is the worst of the two. Run r09 is on estimated wires after the
 clock tree and its repair, and run r10 on the router's extracted wires,
 where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 to
-r13 is that of their global route (the ECO revision routes incrementally and
+r14 is that of their global route (the ECO revision routes incrementally and
 has none of its own). The DRC count of run r10 is the router's, and that of
-runs r11 to r13 the kit's deck in the whole sign-off, whose slack the row
+runs r11 to r14 the kit's deck in the whole sign-off, whose slack the row
 gives (slow corner for setup, fast for hold). Run r12b is timed by the path
 report on the open extractor and the router's DRC count.
