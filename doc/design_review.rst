@@ -350,3 +350,62 @@ row says so where the RTL has a fault.
      - Tap bank access unit bench, case ``late_core_reset``, on both
        revisions, for a tap read and a CONFIG read at three ``hclk``
        phases.
+   * - DR-28
+     - The two-lane derivative at its own width (about 2,396 um of core):
+       a 648 um west column and two 784.48 um banks leave about 179 um of
+       spine, below the one-lane rule of twice the tracks the crossing nets
+       need (180 um for the 222 tap-side nets, 187 um for the 234 nets at
+       the lane 0 crossing). The two-lane trial placements overflowed 1,203
+       tracks (110 um spine) and 255 (150 um) in the spine.
+     - serious
+     - The derivative keeps the one-lane block's stacked west column with
+       its corridor, and the spine and corridor are sized from counts of
+       the nets at each crossing (floorplan document, part on the
+       derivative).
+     - Global-route region check of the derivative at each bank row's spine
+       crossing and at the tap channel's spine mouth, zero overflow.
+   * - DR-29
+     - A 150 um scalar strip leaves about 130 x 1,679 um of rows for the
+       scalar unit and the sequencer (about 182,000 um2 at one lane), 83%
+       density. In the two-lane trial more than half of the scalar cells
+       were placed outside the strip, away from the turnaround's band.
+     - serious
+     - The strip is sized from its units' area at about 50% density, with
+       height taken from the north band.
+     - Density and register-by-region report of the derivative with the
+       scalar registers inside the strip, the strip's region check, and the
+       slacks of the accumulator-to-reduction and broadcast-to-operand
+       paths.
+   * - DR-30
+     - The core reset's recovery at its synchronizer is the worst path of
+       the one-lane block (+0.041 ns). Its input delay counts from the
+       clock arrival at the reference register, while its one-period bound
+       ignores the capture clock, so the slack falls one for one with the
+       tree's insertion delay. The derivative's larger tree would fail it.
+     - serious
+     - The tree has a latency budget. At the slow corner the slack is
+       8.474 ns less the recovery time (0.225 ns), the input budget
+       (5.5 ns), the port path (0.196 ns) and the late clock arrival at the
+       reference register, so that arrival must stay within 2.553 ns (one
+       lane: 2.512 ns). The synchronizer's own latency does not enter.
+       Counting neither latency would need a port budget counted from the
+       pin for the resets, which the specification's port budgets (counted
+       from the mean register arrival) do not give, so the bound is kept.
+     - Slow-corner setup of the ``core_rst_n`` recovery at both
+       synchronizer stages on the routed derivative, beside the clock
+       report's branch latencies.
+   * - DR-31
+     - ``rtl/peqt.sv`` defaults to one lane and only the flow's settings set
+       the lane count, so a derivative configuration on the released design
+       file benches 220 cycles against its 176 limit and proves a 14-macro
+       netlist against one-lane RTL. Changing the default instead moves the
+       released block, and both hand-offs carry the cell name ``peqt``.
+     - serious
+     - The derivative has its own design file (``peqt2/design.json``),
+       settings and top cell ``peqt2``, whose RTL and benches are generated
+       copies of the released ones with two lanes, and the released files
+       stay unchanged.
+     - ``signoff run signoff/peqt2.toml --only lock,design,bench``: 125
+       cycles a symbol (run peqt2-base). The one-lane
+       ``make signoff`` passed its record check, 16 of 16 and 17 of 17
+       items (run r14).
