@@ -172,6 +172,7 @@ set_dont_touch $trunk_cells
 # leaf size, so the tap channel's smaller leaves hold for the whole tree.
 clock_tree_synthesis -sink_clustering_size [expr {min($clock_leaf_sinks, $clock_tap_sinks)}] \
   -max_skew $clock_max_skew -apply_ndr none
+pull_into_strip_groups [list $clock_buffer_pattern $clock_inverter_pattern]
 estimate_parasitics -placement
 
 # ============================================================================
@@ -579,6 +580,7 @@ report_scenes "after the tree"
 repair_timing -setup -setup_margin $route_setup_margin
 report_scenes "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
+join_strip_groups
 detailed_placement
 check_placement -verbose
 

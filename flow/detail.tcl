@@ -13,6 +13,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+join_strip_groups
 detailed_placement
 
 # Legalizing moves the cells that repair left on blockages and macros, so
@@ -20,6 +21,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+join_strip_groups
 detailed_placement
 
 optimize_mirroring

@@ -39,6 +39,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$violations == 0} break
   remove_fillers
   repair_antennas $diode_master -ratio_margin $antenna_margin
+  join_strip_groups
   detailed_placement
   filler_placement $fill_cells
   global_connect

@@ -162,8 +162,11 @@ proc row_tops {rest} {
   }
   return $rows
 }
+
+# Rows marked "rest" share the height that is left alike
+set rest_rows [llength [lsearch -all -index 1 $bank_rows rest]]
 set fixed_top [lindex [dict values [row_tops 0.0]] end 1]
-set rest      [snap_down [expr {$core_height - $north_band - $fixed_top}] $row_height]
+set rest      [snap_down [expr {($core_height - $north_band - $fixed_top) / $rest_rows}] $row_height]
 set row_spans [row_tops $rest]
 
 set row_boxes {}
@@ -178,16 +181,31 @@ foreach row $bank_rows {
   set stack_top $top
 }
 lassign [dict get $row_spine [lindex $bank_rows 0 0]] spine_x1 - spine_x2 -
-lassign $lane_rows lane_south lane_north
-lassign $tap_rows tap_south tap_north
-set lane_y1 [lindex [dict get $row_boxes $lane_south] 3]
-set lane_y2 [lindex [dict get $row_boxes $lane_north] 1]
-set tap_y1  [lindex [dict get $row_boxes $tap_south] 3]
-set tap_y2  [lindex [dict get $row_boxes $tap_north] 1]
+
+# Channels between a south row and a north row: the lane channels, the tap
+# channel and, with more than one lane, the scalar strip between two lanes
+if {![info exists lane_channels]} {
+  set lane_channels [list lane_channel $lane_rows]
+}
+if {![info exists strip_rows]} {
+  set strip_rows {}
+}
+proc between {rows} {
+  lassign $rows south north
+  list [lindex [dict get $::row_boxes $south] 3] [lindex [dict get $::row_boxes $north] 1]
+}
+set channel_spans {}
+foreach {name rows} [concat $lane_channels $strip_rows] {
+  dict set channel_spans $name [between $rows]
+}
+lassign [between $tap_rows] tap_y1 tap_y2
 
 puts [format "Floorplan: corridor %.2f um, spine %.2f um, north band %.2f um" \
   [expr {$stack_west - $column_east}] $spine [expr {$core_height - $stack_top}]]
-puts [format "Floorplan: lane channel y %.2f to %.2f, tap channel y %.2f to %.2f" $lane_y1 $lane_y2 $tap_y1 $tap_y2]
+dict for {name span} $channel_spans {
+  puts [format "Floorplan: %s y %.2f to %.2f" $name {*}$span]
+}
+puts [format "Floorplan: tap channel y %.2f to %.2f" $tap_y1 $tap_y2]
 puts [format "Floorplan: buffers at y %.2f and %.2f, stack from x %.2f, stack top %.2f" \
   $buffer_south_y $buffer_north_y $stack_west $stack_top]
 
@@ -300,6 +318,43 @@ if {$arbiter_cells == 0} {
   error "floorplan: no cells of the tap arbiter match '$eco_arbiter'"
 }
 
+# Units between the lanes stay in the strip, each in its own part of it,
+# given by its west and east ends, each a place with an optional offset
+proc strip_x {end} {
+  lassign $end place offset
+  set x [dict get [list west $::stack_west spine_west $::spine_x1 spine_east $::spine_x2 east $::core_width] $place]
+  snap_down [expr {$x + ($offset eq "" ? 0.0 : $offset)}] $::site_width
+}
+set strip_parts {}
+foreach {strip rows} $strip_rows {
+  lassign [dict get $channel_spans $strip] y1 y2
+  foreach {name ends patterns} $strip_groups {
+    set x1 [strip_x [lindex $ends 0]]
+    set x2 [strip_x [lindex $ends 1]]
+    lappend strip_parts strip_$name [list $x1 $y1 $x2 $y2]
+    set region [odb::dbRegion_create $block strip_$name]
+    odb::dbBox_create $region [dbu [expr {$x1 + $core_margin_x}]] [dbu [expr {$y1 + $core_margin_y}]] \
+      [dbu [expr {$x2 + $core_margin_x}]] [dbu [expr {$y2 + $core_margin_y}]]
+    set group [odb::dbGroup_create $region strip_$name]
+    set held 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set inst_name [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[regexp -- $pattern $inst_name]} {
+          $group addInst $inst
+          incr held
+          break
+        }
+      }
+    }
+    if {$held == 0} {
+      error "floorplan: no cells match the units of strip_$name"
+    }
+    puts [format "Floorplan: %d cells held in strip_%s, x %.2f to %.2f" $held $name $x1 $x2]
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -332,8 +387,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Regions of the plan, for the density and congestion report
 # ============================================================================
 
-set regions [list \
-  lane_channel   [list $stack_west $lane_y1 $core_width $lane_y2] \
+set regions {}
+dict for {name span} $channel_spans {
+  lappend regions $name [list $stack_west [lindex $span 0] $core_width [lindex $span 1]]
+}
+lappend regions \
   tap_channel    [list $stack_west $tap_y1 $core_width $tap_y2] \
   north_band     [list $stack_west $stack_top $core_width $core_height] \
   north_fabric   [list $stack_west $stack_top [expr {$spine_x1 - $spine_pin_reach}] $core_height] \
@@ -342,8 +400,16 @@ set regions [list \
   spine          [list $spine_x1 0 $spine_x2 $stack_top] \
   eco_west       [lindex $eco_boxes 0] \
   eco_east       [lindex $eco_boxes 1] \
-  eco_spine      [lindex $eco_boxes 2] \
-]
+  eco_spine      [lindex $eco_boxes 2]
+
+# Crossings of the spine: each bank row's slot, and the tap channel's mouth
+if {[info exists mouth_reach]} {
+  foreach name [dict keys $row_spine] {
+    lappend regions spine_$name [dict get $row_spine $name]
+  }
+  lappend regions tap_mouth [list [expr {$spine_x1 - $mouth_reach}] $tap_y1 [expr {$spine_x2 + $mouth_reach}] $tap_y2]
+}
+lappend regions {*}$strip_parts
 set file [open $flow_dir/2_floorplan.regions w]
 puts $file "# generated by flow/floorplan.tcl: region x1 y1 x2 y2 in um of the die"
 foreach {name box} $regions {

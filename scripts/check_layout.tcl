@@ -13,7 +13,7 @@ set target_die_aspect      1.5
 set target_margin          {10.0 12.0}
 set target_halo            10.0
 set target_channel         80.0
-set target_spine           180.0
+set target_spine           [dict get {1 180.0 2 455.0} $lanes]
 set target_north_band      10.0
 set target_placed_max      0.62
 set target_fill_pattern    sg13g2_fill_*
@@ -37,14 +37,16 @@ set target_pin_edges {
 }
 set spine_ports {core_clk hclk core_rst_n hresetn scan_en test_mode scan_in* scan_out*}
 
-# Macros of the plan: master, name, count, pin edge and orientation
-set target_macros {
-  RM_IHPSG13_2P_512x32_c2_bm_bist  {g_buffer\[[01]\]\.u_burst_buffer}        2  right   R90
-  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(gain|equalizer)_bank}        2  top     MX
-  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(forward|backward)_bank}      2  bottom  R0
-  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[01]\]\.u_tap_bank}             2  top     MX
-  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[23]\]\.u_tap_bank}             2  bottom  R0
-}
+# Macros of the plan: master, name, count, pin edge and orientation. Each
+# lane has a row of banks on either side of its channel.
+set lane_banks [expr {2 * $lanes}]
+set target_macros [list \
+  RM_IHPSG13_2P_512x32_c2_bm_bist  {g_buffer\[[01]\]\.u_burst_buffer}        2            right   R90 \
+  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(gain|equalizer)_bank}        $lane_banks  top     MX  \
+  RM_IHPSG13_1P_64x64_c2_bm_bist   {u_lane\.u_(forward|backward)_bank}      $lane_banks  bottom  R0  \
+  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[01]\]\.u_tap_bank}             2            top     MX  \
+  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[[23]\]\.u_tap_bank}             2            bottom  R0  \
+]
 set supply_pins {VDD VSS VDD! VDDARRAY! VSS!}
 
 # The ECO region needs a global placement, scan checks a stitched one, and
@@ -284,7 +286,14 @@ set corridor [expr {[extreme $banks 0 min] - [extreme $buffers 2 max]}]
 verdict channel/corridor [expr {$corridor >= $target_channel - 1e-6}] \
   [format "%.2f um from the burst buffers' pins to the bank stack, at least %.0f" $corridor $target_channel]
 
-set lane_channel [expr {[extreme $predictor_bottom 1 min] - [extreme $predictor_top 3 max]}]
+# Each lane's channel lies between a row of banks facing north and the
+# next row up, which faces south
+set lane_channels {}
+foreach top $predictor_top {
+  set above [lmap box $predictor_bottom { if {[lindex $box 1] < [lindex $top 3]} continue; lindex $box 1 }]
+  lappend lane_channels [expr {[llength $above] ? [tcl::mathfunc::min {*}$above] - [lindex $top 3] : 0.0}]
+}
+set lane_channel [expr {[llength $lane_channels] ? [tcl::mathfunc::min {*}$lane_channels] : 0.0}]
 verdict channel/lane [expr {$lane_channel >= $target_channel - 1e-6}] \
   [format "%.2f um between the predictor rows, at least %.0f" $lane_channel $target_channel]
 
@@ -293,15 +302,17 @@ verdict channel/tap [expr {$tap_channel >= $target_channel - 1e-6}] \
   [format "%.2f um between the tap rows, at least %.0f" $tap_channel $target_channel]
 
 # The spine is the gap between the two banks of every row
+set rows {}
+foreach box $banks { dict lappend rows [format %.3f [lindex $box 1]] $box }
 set spines {}
-foreach group [list $predictor_top $predictor_bottom $tap_top $tap_bottom] {
-  set ordered [lsort -real -index 0 $group]
+foreach y [lsort -real [dict keys $rows]] {
+  set ordered [lsort -real -index 0 [dict get $rows $y]]
   if {[llength $ordered] != 2} { lappend spines 0.0; continue }
   lappend spines [expr {[lindex $ordered 1 0] - [lindex $ordered 0 2]}]
 }
 set spine_width [tcl::mathfunc::min {*}$spines]
-verdict channel/spine [expr {$spine_width >= $target_spine - 1e-6}] \
-  [format "spine of %s um in the four bank rows, at least %.0f" [lmap s $spines { format %.2f $s }] $target_spine]
+verdict channel/spine [expr {$spine_width >= $target_spine - 1e-6 && [llength $spines] == 2 * $lanes + 2}] \
+  [format "spine of %s um in the %d bank rows, at least %.0f" [lmap s $spines { format %.2f $s }] [llength $spines] $target_spine]
 
 set north_band [expr {$core_y2 - [extreme $banks 3 max]}]
 verdict channel/north_band [expr {$north_band >= $target_north_band - 1e-6}] \

@@ -26,7 +26,7 @@ def unit_of(name):
     if len(parts) < 2:
         return None
     if parts[0] == "u_trainer":
-        return "lane" if parts[1].startswith("g_lane") else parts[1].removeprefix("u_")
+        return "lane_" + parts[1][7:-1] if parts[1].startswith("g_lane[") else parts[1].removeprefix("u_")
     if parts[0].startswith("g_buffer"):
         return "burst_buffer"
     return parts[0].removeprefix("u_")
@@ -47,6 +47,10 @@ def read_def(path, sizes):
         (macros if master.startswith("RM_") else cells).append(box)
         if master.startswith("sg13g2_sdf") and unit_of(name):
             registers.append((box, unit_of(name)))
+
+    # A single lane is named without its number
+    if {unit for _, unit in registers if unit.startswith("lane_")} == {"lane_0"}:
+        registers = [(box, "lane" if unit == "lane_0" else unit) for box, unit in registers]
     return die, cells, macros, registers
 
 

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# settings_route.tcl    Clock tree and routing settings of the two-lane derivative
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners and modes
+# ============================================================================
+
+# Every stage from the clock tree on times both modes at both corners
+set route_scenes {
+  func_slow   func   slow
+  func_fast   func   fast
+  shift_slow  shift  slow
+  shift_fast  shift  fast
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk down the spine from the clock pin, with one tap for each channel
+# of the stack, north to south, so that each lane has a tap and a branch of
+# its own. Regions west of the stack take a branch from the tap nearest to
+# them in y.
+set clock_root_port          core_clk
+set fabric_clock_port        hclk
+set clock_gate_cell          sg13g2_slgcp_1
+set clock_gate_output        GCLK
+set sram_clock_pins          {A_CLK B_CLK}
+
+set clock_trunk_regions      {north_band tap_channel lane_1_channel scalar_strip lane_0_channel}
+set clock_west_regions       {corridor west_column}
+
+set clock_trunk_buffer       sg13g2_buf_16
+set clock_branch_buffer      sg13g2_buf_8
+set clock_delay_buffer       sg13g2_buf_4
+set clock_sram_buffer        sg13g2_buf_8
+set clock_sram_pin_buffer    sg13g2_buf_4
+set clock_buffer_pattern     sg13g2_buf_*
+set clock_inverter_pattern   sg13g2_inv_*
+set data_buffer_pattern      sg13g2_buf_*
+
+# Leaves may hold 8 sinks, the fan-out limit of the library, and those in
+# the tap channel 6, so that a later change can add two flops to a leaf
+# there. The tree takes one leaf size, so 6 holds throughout.
+set clock_leaf_sinks         8
+set clock_tap_sinks          6
+set clock_tap_region         tap_channel
+set clock_max_skew           0.15
+
+# Every SRAM clock pin runs ahead of its pin registers at the slow corner.
+# The chain to the pin is first taken to cost the given delay, and gets a
+# repeater at every given length.
+set sram_clock_advance       0.90
+set sram_advance_least       0.60
+set sram_advance_most        1.20
+set sram_advance_step        0.10
+set sram_buffer_delay        0.25
+set clock_repeater_spacing   350.0
+
+# Every register is clocked this much later than the tree builder left
+# it, as the lane's own gated tree is too short for the lane banks' advance.
+# The core reset's input budget counts from the registers' late arrival,
+# which must stay within 2.553 ns. At the one lane's 0.60 ns the derivative's
+# larger tree missed the reset's recovery by 0.397 ns routed (run r27). At
+# 0.20 ns with the branches trimmed it meets, but two lane 0 banks' clocks
+# run only 0.58 ns ahead on routed wires, under the clock report's 0.60 ns
+# (run r29).
+set clock_register_delay     0.20
+
+# Each branch loses the pads that the SRAM chains made too many
+set clock_branch_trim        1
+
+# ============================================================================
+# Repair after the clock tree
+# ============================================================================
+
+# Every repair from the tree on sees sign-off's corners: the capacitance
+# of the nominal estimate or extraction is scaled by these factors at the
+# slow and fast corners, as sign-off scales its own extraction.
+set corner_capacitance       {slow 1.12 fast 0.88}
+
+# Setup is repaired to a small margin, which covers the nets that a repair
+# changes and the estimate then times at nominal. Hold has a margin
+# everywhere, and a larger one into the SRAMs, which is given as hold
+# uncertainty on their clock pins over that of the constraints.
+set route_setup_margin       0.05
+set hold_margin              0.05
+set sram_hold_margin         0.10
+set hold_uncertainty         0.05
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# SRAM pins and the gates they drive have no antenna values in the views,
+# so each gets a diode before routing
+set antenna_diode            {sg13g2_antennanp A}
+set tie_pattern              sg13g2_tie*
+set antenna_margin           10
+
+# Rounds against overflow, run to the end rather than stopped early
+set groute_iterations        100
+
+# Regions where overflow must be zero
+set clean_regions            {lane_0_channel scalar_strip lane_1_channel tap_channel spine corridor
+                              spine_lane_0_south spine_lane_0_north spine_lane_1_south spine_lane_1_north
+                              spine_tap_south spine_tap_north tap_mouth}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Signals stay on Metal1 to Metal5, as TopMetal1 holds the supply pins and
+# TopMetal2 is left to the chip
+set route_bottom_layer       Metal1
+set route_top_layer          Metal5
+set antenna_rounds           3
+set routed_repair_rounds     2
+set extraction_rules         $platform_dir/rcx_patterns.rules
+set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# The GDS takes the kit's cell and SRAM layouts. The SRAM layouts hold
+# empty placeholder cells of the bit array, which are allowed.
+set layer_map                $platform_dir/sg13g2.map
+set cell_gds                 $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds                [lmap master $macro_masters { string cat $sram_dir/gds/ $master .gds }]
+set gds_allow_empty          {^RM_IHPSG13_\dP_BITKIT_16x2_}
+
+set picture_layers_file      $platform_dir/sg13g2.lyp
+set picture_width            1400
