@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   floorplan.rst    Floorplan of the one-lane trainer
+   floorplan.rst    Floorplans of the trainer at one and two lanes
    ----------------------------------------------------------------------------
 
 =========================================
@@ -284,3 +284,294 @@ while a rail's share of the current needs only one cut. The bank straps end
 vias of the rails would meet them in the spine and the corridor. The turned
 burst buffers have their Metal4 supply pins running east to west, and the
 TopMetal1 straps reach them directly by stacked vias.
+
+9 Two-lane derivative
+=====================
+
+The derivative ``peqt2`` is the same RTL with two lanes and 14 SRAM macros.
+It keeps the stacked west column, the corridor, the tap rows with the tap
+channel and its ECO region, and the north band of the one-lane block. The
+four predictor rows of the two lanes stand below the tap rows, and the
+scalar strip lies between the lanes. The figures of this section are those
+of run r26 unless another run is named.
+
+9.1 Arrangement
+---------------
+
+Each lane's channel lies between its own two bank rows, as the one lane's
+does. The scalar strip lies between the backs of the lane 0 north row and
+the lane 1 south row and holds the scalar unit, the sequencer and the
+regressor. The lanes' accumulators and the scalar unit's operands therefore
+cross one bank row each, through the spine, and no other traffic of the
+turnaround crosses a row. The regressor stands west of the spine, nearest
+the burst buffers that it reads, and the scalar unit and the sequencer from
+100 um west of the spine to 150 um short of the east edge of the core. The
+tap rows and the tap channel follow the lanes to the north, and their
+traffic to the lanes and the strip runs down the spine.
+
+9.2 Outline
+-----------
+
+The outline follows from the derivative's own synthesis by the derivation
+of section 2. The synthesis keeps the borders of the scalar unit, the
+sequencer and the regressor besides the tap arbiter's (section 9.7). It gave
+41,138 cells, 5,950 of them registers, and the figures below.
+
+==========================================  ==============
+Figure                                      Value
+==========================================  ==============
+Standard cells, synthesized                 617,887 um2
+Scan flops over plain flops                 86,365 um2
+Macros, 2 buffers, 8 and 4 banks            1,305,623 um2
+Sum                                         2,009,875 um2
+Core area wanted, sum / 0.53                3,792,217 um2
+==========================================  ==============
+
+The die height that gives this core area, rounded to whole rows and sites,
+gives the outline below. It is frozen in the derivative's settings.
+
+==========================================  ==============================
+Figure                                      Value
+==========================================  ==============================
+Core height                                 1587.60 um (420 rows of 3.78)
+Die height                                  1610.28 um
+Core width                                  2395.68 um (4991 sites of 0.48)
+Die width                                   2415.84 um
+Die ratio                                   1.5003
+Core area                                   3.803 mm2
+Die area                                    3.890 mm2
+Utilization at synthesis                    0.528
+Utilization after placement                 0.549
+==========================================  ==============================
+
+9.3 Regions
+-----------
+
+The bank stack spans x = 364.80 um to the east edge of the core. Its regions
+are listed below from south to north, in core coordinates.
+
+================  ==================  ==========================================================
+Region            y (um)              Contents
+================  ==================  ==========================================================
+Lane 0 south row  0 to 64.36          Gain and equalizer banks of lane 0, pins north
+Lane 0 channel    64.36 to 272.16     Lane 0 with its pin registers along both rows
+Lane 0 north row  272.16 to 336.52    Forward and backward banks of lane 0, pins south
+Scalar strip      336.52 to 638.82    Regressor, scalar unit and sequencer, each in its fence,
+                                      within the halos of the two rows' backs
+Lane 1 south row  638.82 to 703.18    Gain and equalizer banks of lane 1, pins north
+Lane 1 channel    703.18 to 910.98    Lane 1 with its pin registers along both rows
+Lane 1 north row  910.98 to 975.34    Forward and backward banks of lane 1, pins south
+Back gap          975.34 to 997.92    Halos of the two rows' backs
+Tap row S         997.92 to 1189.26   Tap banks 0 and 1, pins north
+Tap channel       1189.26 to 1360.80  As at one lane (section 3.1)
+Tap row N         1360.80 to 1552.14  Tap banks 2 and 3, pins south
+North band        1552.14 to 1587.60  AHB slave with the fabric registers, reset synchronizers
+================  ==================  ==========================================================
+
+The west part is listed below from west to east. The burst buffers stand at
+y = 204.12 um and 899.64 um, flush with the north edge of the core, and the
+rows below them carry the demodulator port.
+
+================  ==================  ==========================================================
+Region            x (um)              Contents
+================  ==================  ==========================================================
+West column       0 to 219.77         Burst buffers 0 and 1, pins east
+Corridor          219.77 to 364.80    Read registers of the buffers, capture, the buffers' buses
+West banks        364.80 to 1149.28   The west bank of every row
+Spine             1149.28 to 1610.88  The slots between the banks of every row
+East banks        1610.88 to 2395.36  The east bank of every row
+================  ==================  ==========================================================
+
+The fences of the strip span its full height. The regressor's spans
+x = 364.80 um to 1049.28 um and that of the scalar unit and the sequencer
+x = 1049.28 um to 2245.44 um. The ECO region keeps its three boxes (section
+6), at x = 701.00 um to 813.39 um, 1947.08 um to 2059.47 um and across the
+spine, and y = 1190.70 um to 1357.02 um. The pins keep the rules of section
+7: the result port along the tap channel, the AHB port on the north edge
+west of the spine and the clock, reset and scan ports above the spine.
+
+9.4 Crossings of the bank rows
+------------------------------
+
+Metal5 runs horizontally, so a wire crosses a bank row only through the
+spine slot of that row, or through the corridor at the west end of the row.
+The nets that cross each row were counted from the synthesized netlist by
+unit, with scripts/crossing_nets.py, which writes its report beside the
+netlist (``1_synth.crossings``). Registers, macros and clock gates belong to
+the unit of their name, and so does every gate of a unit whose border the
+synthesis keeps. Other gates take the unit of most of their loads, and then
+move to a neighbour's unit where that cuts fewer of their nets. Each unit is
+given the region of the plan, and a net crosses every row between the
+southmost and the northmost region of its cells. The counts are listed below
+with the clock, reset and scan enable nets and about ten chain links.
+
+================================  =====  ===========  ==========  ==============
+Crossing                          Nets   Need at      Twice the   Width
+                                         2.50 per um  need
+================================  =====  ===========  ==========  ==============
+Lane 0 north row                  307    123 um       246 um      461.6 um spine
+Lane 1 south row                  569    228 um       455 um      461.6 um spine
+Lane 1 north and tap south rows   219    88 um        175 um      461.6 um spine
+Tap north row                     104    42 um        83 um       461.6 um spine
+================================  =====  ===========  ==========  ==============
+
+The lane 1 south row carries the most: the lane 1 accumulators and the
+scalar unit's traffic to that lane (128 nets), the operands to both lanes
+(108), the carries from lane 0 to lane 1 (77), the previous taps and their
+selects between the tap store and the regressor (100), the sequencer's
+traffic with the core registers (45) and the regressor's lane 1 data (32).
+The lane 0 north row carries the lane 0 accumulators and operands, the
+carries to lane 1 and the regressor's lane 0 data. The 81 nets between the
+lanes pass the strip in the spine, on the way between the two rows. The tap
+channel's spine mouth takes the 219 nets from the south and the 104 from the
+north.
+
+The spine is the width that the column, the corridor and two banks leave,
+461.60 um, above the 455 um that the lane 1 south row needs at twice its
+count. The corridor carries the 116 nets between the buffers and capture and
+the units of the stack, and, as at one lane, the 54 of the buffers' buses.
+At 2.50 tracks per um these need 68 um, and twice that is 136 um. The
+corridor is 145.03 um wide, rounded to sites. At the one lane's 80 um, the wires from the north buffer
+down to the regressor in the strip crossed the lane 1 south row in the
+corridor and left 623 tracks of overflow there (run r17).
+
+9.5 Strip and lane channels
+---------------------------
+
+The areas of the units, with scan flops, are listed below from the same
+count.
+
+=======================  ============  ==================
+Unit                     Area (um2)    Region
+=======================  ============  ==================
+Scalar unit              178,297       Scalar strip
+Regressor                90,430        Scalar strip
+Sequencer                13,454        Scalar strip
+Lane 0 with bank pins    155,725       Lane 0 channel
+Lane 1 with bank pins    156,167       Lane 1 channel
+Tap store                56,954        Tap channel
+Core registers           15,288        Tap channel
+Compounding              8,938         Tap channel
+Capture                  16,977        Corridor
+Burst buffer wrappers    4,171         Corridor
+AHB slave                7,510         North band
+=======================  ============  ==================
+
+The strip's units need 564,362 um2 at 50%, which is 278 um over the stack's
+width of 2030.88 um. With the halos of the two rows' backs the strip is set
+to 300 um between the rows, which comes out at 302.30 um. The fences stand
+at 54% (regressor) and 57% (scalar unit and sequencer) after the clock tree.
+The two lane channels share the height that is left, 207.80 um each, and
+each lane fills 37% of its channel. At 185 um (runs r17 to r19) the lanes'
+arithmetic beside the spine left up to 1,668 tracks of overflow in the lane
+channels.
+
+9.6 Turnaround
+--------------
+
+The lane's accumulator register feeds the scalar unit's reduction register,
+and the scalar unit's operand registers feed each lane's operand registers
+through the lane's broadcast select, so each way takes one cycle. Their
+wires and slacks on the placement of run r26 are listed below, the slacks
+at the slow corner with the clock tree and estimated wires.
+
+=============================  ================  ===============  ===========
+Path                           Mean length (um)  Most (um)        Slack (ns)
+=============================  ================  ===============  ===========
+Lane 0 accumulator, reduction  420               662              +3.890
+Lane 1 accumulator, reduction  425               600              +4.389
+Operands, lane 0 operands      289               562              +4.575
+Operands, lane 1 operands      473               578              +5.376
+=============================  ================  ===============  ===========
+
+9.7 Fences and the trees inside them
+------------------------------------
+
+A fence keeps every other cell out, and legalizing moves a cell that stands
+inside it without belonging to its group to the nearest free row, which lies
+across a bank row. The flow therefore adds every cell that stands in a fence
+of the strip to its group before each legalization, and moves each buffer
+of the clock tree whose loads lie in a fence to their middle and into the
+group. Without these steps, repair buffers and the clock tree's leaf
+buffers of the regressor and the scalar unit stood in the lane channels,
+and their nets left 301 tracks of overflow across the rows (run r21). With
+the first step 35 tracks were left (run r22), and with both 1 (run r24).
+
+The fences hold whole units only because the synthesis keeps the borders of
+the scalar unit, the sequencer and the regressor, so that their gates carry
+the unit's path. With the registers of the scalar unit and the sequencer
+alone held in the strip, their gates stood in the lane channels and filled
+them to 60% (run r15).
+
+The core reset from its synchronizer reaches 5,846 registers. The flow
+takes out the buffers and inverters that placement put in its network and
+builds a tree of buffers, at most eight loads each, placed amid its loads.
+Placement's own buffering had chained up to 80 buffers across the die, and
+the reset's recovery at the regressor missed by up to 1.5 ns (run r19). With
+the tree it meets with 1.479 ns in hand at placement (run r20).
+
+9.8 Route adjustments
+---------------------
+
+The derivative keeps back less global-route capacity than the one lane on
+Metal2, Metal3 and Metal5, as listed below. The one lane's values left 1 to 3
+tracks over on 25 edges at the spine's west end in the lane 0 north and lane
+1 south rows (run r22), and then single tracks at the via column of the
+TopMetal1 strap beside the spine in lane 0's channel (runs r24 and r25).
+
+=======  =========  ===========
+Layer    One lane   Two lanes
+=======  =========  ===========
+Metal2   0.65       0.55
+Metal3   0.40       0.35
+Metal4   0.15       0.15
+Metal5   0.15       0.10
+=======  =========  ===========
+
+9.9 Runs
+--------
+
+The runs that led to the floorplan are listed below, each with the change
+that it made and its global-route overflow in all (at placement through run
+r20, after the clock tree from run r21 on) and its worst setup slack at
+placement at the slow corner.
+
+=====  ==================================================================  ==========  ==========
+Run    Change                                                              Overflow    Setup (ns)
+=====  ==================================================================  ==========  ==========
+r15    Stacked west column, spine 526 um, strip 204 um with the scalar     36,708      -0.379
+       unit's and the sequencer's registers fenced
+r16    Borders of the scalar unit and sequencer kept, the whole units      2,350       +0.276
+       fenced
+r17    Regressor fenced in the strip too, strip 344 um, lanes 185 um       1,110       -1.676
+r18    Corridor 145 um, spine 461.6 um                                     703         -0.576
+r19    Trial placements of strip heights from 274 to 344 um, of the        209 to      -0.017 to
+       fences' ends, of a density of 0.5 and of the synchronizer's place   3,538       -1.524
+r20    Reset tree, strip 300 um, fences split 100 um west of the spine     133         +0.280
+r21    Fence of the scalar unit 150 um short of the east edge, reset       301         +0.014
+       synchronizer back at its pins
+r22    Cells in a fence join its group before legalizing                   35          +0.638
+r23    Metal2 keeps back 55%                                               30          +0.043
+r24    Clock tree buffers moved into the fences of their loads             1           +0.043
+r25    Metal3 keeps back 35%                                               4           +0.271
+r26    Metal5 keeps back 10%                                               0           +0.317
+=====  ==================================================================  ==========  ==========
+
+In run r26 the global route left no overflow in any region, every one of
+the 4,880 SRAM signal pins has an access point, and the router's timing after
+its repair at global route was -0.332 ns of setup at the slow corner and
++0.063 ns of hold at the fast one. Routed in run r27, the layout has no
+router or antenna violation. Its one setup miss at the slow corner was the
+core reset's input to its synchronizer (-0.397 ns), whose budget counts from
+the late clock arrival at the reference register (mean register latency
+2.80 ns). With the registers held back 0.20 ns behind the tree builder's
+arrival instead of 0.60 ns, and each branch trimmed back to its balanced
+arrival, the same placement routed in run r29 with +0.012 ns of setup at the
+slow corner and +0.067 ns of hold at the fast one, and no router or antenna
+violation. Its SRAM clocks run 0.69 to 0.95 ns ahead of their pin registers
+at the tree stage, but on routed wires the clock report reads 0.577 and
+0.583 ns for the gain and equalizer banks of lane 0, under its 0.60 ns, and
+fails on these two. At a hold-back of 0.35 ns the least routed advance was
+0.672 ns and the reset's recovery missed by 0.098 ns (run r29, trial). The
+regressor's two gated branches arrive 0.54 ns after the rest of the strip,
+at the tree stage as routed, and raise the mean register latency.
