@@ -70,6 +70,20 @@ foreach entry $sram_clocks {
   }
 }
 
+# Gates that the settings name hang on the trunk too. Their own trees are
+# deep, so they start at the tap and are padded to the lanes' arrival.
+set tap_gates {}
+if {[info exists clock_tap_gates]} {
+  foreach gate $clock_tap_gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $clock_gate_cell} {
+      error "cts: $gate is not a clock gate of the design"
+    }
+    lappend tap_gates $gate
+    dict set sram_gates $gate [[[$inst findITerm $clock_gate_output] getNet] getName]
+  }
+}
+
 # ============================================================================
 # Trunk
 # ============================================================================
@@ -172,7 +186,18 @@ set_dont_touch $trunk_cells
 # leaf size, so the tap channel's smaller leaves hold for the whole tree.
 clock_tree_synthesis -sink_clustering_size [expr {min($clock_leaf_sinks, $clock_tap_sinks)}] \
   -max_skew $clock_max_skew -apply_ndr none
-pull_into_strip_groups [list $clock_buffer_pattern $clock_inverter_pattern]
+
+# The tree builder legalizes its buffers out of the fences, beyond the bank
+# rows, and a buffer follows its loads into a fence only once they are in.
+# The pull repeats until no buffer moves, so each level follows the one below.
+proc grouped_cells {} {
+  llength [lmap inst [$::block getInsts] { if {[$inst getGroup] eq "NULL"} continue; set inst }]
+}
+set grouped -1
+while {[grouped_cells] != $grouped} {
+  set grouped [grouped_cells]
+  pull_into_strip_groups [list $clock_buffer_pattern $clock_inverter_pattern]
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -341,11 +366,17 @@ proc delay_until {pins registers arrival name} {
 # instead, and the same delay goes back behind it on the registers' side
 # alone, so the SRAMs gain it. The registers are held back a little more,
 # as the gate's own tree is too short for the whole advance.
-foreach gate [dict keys $sram_gates] {
+set lane_arrivals {}
+foreach gate [concat [lmap gate [dict keys $sram_gates] { if {$gate in $tap_gates} continue; set gate }] $tap_gates] {
   set inst    [$block findInst $gate]
   set output  [[$inst findITerm $clock_gate_output] getNet]
   set sampled [registers_behind $output 4]
   set before  [mean_arrival $sampled]
+  if {$gate ni $tap_gates} {
+    lappend lane_arrivals $before
+  } elseif {[llength $lane_arrivals]} {
+    set before [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
+  }
 
   # Buffers that drive the gate alone go with it; once the tree fans out,
   # the buffers above serve other sinks too and stay

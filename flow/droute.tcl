@@ -55,6 +55,14 @@ define_process_corner -ext_model_index 0 X
 time_at_signoff_corners extraction
 report_scenes "after detailed route"
 run_hook droute_timing
+
+# The routed repair takes the fill out to place its edits and leaves it
+# out, which opened NWell and pSD gaps between the cells (DRC NW.b and
+# pSD.b at sign-off, run r27). Fill has no signal pins, so it goes back
+# without a further route.
+filler_placement $fill_cells
+global_connect
+
 time_at_signoff_corners extraction
 file copy -force $flow_dir/parasitics/extraction.spef $flow_dir/11_droute.spef
 report_scenes "after routed repair"

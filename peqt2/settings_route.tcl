@@ -71,6 +71,15 @@ set clock_register_delay     0.20
 # Each branch loses the pads that the SRAM chains made too many
 set clock_branch_trim        1
 
+# The regressor's two gates each drive a tree of four or five levels across
+# its fence, 700 um west of the trunk. Behind the strip's branch buffer
+# they clocked their registers 0.55 ns after the rest (run r29), so they
+# take the strip's tap itself and are padded to the lanes' arrival.
+set clock_tap_gates {
+  u_trainer.u_regressor.u_clock_gate.u_cell
+  u_trainer.u_regressor.u_line_gate.u_cell
+}
+
 # ============================================================================
 # Repair after the clock tree
 # ============================================================================
