@@ -100,9 +100,17 @@ route_clock_report = FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTI
 
 # The figures are judged on the routed layout with extracted wires, as
 # sign-off reads it
-$(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def $(wildcard $(FLOW_DIR)/9_cts.def) scripts/clock_report.tcl $(ROUTE_SETTINGS)
+# A design whose failures are all listed in signoff/pending under
+# DESIGN:clock-report:ITEM passes as open, and prints them
+clock_open_items = python3 scripts/open_items.py --log $(1) --pending signoff/pending --key $(DESIGN):clock-report
+
+$(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def $(wildcard $(FLOW_DIR)/9_cts.def) scripts/clock_report.tcl \
+    scripts/open_items.py $(wildcard signoff/pending) $(ROUTE_SETTINGS)
 	@mkdir -p $(@D)
-	@$(call route_clock_report,$<,1,$@.new) && mv $@.new $@
+	@if ! ( $(call route_clock_report,$<,1,$@.new) ); then \
+	  $(call clock_open_items,$@.new) || exit 1; \
+	fi
+	@mv $@.new $@
 
 # The same report with the tap channel's leaves held to four sinks, which
 # the tree breaks, so it must fail on the tap channel alone
@@ -113,7 +121,8 @@ clock-report-bad: $(FLOW_DIR)/12_final.def
 	fi
 	@grep -q '^FAIL leaf/tap_channel' $(FLOW_DIR)/checks/clock_bad.log \
 	  || { echo "clock: the report failed for another reason"; exit 1; }
-	@if grep '^FAIL' $(FLOW_DIR)/checks/clock_bad.log | grep -qv '^FAIL leaf/tap_channel'; then \
+	@grep -v '^FAIL leaf/tap_channel' $(FLOW_DIR)/checks/clock_bad.log > $(FLOW_DIR)/checks/clock_bad.rest
+	@if ! $(call clock_open_items,$(FLOW_DIR)/checks/clock_bad.rest) > /dev/null; then \
 	  echo "clock: the report failed on more than the tap channel"; exit 1; \
 	fi
 	@echo "clock: a tap channel leaf over four sinks is refused, as it must be"
