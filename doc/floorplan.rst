@@ -501,13 +501,14 @@ The fences hold whole units only because the synthesis keeps the borders of
 the scalar unit, the sequencer and the regressor, so that their gates carry
 the unit's path. With the registers of the scalar unit and the sequencer
 alone held in the strip, their gates stood in the lane channels and filled
-them to 60% (run r15).
+them to 46% and 58% (run r15).
 
 The core reset from its synchronizer reaches 5,846 registers. The flow
 takes out the buffers and inverters that placement put in its network and
 builds a tree of buffers, at most eight loads each, placed amid its loads.
-Placement's own buffering had chained up to 80 buffers across the die, and
-the reset's recovery at the regressor missed by up to 1.5 ns (run r19). With
+Placement's own buffering had chained up to 73 buffers and inverters
+across the die, and the reset reached the regressor's registers 9.646 ns
+after the port (run r17). With
 the tree it meets with 1.479 ns in hand at placement (run r20).
 
 9.8 Route adjustments
@@ -545,7 +546,7 @@ r16    Borders of the scalar unit and sequencer kept, the whole units      2,350
        fenced
 r17    Regressor fenced in the strip too, strip 344 um, lanes 185 um       1,110       -1.676
 r18    Corridor 145 um, spine 461.6 um                                     703         -0.576
-r19    Trial placements of strip heights from 274 to 344 um, of the        209 to      -0.017 to
+r19    Trial placements of strip heights from 274 to 344 um, of the        209 to      +0.157 to
        fences' ends, of a density of 0.5 and of the synchronizer's place   3,538       -1.524
 r20    Reset tree, strip 300 um, fences split 100 um west of the spine     133         +0.280
 r21    Fence of the scalar unit 150 um short of the east edge, reset       301         +0.014

@@ -36,6 +36,21 @@ r13    one lane, frozen  whole sign-off  0.041 / 4.526    0.000      0.089      
 r13    ECO revision      whole sign-off  0.040 / 4.522    0.000      0.089      \-        0      619,683
 r14    one lane, frozen  whole sign-off  0.041 / 4.526    0.000      0.089      0         0      619,137
 r14    ECO revision      whole sign-off  0.040 / 4.522    0.000      0.089      \-        0      619,683
+r15    two lanes         detailed        -0.379 / 4.131   -16.126    -0.711     36708     \-     814,876
+r16    two lanes         detailed        0.276 / 3.260    0.000      -0.713     2350      \-     795,451
+r17    two lanes         detailed        -1.676 / 4.049   -31.066    -0.715     1110      \-     798,626
+r18    two lanes         detailed        -0.576 / 4.094   -3.209     -0.714     703       \-     \-
+r19    two lanes         detailed        -1.524 to 0.157  \-         -0.716     209-3538  \-     \-
+r20    two lanes         global route    0.280 / 4.280    0.000      -0.713     203       \-     791,338
+r21    two lanes         global route    0.014 / 4.255    0.000      -0.719     301       \-     782,914
+r22    two lanes         global route    0.638 / 4.296    0.000      -0.719     35        \-     \-
+r23    two lanes         global route    0.043 / 4.334    0.000      -0.713     30        \-     \-
+r24    two lanes         global route    0.043 / 4.334    0.000      -0.713     1         \-     778,022
+r25    two lanes         global route    0.271 / 3.593    0.000      -0.712     4         \-     784,596
+r26    two lanes         routed          0.317 / 4.333    0.000      -0.714     0         0      781,041
+r27    two lanes         whole sign-off  -0.405 / 4.131   -0.811     0.064      0         3096   847,612
+r28    two lanes         routed          -0.405 / 4.131   -0.811     0.064      0         \-     847,612
+r29    two lanes         routed          0.011 / 3.846    0.000      0.068      0         0      833,886
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -43,7 +58,10 @@ instance paths, written before the units were in ``rtl/``, and are not kept.
 The runs that decided something have records of their own, listed below.
 Runs r07 and r12b are experiments whose settings were not taken into the
 flow. Runs r01
-to r07 had two lanes, and run r08 is the first with one.
+to r07 had two lanes, and run r08 is the first with one. Runs r15 to r29
+are the two-lane derivative ``peqt2``, built from the same RTL, and found
+its floorplan. Run r19 stands for eleven trial placements, whose row gives
+the range of their functional setup WNS and overflow and their worst hold.
 
 =====================================  ==============================================================
 Record                                 Subject
@@ -61,6 +79,7 @@ Run r12: the flow at sign-off's        Corners of the flow, worst paths by class
 corners                                ECO paths, Metal3 overflow
 Run r13: both revisions                Whole sign-off of the base and the ECO revision, the ECO stage
 Run r14: release 1.0.1                 The release command from a clean checkout, the ECO proof in steps
+Runs r15 to r29: two-lane derivative   Strip fences, reset tree, route adjustments, clock hold-back
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
@@ -72,3 +91,15 @@ has none of its own). The DRC count of run r10 is the router's, and that of
 runs r11 to r14 the kit's deck in the whole sign-off, whose slack the row
 gives (slow corner for setup, fast for hold). Run r12b is timed by the path
 report on the open extractor and the router's DRC count.
+
+Runs r15 to r26 are timed after detailed placement as above, and their
+overflow is that of the furthest stage reached (detailed placement up to run
+r19, global route after the clock tree from run r20 on). Runs r27 to r29
+give sign-off's slack on the routed layout, from the whole sign-off for run
+r27 and from its slack and electrical checks alone (with the clock check for
+run r29) for runs r28 and r29. Run r28 is run r27 rebuilt, and run r29 a
+later clock tree and route on the same placement. The DRC count of
+run r27 is that of the kit's deck (NW.b and pSD.b markers), and that of runs
+r26 and r29 the router's. The area of runs r27 to r29 is the router's
+design area less the 1,334,840 um2 of the macros, where sign-off counted
+876,829 um2 on the layout of run r27.
