@@ -363,7 +363,9 @@ row says so where the RTL has a fault.
        the nets at each crossing (floorplan document, part on the
        derivative).
      - Global-route region check of the derivative at each bank row's spine
-       crossing and at the tap channel's spine mouth, zero overflow.
+       crossing and at the tap channel's spine mouth: zero overflow in every
+       region, with a spine of 461.6 um against the 455 um that the busiest
+       crossing (569 nets) needs (runs r26, r30 and r31).
    * - DR-29
      - A 150 um scalar strip leaves about 130 x 1,679 um of rows for the
        scalar unit and the sequencer (about 182,000 um2 at one lane), 83%
@@ -372,10 +374,12 @@ row says so where the RTL has a fault.
      - serious
      - The strip is sized from its units' area at about 50% density, with
        height taken from the north band.
-     - Density and register-by-region report of the derivative with the
-       scalar registers inside the strip, the strip's region check, and the
-       slacks of the accumulator-to-reduction and broadcast-to-operand
-       paths.
+     - Density and register-by-region report of the derivative: all 1,063
+       scalar and 144 sequencer registers inside the 302 um strip, its
+       fences at 53% and 57% density, zero overflow there; accumulator to
+       reduction +3.89 / +4.39 ns and broadcast to operand +4.58 / +5.38 ns
+       (lane 0 / lane 1, slow corner, tree on estimated wires, run r26;
+       region figures of run r30).
    * - DR-30
      - The core reset's recovery at its synchronizer is the worst path of
        the one-lane block (+0.041 ns). Its input delay counts from the
@@ -392,8 +396,13 @@ row says so where the RTL has a fault.
        pin for the resets, which the specification's port budgets (counted
        from the mean register arrival) do not give, so the bound is kept.
      - Slow-corner setup of the ``core_rst_n`` recovery at both
-       synchronizer stages on the routed derivative, beside the clock
-       report's branch latencies.
+       synchronizer stages on the routed derivative: -0.405 ns with the
+       one-lane hold-back of 0.60 ns (run r27), +0.120 ns at both stages
+       after the hold-back of 0.20 ns, the branch trim and the regressor's
+       gates on their tap, with a core_clk mean register latency of
+       2.307 ns routed (path and clock reports, run r31). The lower
+       hold-back leaves two lane 0 SRAM clock leads under 0.60 ns, listed
+       as open.
    * - DR-31
      - ``rtl/peqt.sv`` defaults to one lane and only the flow's settings set
        the lane count, so a derivative configuration on the released design

@@ -440,6 +440,28 @@ the one-lane block: at most 350 cycles a symbol (176 is the figure for two
 lanes), at least 1,103,000 um2 of macro area (the 10 macros), and a die area
 of 3,177,000 um2 within 100 um2 (the outline frozen in section 13).
 
+The two-lane derivative ``peqt2`` is the same RTL with ``LANES`` = 2, built
+from its own design file (``peqt2/design.json``), settings and top cell
+``peqt2``, whose top file and benches are generated copies of the one-lane
+block's with the lane count and the names changed. Its figures are given
+below with the run that made each.
+
+=====================================  ========================================  ====================
+Figure                                 Value                                     Run
+=====================================  ========================================  ====================
+Cells at synthesis, flow's count       41,138, 5,950 of them registers           r26
+Cells at synthesis, sign-off's count   41,124                                    r30
+Area at synthesis, macros included     1,923,256 um2                             r26
+Macros                                 14, 1,305,623 um2                         r26
+Cycles a symbol, workload              125 (65,923 cycles for 528 symbols)       peqt2-base bench
+Limit                                  176 cycles, at least 1,305,000 um2        specification
+                                       of macros
+=====================================  ========================================  ====================
+
+The derivative's sign-off goals are at most 176 cycles a symbol and at least
+1,305,000 um2 of macro area (the 14 macros). Its outline is frozen in
+section 13.
+
 12 Functional change provision
 ==============================
 
@@ -576,6 +598,23 @@ Die                             2183.04 x 1455.30 um, ratio 1.5001
 Core                            2162.88 x 1432.62 um (379 rows, 4506 sites)
 Core area                       3.099 mm2
 Starting utilization            0.529
+==============================  ==============================================
+
+The two-lane derivative's outline comes from its own synthesis by the same
+derivation (floorplan document, section 9.2): 617,887 um2 of standard cells,
+86,365 um2 more for scan flops and 1,305,623 um2 of macros, 2,009,875 um2 in
+all, which at 0.53 needs a core of 3,792,217 um2. It was frozen once the
+placed timing and the global route of run r26 showed that the floorplan
+works.
+
+==============================  ==============================================
+Figure                          Value (derivative)
+==============================  ==============================================
+Die                             2415.84 x 1610.28 um, ratio 1.5003
+Die area                        3,890,179 um2
+Core                            2395.68 x 1587.60 um (420 rows, 4991 sites)
+Core area                       3.803 mm2
+Starting utilization            0.528
 ==============================  ==============================================
 
 The flow places every later netlist in this outline and stops if a netlist
