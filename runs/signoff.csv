@@ -29,16 +29,16 @@ peqt-eco,synth_cells,30541
 peqt-eco,timed_endpoints,24176
 peqt-eco,wire_length_um,2.57613e+06
 peqt2-base,bench_symbol_cycles,125
-peqt2-base,cell_area_um2,863103
+peqt2-base,cell_area_um2,855348
 peqt2-base,core_area_um2,3.80338e+06
 peqt2-base,die_area_um2,3.89018e+06
 peqt2-base,excepted_endpoints,556
 peqt2-base,exceptions,15
-peqt2-base,hold_slack_ns,0.068415
+peqt2-base,hold_slack_ns,0.046546
 peqt2-base,max_delays_ns,8.474
 peqt2-base,period_ns,8.474
-peqt2-base,power_mw,45.6082
-peqt2-base,setup_slack_ns,0.010904
+peqt2-base,power_mw,45.095
+peqt2-base,setup_slack_ns,0.120356
 peqt2-base,synth_cells,41124
 peqt2-base,timed_endpoints,30980
-peqt2-base,wire_length_um,3.87582e+06
+peqt2-base,wire_length_um,3.84065e+06

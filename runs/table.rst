@@ -51,6 +51,8 @@ r26    two lanes         routed          0.317 / 4.333    0.000      -0.714     
 r27    two lanes         whole sign-off  -0.405 / 4.131   -0.811     0.064      0         3096   847,612
 r28    two lanes         routed          -0.405 / 4.131   -0.811     0.064      0         \-     847,612
 r29    two lanes         routed          0.011 / 3.846    0.000      0.068      0         0      833,886
+r30    two lanes         whole sign-off  0.011 / 3.846    0.000      0.068      0         0      863,103
+r31    two lanes         whole sign-off  0.120 / 4.167    0.000      0.047      0         0      855,348
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -80,6 +82,8 @@ corners                                ECO paths, Metal3 overflow
 Run r13: both revisions                Whole sign-off of the base and the ECO revision, the ECO stage
 Run r14: release 1.0.1                 The release command from a clean checkout, the ECO proof in steps
 Runs r15 to r29: two-lane derivative   Strip fences, reset tree, route adjustments, clock hold-back
+Runs r30 and r31: derivative's         Whole sign-off of the two-lane derivative, the regressor's clock
+sign-off                               gates, fill after the routed repair
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
@@ -88,7 +92,7 @@ clock tree and its repair, and run r10 on the router's extracted wires,
 where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 to
 r14 is that of their global route (the ECO revision routes incrementally and
 has none of its own). The DRC count of run r10 is the router's, and that of
-runs r11 to r14 the kit's deck in the whole sign-off, whose slack the row
+runs r11 to r14, r30 and r31 the kit's deck in the whole sign-off, whose slack the row
 gives (slow corner for setup, fast for hold). Run r12b is timed by the path
 report on the open extractor and the router's DRC count.
 
