@@ -576,3 +576,58 @@ fails on these two. At a hold-back of 0.35 ns the least routed advance was
 0.672 ns and the reset's recovery missed by 0.098 ns (run r29, trial). The
 regressor's two gated branches arrive 0.54 ns after the rest of the strip,
 at the tree stage as routed, and raise the mean register latency.
+
+9.10 Clock plan
+---------------
+
+The one-lane tree showed the lane's gated branch 0.21 ns after the others
+on routed wires (run r12). The cause lies inside the tree stage, not in the
+routed wires. The stage balances each branch with pads behind its gate, and
+only then hangs the chains of the four predictor banks' SRAM clocks on the
+gate's output (two ``sg13g2_buf_8`` inputs) and on its first pad (two more).
+The gate is a drive-1 clock gate, so its delay rises from 0.140 to 0.220 ns,
+and the stage's own final estimate already has the branch 0.19 ns late. The
+contributions at the slow corner, measured on the one-lane layout, are
+listed below.
+
+===============================================  ==========
+Contribution                                     ns
+===============================================  ==========
+Chain inputs on the clock gate's output          +0.134
+Chain inputs on the first pad's output           +0.034
+Pads spread apart after balancing                +0.019
+Residual of the balancing                        +0.002
+Burst-buffer chains on the trunk taps            -0.001
+Routed wires against the estimate                +0.009
+Total on routed wires                            +0.199
+===============================================  ==========
+
+The derivative's tree therefore trims every branch after the chains are
+hung: pads come off the register end of a branch while that brings its
+registers nearer the arrival it was balanced to, and a pad that also feeds
+an SRAM chain stays (``clock_branch_trim``). The regressor's two gates hang
+on their tap as the SRAM gates do (``clock_tap_gates``), and the tree's
+buffers are pulled into the strip's fences, where the tree builder had left
+their upper levels across the bank rows. The registers are held back
+0.20 ns behind the SRAM clocks instead of 0.60 ns, which keeps the core
+reset's recovery within the tree's latency budget (design review DR-30).
+The branch means on routed wires of run r31 are listed below, with the
+tree stage's estimate.
+
+=================  ===================================  =======  ========  ========
+Region             Branch                               Sinks    Routed    Tree
+=================  ===================================  =======  ========  ========
+Lane 0 channel     Lane 0 gate                          1118     2.336     2.394
+Lane 1 channel     Lane 1 gate                          1165     2.303     2.350
+Scalar strip       Scalar unit's gate                   1063     2.466     2.550
+Scalar strip       Regressor's line gate                800      2.149     2.328
+Scalar strip       Regressor's gate                     186      2.336     2.359
+Tap channel        Compounding's gate                   65       2.198     2.316
+=================  ===================================  =======  ========  ========
+
+The core clock's registers spread 0.684 ns, against 1.412 ns before the
+regressor's gates moved (run r29), and the port registers 0.396 ns at the
+slow corner. The scalar unit's branch is the latest, 0.296 ns behind the
+rest of the strip. The lower hold-back leaves the clocks of lane 0's gain
+and equalizer banks 0.535 and 0.558 ns ahead of their pin registers, under
+the plan's 0.60 ns, which is listed as open.

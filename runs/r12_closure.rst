@@ -186,6 +186,12 @@ lane branch alone needs the routed arrivals, which the tree stage does not
 have. The tree was left as it is, since the spread costs no path below
 +0.39 ns.
 
+A later analysis corrected the cause given above: the lane branch is
+already 0.19 ns late in the tree stage's own final estimate, because the
+predictor banks' SRAM chains are hung on the lane gate's output and its
+first pad after the branch was balanced, and routed wires add only
+0.009 ns (floorplan document, section 9.10).
+
 =================================  =======================  =======================
 Figure                             r12 (0.6 ns hold-back)   r12b (0.4 ns)
 =================================  =======================  =======================
