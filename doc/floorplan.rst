@@ -575,7 +575,8 @@ at the tree stage, but on routed wires the clock report reads 0.577 and
 fails on these two. At a hold-back of 0.35 ns the least routed advance was
 0.672 ns and the reset's recovery missed by 0.098 ns (run r29, trial). The
 regressor's two gated branches arrive 0.54 ns after the rest of the strip,
-at the tree stage as routed, and raise the mean register latency.
+at the tree stage as routed, and raise the mean register latency, until
+run r31 (section 9.10).
 
 9.10 Clock plan
 ---------------
