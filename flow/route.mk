@@ -101,8 +101,8 @@ route_clock_report = FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTI
 # The figures are judged on the routed layout with extracted wires, as
 # sign-off reads it
 # A design whose failures are all listed in signoff/pending under
-# DESIGN:clock-report:ITEM passes as open, and prints them
-clock_open_items = python3 scripts/open_items.py --log $(1) --pending signoff/pending --key $(DESIGN):clock-report
+# clock-report:DESIGN:ITEM passes as open, and prints them
+clock_open_items = python3 scripts/open_items.py --log $(1) --pending signoff/pending --key clock-report:$(DESIGN)
 
 $(FLOW_DIR)/checks/clock.log: $(FLOW_DIR)/12_final.def $(wildcard $(FLOW_DIR)/9_cts.def) scripts/clock_report.tcl \
     scripts/open_items.py $(wildcard signoff/pending) $(ROUTE_SETTINGS)
