@@ -190,14 +190,7 @@ clock_tree_synthesis -sink_clustering_size [expr {min($clock_leaf_sinks, $clock_
 # The tree builder legalizes its buffers out of the fences, beyond the bank
 # rows, and a buffer follows its loads into a fence only once they are in.
 # The pull repeats until no buffer moves, so each level follows the one below.
-proc grouped_cells {} {
-  llength [lmap inst [$::block getInsts] { if {[$inst getGroup] eq "NULL"} continue; set inst }]
-}
-set grouped -1
-while {[grouped_cells] != $grouped} {
-  set grouped [grouped_cells]
-  pull_into_strip_groups [list $clock_buffer_pattern $clock_inverter_pattern]
-}
+while {[pull_into_strip_groups [list $clock_buffer_pattern $clock_inverter_pattern]]} {}
 estimate_parasitics -placement
 
 # ============================================================================

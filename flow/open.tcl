@@ -79,8 +79,9 @@ proc join_strip_groups {} {
 # The tree builder legalizes its own buffers, so one that serves a fence
 # stood across a bank row from its loads. Buffers and inverters of the given
 # masters whose loads lie, on the middle, in a fence move there and join it.
+# Returns how many moved.
 proc pull_into_strip_groups {patterns} {
-  if {![info exists ::strip_groups]} return
+  if {![info exists ::strip_groups]} { return 0 }
   set fences [strip_fences]
   set pulled 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -109,6 +110,7 @@ proc pull_into_strip_groups {patterns} {
     }
   }
   puts "Strip: $pulled buffers moved to their loads in a fence"
+  return $pulled
 }
 
 # Tool settings of the stage, if the tool has any

@@ -33,8 +33,8 @@ set_case_analysis 0 [get_ports test_mode]
 # loads go back on the net of the gate that joins the test mode, or on one
 # inverter where they took the reset inverted, and each of those nets gets
 # a tree of buffers, a few loads each, placed amid its loads. Placement's
-# own buffering had chained up to 80 buffers across the die, 9.5 ns of the
-# 8.5 ns period (run r19).
+# own buffering had chained up to 73 buffers and inverters across the die,
+# and the reset reached the regressor 9.646 ns after the port (run r17).
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match $::reset_tree_buffer_pattern $master] || [string match $::reset_tree_inverter_pattern $master]}

@@ -8,9 +8,9 @@ Reads the 'FAIL name: subject ...' lines of a check's log. Each failure is
 the item 'name:subject', and passes only if a row of the pending file keyed
 'CHECK:DESIGN:ITEM' (ITEM may hold *) lists it. The own check comes first in
 the key, as sign-off takes a key that starts with a design's name for one of
-its own checks. A row that lists no failure
-fails too, so the list cannot outlive what it covers. Exit 0 when every
-failure is listed and every row is used.
+its own checks. A row that lists no failure fails too, so the list cannot
+outlive what it covers. Exit 0 when every failure is listed and every row is
+used.
 """
 
 import argparse
