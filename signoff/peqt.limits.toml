@@ -67,6 +67,15 @@ modes     = ["func"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The reset inputs assert asynchronously and are released through the
+# block's synchronizers, so their budget counts from the clock pin: the
+# one-period bound of an asynchronous input ignores both clock trees.
+[[timing.port]]
+name     = ["core_rst_n", "hresetn"]
+modes    = ["func"]
+input_ns = [0.0, 5.5]
+against  = "pin"
+
 # Any other timed port in functional mode gets the tightest core budget.
 [[timing.port]]
 name      = ["*"]
