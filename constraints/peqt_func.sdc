@@ -79,10 +79,10 @@ set_input_delay  {*}$fabric_outside -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 5.0 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 
-# Test and reset inputs, scan ports by the clock of their chain
-set core_test_inputs    [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+# Test inputs, scan ports by the clock of their chain
+set core_test_inputs    [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                     scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set fabric_test_inputs  [get_ports {hresetn scan_in[8] scan_in[9]}]
+set fabric_test_inputs  [get_ports {scan_in[8] scan_in[9]}]
 set core_test_outputs   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                                     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set fabric_test_outputs [get_ports {scan_out[8] scan_out[9]}]
@@ -102,7 +102,19 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_test_outputs
 # The reset inputs assert asynchronously and are released through the two
 # stages of peqt_reset_sync. Their paths are bounded to one core period
 # instead of a clocked check, and have no hold check.
+#
+# Their input delay counts from the clock port itself, not from the mean
+# arrival at the registers. The bound below ignores the capture clock's
+# latency; a launch counted from the registers' mean arrival would add the
+# tree's insertion delay to the arrival, so that the recovery slack at the
+# synchronizers fell one for one with the tree's latency. Counted from the
+# clock port, the bound ignores both trees, and the budget is the
+# specification's reset input budget of 5.5 ns from the clock pin.
 set reset_inputs [get_ports {core_rst_n hresetn}]
+set_input_delay -clock core_clk -max 5.5 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
+set_input_delay -clock hclk     -max 5.5 [get_ports hresetn]
+set_input_delay -clock hclk     -min 0.0 [get_ports hresetn]
 set_max_delay 8.474 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
