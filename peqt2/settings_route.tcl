@@ -60,13 +60,14 @@ set clock_repeater_spacing   350.0
 
 # Every register is clocked this much later than the tree builder left
 # it, as the lane's own gated tree is too short for the lane banks' advance.
-# The core reset's input budget counts from the registers' late arrival,
-# which must stay within 2.553 ns. At the one lane's 0.60 ns the derivative's
-# larger tree missed the reset's recovery by 0.397 ns routed (run r27). At
-# 0.20 ns with the branches trimmed it meets, but two lane 0 banks' clocks
-# run only 0.58 ns ahead on routed wires, under the clock report's 0.60 ns
-# (run r29).
-set clock_register_delay     0.20
+# 0.60 ns as at one lane. The core reset's input delay counts from the clock
+# port, so its recovery no longer falls with the tree's latency (design
+# review DR-32). Held back only 0.20 ns to fit the reset's former budget,
+# two lane 0 banks' clocks ran 0.535 and 0.558 ns ahead of their pin
+# registers on routed wires (run r31), under the clock report's 0.60 ns;
+# at 0.60 ns the routed trial had no setup miss but the reset's (run r29,
+# trial exp_S).
+set clock_register_delay     0.60
 
 # Each branch loses the pads that the SRAM chains made too many
 set clock_branch_trim        1
