@@ -156,6 +156,16 @@ foreach {name inputs outputs} $interfaces {
   lappend port_rows $row
 }
 
+# Every endpoint of each reset input, which are the stages of its
+# synchronizer
+set reset_rows {}
+foreach port {core_rst_n hresetn} {
+  foreach path [find_timing_paths -path_delay $check -from [get_ports $port] -group_path_count 100 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    lappend reset_rows [list $port [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+
 set rows {}
 foreach entry $ends {
   lassign $entry slack start end
@@ -178,6 +188,13 @@ puts $file ""
 puts $file [format "%-12s %-10s %-10s" interface inputs outputs]
 foreach row $port_rows {
   puts $file [format "%-12s %-10s %-10s" {*}$row]
+}
+
+puts $file ""
+puts $file [format "%-12s %-8s %s" reset slack endpoint]
+foreach row $reset_rows {
+  lassign $row port end slack
+  puts $file [format "%-12s %-8.3f %s" $port $slack $end]
 }
 close $file
 puts "path_report: $output"
