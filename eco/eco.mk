@@ -2,11 +2,18 @@
 # eco.mk    Sources, synthesis and unit benches of the ECO revision
 # ----------------------------------------------------------------------------
 
-ECO_DIR    := build/eco
+# The one-lane block's ECO builds in build/eco, the derivative's in its own
+# build folder. The derivative takes the same patches, then its own, and
+# its top and benches are generated again from the patched one-lane files.
+ECO_DIR    := $(if $(filter peqt,$(DESIGN)),build/eco,$(BUILD_DIR)/eco)
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_UNITS  := $(ECO_DIR)/units
 ECO_SEEDS  ?= 1 2 3
+ECO_LANES  := $(if $(filter peqt,$(DESIGN)),1,2)
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter peqt,$(DESIGN)),,$(sort $(wildcard eco/$(DESIGN)/*.patch)))
+ECO_DERIVE  := $(if $(filter peqt,$(DESIGN)),,derive_rtl derive_bench derive_xcheck derive_scan)
 
 eco_folders := rtl tb tests model constraints
 eco_find     = find $(eco_folders) -type f ! -path '*/__pycache__/*' ! -path '*/obj_dir/*' ! -name '*.pyc'
@@ -25,22 +32,24 @@ eco-force:
 $(ECO_DIR)/source.sha: eco-force
 	@mkdir -p $(@D)
 	@{ $(eco_find) | LC_ALL=C sort | xargs sha256sum; \
-	   sha256sum design.json eco/eco.mk $(sort $(wildcard eco/*.patch)); } | sha256sum > $@.new
+	   sha256sum $(sort design.json $(DESIGN_FILE)) eco/eco.mk $(ECO_PATCHES) \
+	     $(if $(ECO_DERIVE),scripts/derive_top.py peqt2/function.mk); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy is built beside the old one and moved into place only once every
 # patch has applied, so a failed patch leaves no half-patched copy behind.
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+$(ECO_SOURCE)/$(DESIGN_FILE): $(ECO_DIR)/source.sha
 	@rm -rf $(ECO_SOURCE).new
 	@mkdir -p $(ECO_SOURCE).new
 	@$(eco_find) | xargs cp --parents -t $(ECO_SOURCE).new
-	@cp design.json $(ECO_SOURCE).new/
-	@for patch in $(sort $(wildcard eco/*.patch)); do \
+	@cp --parents $(sort design.json $(DESIGN_FILE)) $(ECO_SOURCE).new/
+	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_SOURCE).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
 	    > $(ECO_DIR)/$$(basename $$patch .patch).log 2>&1 \
 	    || { cat $(ECO_DIR)/$$(basename $$patch .patch).log; echo "eco: $$patch does not apply"; exit 1; }; \
 	done
+	@$(foreach options,$(ECO_DERIVE),(cd $(ECO_SOURCE).new && python3 $(abspath scripts/derive_top.py) $($(options))) || exit 1;)
 	@rm -rf $(ECO_SOURCE)
 	@mv $(ECO_SOURCE).new $(ECO_SOURCE)
 	@touch $@
@@ -48,7 +57,7 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
 # Sign-off resolves the paths of a design file from the project root, so the
 # copy's design file is rewritten with paths into the copy. The specification
 # and the flow settings are not copied and keep the base's paths.
-$(ECO_DESIGN): $(ECO_SOURCE)/design.json
+$(ECO_DESIGN): $(ECO_SOURCE)/$(DESIGN_FILE)
 	@python3 -c 'import json, sys; \
 	  root = sys.argv[2]; \
 	  design = json.load(open(sys.argv[1])); \
@@ -74,7 +83,7 @@ eco-source: $(ECO_DESIGN)
 # The base's own synthesis rule, on the copy's files in design.json order
 eco_rtl_files = python3 -c 'import json, sys; \
   print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
-  $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+  $(ECO_SOURCE)/$(DESIGN_FILE) $(ECO_SOURCE)
 
 eco-synth: eco-source
 	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR)/flow FLOW_THREADS=4 \
@@ -120,7 +129,7 @@ eco-units: eco-source
 	  || failed="$$failed store"; \
 	BUILD_DIR=$(abspath $(ECO_UNITS))/regs $(ECO_SOURCE)/tb/unit/run_regs.sh $(ECO_SEEDS) \
 	  || failed="$$failed regs"; \
-	TRAINER_BUILD=$(abspath $(ECO_UNITS))/trainer $(ECO_SOURCE)/tb/unit/run_trainer.sh 1 \
+	TRAINER_BUILD=$(abspath $(ECO_UNITS))/trainer $(ECO_SOURCE)/tb/unit/run_trainer.sh $(ECO_LANES) \
 	  || failed="$$failed trainer"; \
 	ACCESS_DEFINES=+define+ECO_REVISION BUILD_DIR=$(abspath $(ECO_UNITS))/access $(ECO_SOURCE)/tb/unit/run_access.sh || failed="$$failed access"; \
 	if [ -n "$$failed" ]; then echo "eco: unit benches failed:$$failed"; exit 1; fi; \

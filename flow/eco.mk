@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 ECO_BASE_DIR   ?= $(FLOW_DIR)
-ECO_FLOW_DIR   ?= build/eco/flow
-ECO_SETTINGS   ?= flow/settings_eco.tcl
+ECO_FLOW_DIR   ?= $(ECO_DIR)/flow
+ECO_SETTINGS   ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 ECO_THREADS    ?= 4
 ECO_FINAL_DIR  := $(ECO_FLOW_DIR)/final
 
@@ -75,7 +75,7 @@ eco-paths: $(ECO_PATHS_DB) $(ECO_BASE_DIR)/1_synth.hier.v scripts/eco_paths.tcl
 
 # The base's merge and picture on the ECO's DEF. The base's own rules for
 # these files would first remake the DEF from the stages before it.
-$(ECO_FINAL_DIR)/peqt.gds: $(ECO_FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FLOW_DIR)/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
 	@mkdir -p $(@D)
 	@echo "flow: eco gds"
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $< $(route_gds_inputs) --out $@.new.gds > $(ECO_FINAL_DIR)/gds.log 2>&1 \
@@ -83,13 +83,13 @@ $(ECO_FINAL_DIR)/peqt.gds: $(ECO_FLOW_DIR)/12_final.def scripts/gds_merge.py $(R
 	@mv $@.new.gds $@
 	@tail -1 $(ECO_FINAL_DIR)/gds.log
 
-$(ECO_FINAL_DIR)/peqt.png: $(ECO_FINAL_DIR)/peqt.gds scripts/layout_picture.py $(ROUTE_SETTINGS)
+$(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DIR)/$(DESIGN).gds scripts/layout_picture.py $(ROUTE_SETTINGS)
 	@$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(call route_setting,picture_layers_file) \
 	  --width $(call route_setting,picture_width) --out $@ > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 	@tail -1 $(ECO_FINAL_DIR)/picture.log
 
-eco-final: $(ECO_FINAL_DIR)/peqt.gds $(ECO_FINAL_DIR)/peqt.png
+eco-final: $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).png
 
 # The arbiter and the ECO's cells, the added ones in one colour and the
 # moved ones in another. Highlights need the GUI, off screen here.

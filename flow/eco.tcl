@@ -366,13 +366,18 @@ if {[dict size $register_names] != $eco_wait_bits} {
 
 # Every pin that the ECO connects or disconnects marks its net as touched
 set touched {}
+# The reset tree's nets are kept from repair; the ECO's flops join one
+# of them all the same
 proc attach {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     dict set ::touched [[$iterm getNet] getName] 1
     $iterm disconnect
   }
   if {$net ne "NULL"} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     dict set ::touched [$net getName] 1
   }
 }
@@ -386,6 +391,26 @@ proc new_net {name} {
 
 set signals [dict create clock $clock_net reset $reset_net scan_in $scan_in_net scan_enable $scan_enable_net]
 
+# Where no net of an input has room, a buffer of the ECO's own takes over
+# the arbiter's loads of the net nearest the arbiter, and the ECO's gates
+# join it there
+set split_insts {}
+proc split_for_room {port net needed} {
+  set moving [lmap iterm [signal_loads $net] { if {![in_arbiter [$iterm getInst]]} continue; set iterm }]
+  set most [expr {$::eco_fanout_limit - $needed}]
+  if {[llength $moving] > $most} { set moving [lrange $moving 0 [expr {$most - 1}]] }
+  if {![llength $moving]} { error "eco: no net of $port has room for $needed more loads" }
+  set name [string trimright [string map {[ _ ] {}} $port] _]
+  set inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] "$::eco_arbiter_path.$::eco_prefix${name}_buffer"]
+  set buffered [new_net "$::eco_arbiter_path.$::eco_prefix${name}_buffered"]
+  foreach iterm $moving { attach $iterm $buffered }
+  attach [$inst findITerm A] $net
+  attach [$inst findITerm X] $buffered
+  lappend ::split_insts $inst
+  puts "ECO: $port full at [$net getName], [llength $moving] arbiter loads moved behind [$inst getName]"
+  return $buffered
+}
+
 # An input is taken from its net nearest the arbiter, or, where that net
 # is at the fan-out limit, from one nearer its source through the buffers
 # that repair put in
@@ -396,10 +421,12 @@ foreach entry $ports {
   if {$direction ne "input"} continue
   set needed [llength [lsearch -all -exact [regexp -all -inline {\S+} $eco_cells] $port]]
   if {!$needed} continue
+  set nearest $net
   while {![has_room $net $needed]} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      error "eco: no net of $port has room for $needed more loads"
+      set net [split_for_room $port $nearest $needed]
+      break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -415,6 +442,7 @@ foreach name [regexp -all -inline {arbiter\.\S+} $eco_cells] {
   if {[dict exists $signals $name]} continue
   set port [string range $name 8 end]
   set net [dict get $signals $port]
+  if {$net eq ""} { error "eco: the output $port that the ECO changes has no net, as repair remapped it" }
   set moved [new_net "$eco_arbiter_path.$eco_prefix[string trimright [string map {. _ [ _ ] {}} $name] _]"]
   foreach iterm [$net getITerms] {
     if {[in_arbiter [$iterm getInst]]} { attach $iterm $moved }
@@ -422,7 +450,7 @@ foreach name [regexp -all -inline {arbiter\.\S+} $eco_cells] {
   dict set signals $name $moved
 }
 
-set eco_insts {}
+set eco_insts $split_insts
 foreach line [split $eco_cells \n] {
   set line [string trim $line]
   if {$line eq "" || [string match #* $line]} continue
@@ -772,7 +800,12 @@ puts $stream "$eco_clock_port [plain_net [$clock_net getName]]"
 puts $stream "$eco_reset_port [plain_net [$reset_net getName]]"
 foreach entry $ports {
   set port [lindex $entry 0]
-  puts $stream "$port [plain_net [[dict get $signals $port] getName]]"
+  set net [dict get $signals $port]
+  if {$net eq ""} {
+    puts $stream "$port -"
+    continue
+  }
+  puts $stream "$port [plain_net [$net getName]]"
 }
 close $stream
 

@@ -88,8 +88,31 @@ proc synthesized_buffers {netlist} {
 # Port nets in the database
 # ============================================================================
 
+# Cells that the base's repair remapped out of the arbiter's output logic
+# carry no arbiter name. Each is found from the output that it drives, and
+# counts as an arbiter cell from then on.
+if {![info exists ::arbiter_remapped]} { set ::arbiter_remapped {} }
+
 proc in_arbiter {inst} {
-  string match "$::eco_arbiter_path.*" [plain_net [$inst getName]]
+  expr {[string match "$::eco_arbiter_path.*" [plain_net [$inst getName]]]
+        || [dict exists $::arbiter_remapped [$inst getName]]}
+}
+
+# A cell fed by an arbiter cell, directly or through one inverter
+proc fed_by_arbiter {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[string match sg13g2_inv_* [[$source getMaster] getName]]} {
+      set driver [net_driver [[$source findITerm A] getNet]]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+    }
+    if {[in_arbiter $source]} { return 1 }
+  }
+  return 0
 }
 
 proc is_buffer {inst} {
@@ -115,13 +138,21 @@ proc find_net {name} {
 # the named net is followed back to that cell.
 proc output_port_net {name} {
   set net [find_net $name]
-  if {$net eq "NULL"} { error "eco_paths: no net $name for an arbiter output" }
+  if {$net eq "NULL"} {
+    puts "eco_paths: no net $name for an arbiter output, which repair remapped into its loads"
+    return NULL
+  }
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {[in_arbiter $inst]} { return $net }
-    if {![is_buffer $inst]} break
+    if {![is_buffer $inst]} {
+      if {![fed_by_arbiter $inst]} break
+      dict set ::arbiter_remapped [$inst getName] $name
+      puts "eco_paths: [$inst getName] drives $name, remapped from the arbiter's output logic"
+      return $net
+    }
     set net [[$inst findITerm A] getNet]
   }
   error "eco_paths: no arbiter cell drives $name"
@@ -159,7 +190,7 @@ proc arbiter_port_nets {netlist} {
     if {$direction eq "input"} {
       set nets [input_port_nets $name $buffers]
     } else {
-      set nets [list [output_port_net $name]]
+      set nets [lmap net [list [output_port_net $name]] { if {$net eq "NULL"} continue; set net }]
     }
     list $port $direction $nets
   }
@@ -225,6 +256,10 @@ proc port_slacks {ports} {
   set slacks {}
   foreach entry $ports {
     lassign $entry port direction nets
+    if {![llength $nets]} {
+      dict set slacks $port [list (remapped) - -]
+      continue
+    }
     set pins [port_pins $direction $nets]
     dict set slacks $port [list [net_names $nets] \
       [worst_through $pins max func_slow] [worst_through $pins min func_fast]]

@@ -43,9 +43,11 @@ foreach pin {CLK RESET_B} {
 
 # A net that a later stage took out with its synthesized buffer is found
 # through that buffer's input
+# A plain name must not match the end of a longer name, such as a net of
+# the same number inside a module (u_scalar._20916_)
 proc has_net {text net} {
   set name [string map {[ \\[ ] \\] . \\. $ \\$} $net]
-  regexp "(\\\\$name |\\m$name\\M)" $text
+  regexp [format {\\%s |(?:^|[^\w.$\\])%s(?:[^\w$]|$)} $name $name] $text
 }
 proc flat_net {text net buffers} {
   for {set depth 0} {![has_net $text $net] && $depth < 8 && [dict exists $buffers $net]} {incr depth} {
@@ -60,7 +62,13 @@ set lines [list "$eco_clock_port [dict get $pins CLK]" "$eco_reset_port [dict ge
 foreach entry [arbiter_ports $hier_netlist $eco_arbiter_module $eco_arbiter_path] {
   lassign $entry port direction net
   if {$direction eq "input"} { set net [flat_net $text $net $buffers] }
-  if {![has_net $text $net]} { error "eco_port_nets: no net $net for $port in the flat netlist" }
+  if {![has_net $text $net]} {
+    # An output whose loads placement's repair moved to an equal net
+    # elsewhere is left open
+    if {$direction ne "output"} { error "eco_port_nets: no net $net for $port in the flat netlist" }
+    puts "eco_port_nets: no net $net for $port in the flat netlist, left open"
+    set net -
+  }
   lappend lines "$port $net"
 }
 

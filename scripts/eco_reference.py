@@ -6,9 +6,11 @@
 
 Takes out the cells of a flat netlist whose names start with the path, and
 puts in one instance of the module under that path, each port on the net
-that the ports file gives ("port net" a line, bits as port[3]). A cell
+that the ports file gives ("port net" a line, bits as port[3], "-" for an
+output left open). A cell
 under the path that makes a net which other cells read stays, with its
-cone under the path. The Liberty files give the output pins of the cells.
+cone under the path up to the port nets. The Liberty files give the output
+pins of the cells.
 """
 
 import argparse
@@ -85,8 +87,9 @@ def reference(text, ports, path, module, outputs):
         sys.exit(f"eco_reference: no cell under {path}")
 
     # Repair may have other cells read a net inside the path. The cells
-    # that make such a net, and their cone inside the path, stay.
-    port_nets = set(ports.values())
+    # that make such a net, and their cone inside the path, stay. The cone
+    # ends at the port nets, which the module's instance drives.
+    port_nets = set(net for net in ports.values() if net != "-")
     driver = {net: index for index, (_, driven, _) in enumerate(inside) for net in driven}
     staying = set()
     pending = [driver[net] for net in kept_nets - port_nets if net in driver]
@@ -95,7 +98,7 @@ def reference(text, ports, path, module, outputs):
         if index in staying:
             continue
         staying.add(index)
-        pending.extend(driver[net] for net in inside[index][2] if net in driver)
+        pending.extend(driver[net] for net in inside[index][2] if net in driver and net not in port_nets)
 
     removed = [match for index, (match, _, _) in enumerate(inside) if index not in staying]
     pieces = []
@@ -111,15 +114,22 @@ def reference(text, ports, path, module, outputs):
 
     # Bits of one port go together, most significant first
     grouped = OrderedDict()
+
+    def reference_name(net):
+        return net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) else "\\" + net + " "
+
+    # An open output gets a wire of its own
+    opened = []
+    for port in ports:
+        if ports[port] == "-":
+            ports[port] = f"{path}.open_{port.replace('[', '_').rstrip(']')}"
+            opened.append(ports[port])
     for port, net in ports.items():
         bit = BIT.match(port)
         if bit:
             grouped.setdefault(bit.group(1), {})[int(bit.group(2))] = net
         else:
             grouped[port] = net
-
-    def reference_name(net):
-        return net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) else "\\" + net + " "
 
     connections = []
     for port, nets in grouped.items():
@@ -130,7 +140,8 @@ def reference(text, ports, path, module, outputs):
             connections.append(f"    .{port}({{ {', '.join(bits)} }})")
         else:
             connections.append(f"    .{port}({reference_name(nets)})")
-    instance = f"  {module} \\{path}  (\n" + ",\n".join(connections) + "\n  );\n"
+    wires = "".join(f"  wire {reference_name(net)};\n" for net in opened)
+    instance = wires + f"  {module} \\{path}  (\n" + ",\n".join(connections) + "\n  );\n"
 
     pieces.append(text[last:top_end])
     return "".join(pieces) + instance + text[top_end:], len(removed), len(staying)

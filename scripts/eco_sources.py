@@ -6,7 +6,8 @@
 
 Passes when the ECO's RTL differs from the base's in module M alone, apart
 from connections of M's new ports added to M's instances. Paths in each
-design file count from that file's folder.
+design file count from that file's folder, or from --base-root and
+--eco-root where a design file lies below its project's root.
 """
 
 import argparse
@@ -21,8 +22,8 @@ PORT = re.compile(r"\b(?:input|output|inout)\b[^;,)]*?(\w+)\s*(?=[,)\n])")
 CONNECTION = re.compile(r"^\s*\.(\w+)\s*\(\s*[\w\[\]:]+\s*\)\s*,?\s*$")
 
 
-def modules(design_file):
-    root = os.path.dirname(os.path.abspath(design_file))
+def modules(design_file, root=None):
+    root = root or os.path.dirname(os.path.abspath(design_file))
     with open(design_file) as stream:
         files = json.load(stream)["files"]
     found = {}
@@ -61,10 +62,12 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--module", required=True)
+    parser.add_argument("--base-root")
+    parser.add_argument("--eco-root")
     args = parser.parse_args()
 
-    base_files, base = modules(args.base)
-    eco_files, eco = modules(args.eco)
+    base_files, base = modules(args.base, args.base_root)
+    eco_files, eco = modules(args.eco, args.eco_root)
     faults = []
     if base_files != eco_files:
         faults.append(f"the file lists differ: {sorted(set(base_files) ^ set(eco_files))}")
