@@ -2,10 +2,10 @@
 # eco_equivalence.mk    ECO layout netlist against the ECO RTL with eqcheck
 # ----------------------------------------------------------------------------
 
-ECO_FLOW_DIR    ?= build/eco/flow
-ECO_EQUIV_DIR   ?= build/eco/equiv
+ECO_FLOW_DIR    ?= $(ECO_DIR)/flow
+ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
 ECO_EQUIV_WALL  ?= 600
-ECO_SETTINGS    ?= flow/settings_eco.tcl
+ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
 # The ECO's routed netlist is proved equal to the ECO RTL in two steps,
 # each a refinement, so that together they prove the whole: the routed
@@ -33,7 +33,7 @@ $(ECO_EQUIV_DIR)/in/netlist_func.v: $(ECO_FLOW_DIR)/12_final.v tools/remove_port
 	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
 
 # The ECO RTL, as the base's proof takes the base RTL
-$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SOURCE)/design.json tools/eco_equivalence.mk $(FLOW_SETTINGS)
+$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SOURCE)/$(DESIGN_FILE) tools/eco_equivalence.mk $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
@@ -50,7 +50,7 @@ $(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
 	  --out $@.new && mv $@.new $@
 
-$(ECO_EQUIV_DIR)/in/arbiter_ref.v: $(ECO_EQUIV_DIR)/arbiter/golden.v $(ECO_SOURCE)/design.json $(FLOW_SETTINGS)
+$(ECO_EQUIV_DIR)/in/arbiter_ref.v: $(ECO_EQUIV_DIR)/arbiter/golden.v $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
@@ -76,7 +76,7 @@ $(ECO_EQUIV_DIR)/stitched/ports: $(eco_base_stitched) $(ECO_BASE_DIR)/1_synth.hi
 	@ECO_SETTINGS=$(ECO_SETTINGS) tclsh scripts/eco_port_nets.tcl $(ECO_BASE_DIR)/1_synth.hier.v $< $@.new
 	@mv $@.new $@
 
-$(ECO_EQUIV_DIR)/stitched/arbiter.v: $(ECO_SOURCE)/design.json $(FLOW_SETTINGS) $(ECO_SETTINGS)
+$(ECO_EQUIV_DIR)/stitched/arbiter.v: $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS) $(ECO_SETTINGS)
 	@mkdir -p $(@D)
 	@$(FLOW_SYNTH_TOOL) --top $(call eco_setting,eco_arbiter_module) --lib $(call equiv_setting,slow_cell_lib) \
 	  --lef $(call equiv_setting,tech_lef) --same-polarity --threads $(EQUIV_THREADS) -o $@ \
@@ -129,31 +129,32 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_SE
 # result_ready no longer
 eco_bad_module_file := rtl/peqt_result_port.sv
 eco_bad_module_edit := s/assign space = ~result_valid | result_ready;/assign space = ~result_valid;/
+eco_bad_root        := $(ECO_EQUIV_DIR)/bad_source
 
-$(ECO_EQUIV_DIR)/bad_source/design.json: $(ECO_SOURCE)/design.json
-	@rm -rf $(@D)
-	@cp -r $(ECO_SOURCE) $(@D)
-	@sed -i '$(eco_bad_module_edit)' $(@D)/$(eco_bad_module_file)
-	@if cmp -s $(ECO_SOURCE)/$(eco_bad_module_file) $(@D)/$(eco_bad_module_file); then \
+$(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE): $(ECO_SOURCE)/$(DESIGN_FILE)
+	@rm -rf $(eco_bad_root)
+	@cp -r $(ECO_SOURCE) $(eco_bad_root)
+	@sed -i '$(eco_bad_module_edit)' $(eco_bad_root)/$(eco_bad_module_file)
+	@if cmp -s $(ECO_SOURCE)/$(eco_bad_module_file) $(eco_bad_root)/$(eco_bad_module_file); then \
 	  echo "equivalence: no line of $(eco_bad_module_file) found to change"; rm -f $@; exit 1; \
 	fi
 
-$(ECO_EQUIV_DIR)/in/bad_ref.v: $(ECO_EQUIV_DIR)/bad_source/design.json $(FLOW_SETTINGS)
+$(ECO_EQUIV_DIR)/in/bad_ref.v: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
 	  --findings $(@D)/bad_ref.findings -o $@ \
 	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
-	     $< $(<D)) > $(ECO_EQUIV_DIR)/bad_ref.log 2>&1 \
+	     $< $(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_ref.log 2>&1 \
 	  || { tail -20 $(ECO_EQUIV_DIR)/bad_ref.log; exit 1; }
 
 eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladder.txt) \
-                       tools/equivalence_job.tcl design.json
+                       tools/equivalence_job.tcl $(DESIGN_FILE)
 eco_routed_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
-                       tools/equivalence_job.tcl design.json
+                       tools/equivalence_job.tcl $(DESIGN_FILE)
 eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stitched_func.v base_stages/ladder.txt) \
-                       tools/equivalence_job.tcl design.json
+                       tools/equivalence_job.tcl $(DESIGN_FILE)
 
 # ============================================================================
 # Proofs
@@ -181,8 +182,8 @@ eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(e
   if [ $$status -ne 1 ]; then tail -15 $(1).out; echo "equivalence: no answer on $(5) (exit $$status)"; exit 1; fi; \
   echo "equivalence: the difference is found, as it must be ($$seconds s)"
 
-eco_sources_check = python3 scripts/eco_sources.py --base $(DESIGN_FILE) --eco $(1) \
-  --module $(call eco_setting,eco_arbiter_module)
+eco_sources_check = python3 scripts/eco_sources.py --base $(DESIGN_FILE) --base-root . \
+  --eco $(1)/$(DESIGN_FILE) --eco-root $(1) --module $(call eco_setting,eco_arbiter_module)
 
 .PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-routed eco-equivalence-stitched eco-sources \
   eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-sources-bad \
@@ -208,8 +209,8 @@ eco-equivalence-stitched: $(eco_stitched_inputs)
 
 # The ECO sources differ from the base's in the arbiter alone, which the
 # stitched netlist takes from the ECO
-eco-sources: $(ECO_SOURCE)/design.json scripts/eco_sources.py
-	@$(call eco_sources_check,$<)
+eco-sources: $(ECO_SOURCE)/$(DESIGN_FILE) scripts/eco_sources.py
+	@$(call eco_sources_check,$(ECO_SOURCE))
 
 eco-equivalence-routed-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_routed_inputs)
 	@$(call eco_equiv_fail,routed_bad,stitched_ref.v,bad/netlist_func.v,base_stages,a routed netlist with $(eco_bad_gate) made an AND)
@@ -221,8 +222,8 @@ eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(eco_routed_in
 eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(eco_stitched_inputs)
 	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/stitched_func.v,base_stages,ECO sources that change $(eco_bad_module_file) too)
 
-eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/design.json scripts/eco_sources.py
-	@if $(call eco_sources_check,$<) > $(ECO_EQUIV_DIR)/bad_source.log; then \
+eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) scripts/eco_sources.py
+	@if $(call eco_sources_check,$(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_source.log; then \
 	  cat $(ECO_EQUIV_DIR)/bad_source.log; echo "eco_sources: sources that change $(eco_bad_module_file) too passed"; exit 1; \
 	fi
 	@grep '^FAIL' $(ECO_EQUIV_DIR)/bad_source.log
