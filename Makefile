@@ -267,6 +267,7 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 
 -include flow/route.mk
 -include flow/power.mk
+-include flow/turnaround.mk
 
 # ============================================================================
 # Integration checks
@@ -346,7 +347,7 @@ signoff-base: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
 signoff-eco: eco-final eco-source eco-synth
 	@status=0; \
 	$(call signoff_run,eco) || status=1; \
-	$(call signoff_check,ci-xcheck XCHECK_DIR=build/eco/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
+	$(call signoff_check,ci-xcheck XCHECK_DIR=$(ECO_DIR)/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
 	$(call signoff_check,eco-checks); \
 	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
 	$(call signoff_check,current-density EM_IR_DIR=$(call signoff_out,eco)/ir EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
