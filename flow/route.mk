@@ -352,8 +352,9 @@ views-bad: $(VIEWS_DIR)/check.log
 
 views: $(VIEWS_DIR)/check.log views-bad
 
-# The ECO revision's views, from the final files of its stage alone
-VIEWS_ECO_DIR ?= build/eco/flow
+# The ECO revision's views, from the final files of its stage alone, in
+# the folder that the design's ECO stage writes
+VIEWS_ECO_DIR ?= $(if $(filter peqt,$(DESIGN)),build/eco/flow,$(BUILD_DIR)/eco/flow)
 
 views-eco:
 	@$(MAKE) --no-print-directory views FLOW_DIR=$(VIEWS_ECO_DIR) VIEWS_KEEP_LAYOUT=1 \
