@@ -89,8 +89,8 @@ FLOW_PNR_STAGES := 2_floorplan 3_pdn 4_scan 5_gplace 6_stitch 7_repair 8_detail
 $(FLOW_DIR)/stamps/%.sha: FLOW_FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(flow_inputs_$*); $(call flow_settings_sections,$(flow_sections_$*)); \
-	   echo "$(flow_tool_versions)"; echo "$(FLOW_RTL)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   echo "$(flow_tool_versions)"; echo "$(FLOW_RTL)"; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Each stamp needs its inputs built first
 $(foreach stage,1_synth $(FLOW_PNR_STAGES),$(eval $(FLOW_DIR)/stamps/$(stage).sha: $(flow_inputs_$(stage)) $(FLOW_SETTINGS)))
@@ -268,6 +268,7 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 -include flow/route.mk
 -include flow/power.mk
 -include flow/turnaround.mk
+-include flow/antenna.mk
 
 # ============================================================================
 # Integration checks

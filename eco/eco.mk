@@ -33,8 +33,8 @@ $(ECO_DIR)/source.sha: eco-force
 	@mkdir -p $(@D)
 	@{ $(eco_find) | LC_ALL=C sort | xargs sha256sum; \
 	   sha256sum $(sort design.json $(DESIGN_FILE)) eco/eco.mk $(ECO_PATCHES) \
-	     $(if $(ECO_DERIVE),scripts/derive_top.py peqt2/function.mk); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	     $(if $(ECO_DERIVE),scripts/derive_top.py peqt2/function.mk); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The copy is built beside the old one and moved into place only once every
 # patch has applied, so a failed patch leaves no half-patched copy behind.

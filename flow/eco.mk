@@ -41,8 +41,8 @@ $(ECO_FLOW_DIR)/stamps/13_eco.sha: $(eco_inputs) $(FLOW_SETTINGS) $(ROUTE_SETTIN
 	@mkdir -p $(@D)
 	@{ sha256sum $(eco_inputs); $(call flow_settings_sections,Scan); \
 	   $(call route_settings_sections,Clock tree|Repair after the clock tree|Global route|Detailed route); \
-	   echo "$(flow_tool_versions)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   echo "$(flow_tool_versions)"; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(eco_outputs): FLOW_THREADS = $(ECO_THREADS)
 

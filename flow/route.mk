@@ -48,8 +48,8 @@ define route_stamp_rule
 $(FLOW_DIR)/stamps/$(1).sha: $(route_inputs_$(1)) $(FLOW_SETTINGS) $(ROUTE_SETTINGS) FLOW_FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(route_inputs_$(1)); $$(call flow_settings_sections,$(route_flow_sections_$(1))); \
-	   $$(call route_settings_sections,$(route_sections_$(1))); echo "$$(flow_tool_versions)"; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   $$(call route_settings_sections,$(route_sections_$(1))); echo "$$(flow_tool_versions)"; } | sha256sum > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stamp_rule,$(stage))))
 
@@ -208,8 +208,8 @@ VIEWS_KEEP_LAYOUT ?= 0
 $(VIEWS_DIR)/stamps/layout.sha: $(if $(filter 1,$(VIEWS_KEEP_LAYOUT)),,$(VIEWS_LAYOUT)) FLOW_FORCE
 	@for file in $(VIEWS_LAYOUT); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(@D)
-	@sha256sum $(VIEWS_LAYOUT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(VIEWS_LAYOUT) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The extraction rules hold one nominal model. Each corner scales every
 # capacitance through the unit of the SPEF, by 12% up at the slow corner and
@@ -243,8 +243,8 @@ $(VIEWS_DIR)/$(DESIGN).nominal.spef: $(VIEWS_COMMON)
 # The factor of each corner, rewritten only when it changes
 $(VIEWS_DIR)/stamps/%.capacitance: FLOW_FORCE
 	@mkdir -p $(@D)
-	@echo "$(views_capacitance_$*)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(views_capacitance_$*)" > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef): $(VIEWS_DIR)/$(DESIGN).%.spef: \
     $(VIEWS_DIR)/$(DESIGN).nominal.spef $(VIEWS_DIR)/stamps/%.capacitance
