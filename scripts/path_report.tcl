@@ -156,6 +156,25 @@ foreach {name inputs outputs} $interfaces {
   lappend port_rows $row
 }
 
+# Worst slack of each class over many more endpoints than are listed
+set class_count [expr {[info exists ::env(PATHS_CLASS_COUNT)] ? $::env(PATHS_CLASS_COUNT) : 5000}]
+set class_ends {}
+foreach path [find_timing_paths -path_delay $check -group_path_count $class_count -endpoint_path_count 1 \
+                -sort_by_slack] {
+  lappend class_ends [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
+}
+set class_worst {}
+foreach entry $class_ends {
+  lassign $entry slack start end
+  set class [class_of $start $end]
+  if {![dict exists $class_worst $class]} {
+    dict set class_worst $class [list $slack 1 [get_full_name $start] [get_full_name $end]]
+  } else {
+    lassign [dict get $class_worst $class] worst number first last
+    dict set class_worst $class [list $worst [expr {$number + 1}] $first $last]
+  }
+}
+
 # Every endpoint of each reset input, which are the stages of its
 # synchronizer
 set reset_rows {}
@@ -188,6 +207,16 @@ puts $file ""
 puts $file [format "%-12s %-10s %-10s" interface inputs outputs]
 foreach row $port_rows {
   puts $file [format "%-12s %-10s %-10s" {*}$row]
+}
+
+puts $file ""
+puts $file "Worst slack by class over the [llength $class_ends] worst endpoints:"
+puts $file [format "%-22s %-8s %-9s %s" class slack endpoints "worst startpoint -> endpoint"]
+foreach class [lsort -command {apply {{a b} {
+    expr {[lindex [dict get $::class_worst $a] 0] < [lindex [dict get $::class_worst $b] 0] ? -1 : 1} }}} \
+    [dict keys $class_worst]] {
+  lassign [dict get $class_worst $class] slack number start end
+  puts $file [format "%-22s %-8.3f %-9d %s -> %s" $class $slack $number $start $end]
 }
 
 puts $file ""
