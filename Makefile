@@ -317,43 +317,76 @@ bench-faults:
 # Sign-off of both revisions
 # ============================================================================
 
-# The whole sign-off of each revision, then the project's own checks on its
-# layout: the four-state reset check of its RTL, the floorplan targets, the
-# global-route regions (base; the ECO routes incrementally), the clock
-# report, the scan shift of every chain, the current density on sign-off's
-# supply currents and the feed points, and for the ECO revision the proof
-# of its netlist against its RTL. A failing check does not stop the others;
-# the target fails at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of each revision, and beside it the project's own
+# checks on its layout: the four-state reset check of its RTL, the floorplan
+# targets, the global-route regions (base; the ECO routes incrementally),
+# the clock report, the scan shift of every chain, the worst paths and port
+# figures, the stricter antenna deck, the hand-off views, the turnaround
+# (base), and for the ECO revision its frozen connections and the proof of
+# its netlist against its RTL. The current density on sign-off's supply
+# currents and the feed points follow the sign-off run. A failing check
+# does not stop the others; the target fails at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff_out   = $(BUILD_DIR)/signoff/$(DESIGN)-$(1)
 signoff_run   = signoff run signoff/$(DESIGN).toml -D revision=$(1) --out $(call signoff_out,$(1)) $(SIGNOFF_ARGS)
 signoff_check = $(MAKE) --no-print-directory $(1) || { echo "signoff: $(1) failed"; status=1; }
 
-.PHONY: signoff signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-base-checks signoff-eco-run signoff-eco-checks
 
 signoff: signoff-base signoff-eco
 
-signoff-base: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
+signoff-base: signoff-base-run signoff-base-checks
+
+signoff-eco: signoff-eco-run signoff-eco-checks
+
+signoff-base-run: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
 	@status=0; \
 	$(call signoff_run,base) || status=1; \
+	$(call signoff_check,current-density current-density-bad EM_IR_DIR=$(call signoff_out,base)/ir); \
+	$(call signoff_check,power-sources power-sources-bad); \
+	exit $$status
+
+signoff-base-checks: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
+	@status=0; \
 	$(call signoff_check,ci-xcheck); \
 	$(call signoff_check,ci-final-check); \
 	$(call signoff_check,groute); \
 	$(call signoff_check,clock-report); \
 	$(call signoff_check,scan-shift scan-shift-bad); \
-	$(call signoff_check,current-density current-density-bad EM_IR_DIR=$(call signoff_out,base)/ir); \
-	$(call signoff_check,power-sources power-sources-bad); \
+	$(call signoff_check,path-report); \
+	$(call signoff_check,turnaround-report); \
+	$(call signoff_check,antenna-strict); \
+	$(call signoff_check,views); \
 	exit $$status
 
-signoff-eco: eco-final eco-source eco-synth
+signoff-eco-run: eco-final eco-source eco-synth
 	@status=0; \
 	$(call signoff_run,eco) || status=1; \
-	$(call signoff_check,ci-xcheck XCHECK_DIR=$(ECO_DIR)/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
-	$(call signoff_check,eco-checks); \
-	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
 	$(call signoff_check,current-density EM_IR_DIR=$(call signoff_out,eco)/ir EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
 	$(call signoff_check,power-sources EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
 	exit $$status
+
+signoff-eco-checks: eco-final eco-source eco-synth
+	@status=0; \
+	$(call signoff_check,ci-xcheck XCHECK_DIR=$(ECO_DIR)/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
+	$(call signoff_check,eco-checks); \
+	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
+	$(call signoff_check,antenna-strict ANTENNA_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds); \
+	$(call signoff_check,views-eco); \
+	exit $$status
+
+# Both designs, each with both revisions. The release run is
+# make -j8 release SIGNOFF_ARGS="--release --record".
+.PHONY: release release-peqt release-peqt2
+
+release: release-peqt release-peqt2
+
+release-peqt:
+	@$(MAKE) --no-print-directory DESIGN=peqt signoff
+
+release-peqt2:
+	@$(MAKE) --no-print-directory DESIGN=peqt2 signoff
 
 ci:
 	scripts/ci_steps.sh

@@ -112,7 +112,8 @@ eco-picture-region: $(ECO_FINAL_DIR)/eco_region.png
 # that, so the clock report's two halves are named here. The tap channel's
 # leaves were built two sinks short of the fan-out limit for this change,
 # and the ECO's leaf now holds those two. The broken scan chain is the one
-# that holds the ECO's flops.
+# that holds the ECO's flops. The worst paths and port figures are the
+# base's report on the ECO's layout.
 eco_check = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/stamps/12_final.sha
 
 eco-checks: eco-layout
@@ -122,5 +123,6 @@ eco-checks: eco-layout
 	@chain=$$(sed -n 's/.*, chain \([0-9]*\) ahead of .*/\1/p' $(ECO_FLOW_DIR)/13_eco.record); \
 	[ -n "$$chain" ] || { echo "eco: no chain named in $(ECO_FLOW_DIR)/13_eco.record"; exit 1; }; \
 	$(eco_check) SCAN_DIR=$(ECO_FLOW_DIR)/scan SCAN_BAD_CHAIN=$$chain scan-shift scan-shift-bad
+	@$(eco_check) path-report
 
 endif
