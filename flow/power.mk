@@ -2,10 +2,13 @@
 # power.mk    Current density and feed point checks of peqt
 # ----------------------------------------------------------------------------
 
-EM_DIR      := $(BUILD_DIR)/em
-EM_BAD_DIR  := $(EM_DIR)/bad
 EM_IR_DIR   ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
 EM_DEF      ?= $(FLOW_DIR)/12_final.def
+
+# Each revision's layout is checked in a folder of its own, as both
+# revisions' checks may run at once
+EM_DIR      := $(BUILD_DIR)/em/$(if $(findstring /eco/,$(EM_DEF)),eco,base)
+EM_BAD_DIR  := $(EM_DIR)/bad
 EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Chip straps over the block, as the integration notes give them
