@@ -41,6 +41,8 @@ sources() {
   step peqt2-bench  make derivative-benches derivative-benches-bad
   step peqt2-xcheck make DESIGN=peqt2 ci-xcheck ci-xcheck-bad
   step peqt2-func   make DESIGN=peqt2 ci-function
+  step turnaround   make turnaround-bench
+  step antenna-bad  make antenna-strict-bad
 }
 
 one_lane() {
@@ -68,6 +70,11 @@ two_lane() {
   step peqt2-flow   make DESIGN=peqt2 FLOW_THREADS=4 ci-flow ci-floorplan-check
   step peqt2-route  make DESIGN=peqt2 FLOW_THREADS=4 final groute clock-report ci-final-check
   step peqt2-scan   make DESIGN=peqt2 scan-shift scan-shift-bad
+  step peqt2-paths  make DESIGN=peqt2 turnaround-report
+  step peqt2-eco-function bash -c "make DESIGN=peqt2 eco-source && signoff run signoff/peqt2.toml \
+                      -D revision=eco --only lock,design,bench --out build/peqt2/ci/eco_function"
+  step peqt2-eco-layout make DESIGN=peqt2 eco-final eco-checks
+  step peqt2-eco-proof  make DESIGN=peqt2 eco-equivalence eco-equivalence-bad
 }
 
 sources &
