@@ -387,14 +387,10 @@ row says so where the RTL has a fault.
        ignores the capture clock, so the slack falls one for one with the
        tree's insertion delay. The derivative's larger tree would fail it.
      - serious
-     - The tree has a latency budget. At the slow corner the slack is
-       8.474 ns less the recovery time (0.225 ns), the input budget
-       (5.5 ns), the port path (0.196 ns) and the late clock arrival at the
-       reference register, so that arrival must stay within 2.553 ns (one
-       lane: 2.512 ns). The synchronizer's own latency does not enter.
-       Counting neither latency would need a port budget counted from the
-       pin for the resets, which the specification's port budgets (counted
-       from the mean register arrival) do not give, so the bound is kept.
+     - Replaced by DR-32, which counts the reset inputs' delay from the
+       clock port. Until then the tree had a latency budget: the late
+       slow-corner clock arrival at the reference register had to stay
+       within 2.553 ns (one lane: 2.512 ns).
      - Slow-corner setup of the ``core_rst_n`` recovery at both
        synchronizer stages on the routed derivative: -0.405 ns with the
        one-lane hold-back of 0.60 ns (run r27), +0.120 ns at both stages
@@ -418,3 +414,29 @@ row says so where the RTL has a fault.
        cycles a symbol (run peqt2-base). The one-lane
        ``make signoff`` passed its record check, 16 of 16 and 17 of 17
        items (run r14).
+   * - DR-32
+     - The reset inputs' one-period bound (``set_max_delay
+       -ignore_clock_latency``) ignores the capture clock's latency, but
+       their input delay counted from the mean clock arrival at the
+       registers, so the launch counted the tree's insertion delay. The
+       bound thus mixed a launch with latency and a capture without, and
+       the recovery slack fell one for one with the tree's latency. In the
+       derivative that trade cost the clock lead of lane 0's gain and
+       equalizer banks (0.535 and 0.558 ns against 0.60, run r31).
+     - serious
+     - The reset inputs take their input delay from the clock itself
+       (``-clock core_clk`` and ``-clock hclk``, 5.5 ns, no reference
+       pin), as the specification's reset budget counts from the clock
+       pin, so that the bound ignores both trees. The derivative's
+       registers are held back 0.60 ns behind the SRAM clocks, as at one
+       lane.
+     - Recovery slack at both synchronizer stages, slow corner, functional
+       mode (path report). One lane: ``core_rst_n`` +0.041 ns before (run
+       r13) and +2.547 ns after (run r32), ``hresetn`` +1.630 and
+       +2.550 ns. Derivative: ``core_rst_n`` +0.120 ns before (run r31) and
+       +2.497 ns after (run r32), ``hresetn`` +1.926 and +2.547 ns. The new
+       worst setup paths are the lane carry into the scalar multiplier at
+       one lane (+0.437 ns) and a lane 1 operand into its product register
+       in the derivative (+0.101 ns), both run r32. The derivative's lane 0
+       gain and equalizer bank clocks lead by 0.905 and 0.820 ns (clock
+       report, run r32).

@@ -472,17 +472,28 @@ channels.
 The lane's accumulator register feeds the scalar unit's reduction register,
 and the scalar unit's operand registers feed each lane's operand registers
 through the lane's broadcast select, so each way takes one cycle. Their
-wires and slacks on the placement of run r26 are listed below, the slacks
-at the slow corner with the clock tree and estimated wires.
+slacks at the slow corner are listed below, on the placement of run r26
+with the clock tree and estimated wires, and on the routed layout of run
+r32 with extracted wires (``make DESIGN=peqt2 turnaround-report``). Reach is
+the distance between the two registers, and wire the routed length along
+the worst path to each endpoint.
 
-=============================  ================  ===============  ===========
-Path                           Mean length (um)  Most (um)        Slack (ns)
-=============================  ================  ===============  ===========
-Lane 0 accumulator, reduction  420               662              +3.890
-Lane 1 accumulator, reduction  425               600              +4.389
-Operands, lane 0 operands      289               562              +4.575
-Operands, lane 1 operands      473               578              +5.376
-=============================  ================  ===============  ===========
+=============================  ===========  ==============  ===========  ==================  ===========
+Path                           Reach (um),  Slack (ns),     Reach (um),  Wire (um),          Slack (ns),
+                               mean / most  placed          mean / most  mean / most         routed
+=============================  ===========  ==============  ===========  ==================  ===========
+Lane 0 accumulator, reduction  420 / 662    +3.890          420 / 662    682 / 1,194         +4.755
+Lane 1 accumulator, reduction  425 / 600    +4.389          424 / 600    636 / 1,469         +5.095
+Operands, lane 0 operands      289 / 562    +4.575          279 / 585    604 / 1,909         +3.761
+Operands, lane 1 operands      473 / 578    +5.376          425 / 560    1,110 / 2,023       +4.069
+=============================  ===========  ==============  ===========  ==================  ===========
+
+The trainer's bench measures 7 cycles from the lane accumulator register to
+the first edge at which the lane operand register can take the operand
+computed from it, at two lanes and at one (``make turnaround-bench``,
+against the 7 of the specification, section 3). The schedule loads that operand 24 cycles after
+the sum at two lanes, since it issues the backward and equalizer inner
+products first.
 
 9.7 Fences and the trees inside them
 ------------------------------------
@@ -610,25 +621,28 @@ an SRAM chain stays (``clock_branch_trim``). The regressor's two gates hang
 on their tap as the SRAM gates do (``clock_tap_gates``), and the tree's
 buffers are pulled into the strip's fences, where the tree builder had left
 their upper levels across the bank rows. The registers are held back
-0.20 ns behind the SRAM clocks instead of 0.60 ns, which keeps the core
-reset's recovery within the tree's latency budget (design review DR-30).
-The branch means on routed wires of run r31 are listed below, with the
-tree stage's estimate.
+0.60 ns behind the SRAM clocks, as at one lane. In runs r29 to r31 the
+hold-back was 0.20 ns, to keep the core reset's recovery within a latency
+budget of the tree, and the clocks of lane 0's gain and equalizer banks
+then led their pin registers by only 0.535 and 0.558 ns (run r31). The
+reset inputs' delay now counts from the clock port (design review DR-32),
+so that budget is gone. The branch means on routed wires of run r32 are
+listed below, with the tree stage's estimate.
 
 =================  ===================================  =======  ========  ========
 Region             Branch                               Sinks    Routed    Tree
 =================  ===================================  =======  ========  ========
-Lane 0 channel     Lane 0 gate                          1118     2.336     2.394
-Lane 1 channel     Lane 1 gate                          1165     2.303     2.350
-Scalar strip       Scalar unit's gate                   1063     2.466     2.550
-Scalar strip       Regressor's line gate                800      2.149     2.328
-Scalar strip       Regressor's gate                     186      2.336     2.359
-Tap channel        Compounding's gate                   65       2.198     2.316
+Lane 0 channel     Lane 0 gate                          1120     2.596     2.666
+Lane 1 channel     Lane 1 gate                          1164     2.774     2.823
+Scalar strip       Scalar unit's gate                   1063     2.981     3.010
+Scalar strip       Regressor's line gate                800      2.640     2.788
+Scalar strip       Regressor's gate                     186      2.789     2.825
+Tap channel        Compounding's gate                   65       2.555     2.664
 =================  ===================================  =======  ========  ========
 
-The core clock's registers spread 0.684 ns, against 1.412 ns before the
-regressor's gates moved (run r29), and the port registers 0.396 ns at the
-slow corner. The scalar unit's branch is the latest, 0.296 ns behind the
-rest of the strip. The lower hold-back leaves the clocks of lane 0's gain
-and equalizer banks 0.535 and 0.558 ns ahead of their pin registers, under
-the plan's 0.60 ns, which is listed as open.
+The core clock's registers spread 0.739 ns, against 1.412 ns before the
+regressor's gates moved (run r29), and sign-off finds the port registers
+within 0.324 ns of their mean at the slow corner. The scalar unit's branch
+is the latest, 0.329 ns behind the rest of the strip. Every SRAM clock
+leads its pin registers by 0.734 to 1.099 ns, lane 0's gain and equalizer
+banks by 0.905 and 0.820 ns (run r32).

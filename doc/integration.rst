@@ -38,6 +38,18 @@ slots, and ``burst_ready`` stays low for at most 600 ``core_clk`` cycles.
 
 In test mode (``test_mode`` high) both internal resets are held inactive.
 
+The block's constraints give each reset input a delay of at most 5.5 ns
+from the clock pin of its own clock (``set_input_delay -clock core_clk`` and
+``-clock hclk``, with no reference register), and bound its path to the
+synchronizer to one ``core_clk`` period with clock latency ignored. The
+bound ignores both trees, so the chip's release may arrive up to 5.5 ns
+after the clock edge at the block's pin, however deep the block's tree. A
+delay counted from the registers' mean clock arrival, as the data ports'
+budgets are, would add the tree's insertion delay to the launch but not to
+the capture, so that the recovery slack fell with the tree (design review
+DR-32). At the slow corner the recovery slack at both synchronizer stages
+is +2.547 ns for ``core_rst_n`` and +2.550 ns for ``hresetn`` (run r32).
+
 2.1 Result sink
 ---------------
 
@@ -316,3 +328,197 @@ check, which must pass, and with the same check on five broken copies (a
 model without a port, a model with a check against the wrong clock, a model
 session with a port path across the clocks, an SDC without a hold exception
 and a reference DEF with a moved pin), each of which it must refuse.
+
+10 Two-lane derivative
+======================
+
+The derivative ``peqt2`` is the trainer built with two multiply-accumulate
+lanes and 14 SRAM macros, as the top cell ``peqt2``. It has the ports,
+clocks, constraints and crossings of the one-lane block, and sections 1 to 7
+hold for it except where this section gives its own figures. Its floorplan
+is derived in the floorplan document, section 9 (Two-lane derivative). The
+figures of this section are those of run r32, the derivative's routed
+layout, unless another run is named.
+
+10.1 Outline and pins
+---------------------
+
+The outline is frozen at 2415.84 x 1610.28 um (3.890 mm2). The core lies
+10.08 um inside the die at the sides and 11.34 um at the top and bottom.
+
+The signal pins are the same 247 ports in the same four groups as section 6,
+with the same layers and shapes, and the south edge again has no pins. The
+groups are listed below, with the span of the pin centres in die
+coordinates as read from the final DEF of run r32.
+
+====================================  =====  ==========  =====  ======  ===============================  ===========
+Ports                                 Count  In / out    Edge   Layer   Span of pin centres (um)         Least pitch
+====================================  =====  ==========  =====  ======  ===============================  ===========
+Demodulator port (``burst_*``)        45     44 / 1      West   Metal3  y = 168.42 to 205.38, x = 0.36   0.84 um
+Result port (``result_*``)            78     1 / 77      East   Metal3  y = 1241.94 to 1306.62,          0.84 um
+                                                                        x = 2415.48
+AHB-Lite slave and ``irq``            98     63 / 35     North  Metal4  x = 375.84 to 1098.72,           0.96 um
+                                                                        y = 1609.92
+Clocks, resets and test               26     16 / 10     North  Metal4  x = 1099.68 to 1680.48,          0.96 um
+                                                                        y = 1609.92
+====================================  =====  ==========  =====  ======  ===============================  ===========
+
+The clock, reset and test pins lie within 60 um of the sides of the spine,
+which spans x = 1159.36 to 1620.96 um of the die. They are placed as
+follows, from west to east.
+
+==================  ====================  ============================
+Pins                x of centre (um)      Order of the bits
+==================  ====================  ============================
+``scan_in[9:8]``    1099.68 to 1100.64    Bit 9 westmost
+``hclk``            1122.72
+``core_clk``        1185.12
+``scan_out[9:0]``   1189.92 to 1262.88    Mixed
+``hresetn``         1285.92
+``test_mode``       1298.40
+``core_rst_n``      1302.24
+``scan_in[7:0]``    1669.92 to 1679.52    Bit 7 westmost
+``scan_en``         1680.48
+==================  ====================  ============================
+
+10.2 Power
+----------
+
+The supply pins are 24 vertical TopMetal1 straps for VDD at x = 85.08 +
+100 k um and 24 for VSS at x = 35.08 + 100 k um (k = 0 to 23), each 4 um
+wide. The VDD straps run from y = 11.12 to 1599.16 um of the die. The VSS
+straps start at y = 10.71 or 11.12 um and end at y = 1599.16 or 1599.57 um.
+TopMetal2 is left to the chip.
+
+The static drop is judged with the chip grid of section 3: horizontal
+TopMetal2 straps 2.2 um wide at a 75.6 um pitch for each net, the first VDD
+strap at y = 37.8 um and each VSS strap 37.8 um above a VDD strap. That gives
+504 feed points on VDD and 504 on VSS, 21 on every strap, which are the feed
+points that sign-off reads for the derivative (the DEF of run r32 gives the
+same list). The chip grid must be at least that dense over the block, and
+the block's limit is again 2.5% per rail.
+
+10.3 Clocks
+-----------
+
+The clocks have the frequencies and modes of section 1. Their register
+latencies on the routed wires of run r32 are listed below, at the slow
+corner as the middle of the early and late arrivals (``make DESIGN=peqt2
+clock-report``).
+
+==============  =======  ==========  =========  ==========  ===========
+Clock           Sinks    Least (ns)  Mean (ns)  Most (ns)   Spread (ns)
+==============  =======  ==========  =========  ==========  ===========
+core_clk        5,848    2.419       2.733      3.158       0.739
+hclk            102      0.569       0.591      0.610       0.041
+==============  =======  ==========  =========  ==========  ===========
+
+The latency of each ``core_clk`` branch is listed below. A branch is named by
+its clock gate and holds every register behind that gate, wherever it is
+placed.
+
+======================================  ================  =======  ==========  =========  ==========
+Branch                                  Region of most    Sinks    Least (ns)  Mean (ns)  Most (ns)
+======================================  ================  =======  ==========  =========  ==========
+Lane 0 gate                             Lane 0 channel    1,206    2.536       2.597      2.681
+Lane 1 gate                             Lane 1 channel    1,206    2.682       2.775      2.915
+Scalar unit's gate                      Scalar strip      1,063    2.840       2.981      3.158
+Regressor's line gate                   Scalar strip      800      2.558       2.640      2.805
+Regressor's gate                        Scalar strip      186      2.753       2.789      2.816
+Compounding's gate                      Tap channel       98       2.532       2.565      2.593
+Tap banks' data and result beat gates   Tap channel       332      2.657       2.751      2.847
+Core register gates                     Tap channel       166      2.469       2.714      2.755
+Ungated registers                       Tap channel       791      2.419       2.643      2.794
+======================================  ================  =======  ==========  =========  ==========
+
+The 16 SRAM clock pins are reached at 1.680 to 1.958 ns, between 0.734 and
+1.099 ns ahead of the mean of their pin registers. In the slow timing model
+of run r32 the clock tree paths of the rising edge at the smallest
+transition run from 1.62 to 3.14 ns for ``core_clk`` and from 0.43 to
+0.48 ns for ``hclk``.
+
+10.4 Resets
+-----------
+
+The resets behave as section 2 gives, and the result sink must follow
+section 2.1. Their timing differs from that of the other ports. Each reset
+input has an input delay of 5.5 ns counted from the edge at the block's own
+pin of its clock (``core_clk`` for ``core_rst_n``, ``hclk`` for
+``hresetn``), not from the mean arrival at the registers. Its paths are
+bounded to one ``core_clk`` period, 8.474 ns, with the latency of both clock
+trees ignored, and have no hold check. The slack therefore does not move
+with the tree's insertion delay. It is +2.497 ns for ``core_rst_n`` and
++2.547 ns for ``hresetn`` at both stages of their synchronizers, at the slow
+corner (run r32).
+
+A chip reset source timed with the block must release the reset at the
+block's pin within 5.5 ns of the clock edge at the block's clock pin. Any
+other source may release it at any time, since the release is synchronized
+inside the block. In the slow model of run r32 the setup values at the
+smallest transitions are -1.87 ns for ``core_rst_n`` and -0.04 ns for
+``hresetn``, and section 5 (Reset pins) holds for them.
+
+10.5 Port timing
+----------------
+
+The port budgets are those of section 4, with the reset inputs of section
+10.4 besides. The worst slack of each interface's input and output paths is
+listed below. Setup is timed at the slow corner with the capacitance scaled
+by 1.12 and hold at the fast corner with 0.88, with the open timer that
+sign-off runs (``make DESIGN=peqt2 path-report``, run r32).
+
+========================  ========  ===============  =====  ======================  ======================
+Interface                 Clock     Delay outside    Edge   Setup, in / out         Hold, in / out
+========================  ========  ===============  =====  ======================  ======================
+Demodulator port          core_clk  5.5 ns           West   +0.458 / +1.614 ns      +0.175 / +0.297 ns
+Result port               core_clk  3.8 ns           East   +0.891 / +3.337 ns      +0.211 / +0.192 ns
+AHB-Lite, irq             hclk      5.0 ns           North  +1.207 / +3.662 ns      +0.076 / +0.130 ns
+Scan ports, shift mode    both      16.0 ns          North  +21.037 / +20.642 ns    +0.075 / +0.192 ns
+Resets                    own       5.5 ns from      North  +2.497 ns               None
+                                    the clock pin
+========================  ========  ===============  =====  ======================  ======================
+
+Each port was timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+10.6 Clock crossings
+--------------------
+
+The derivative has the crossings of the one-lane block, and section 5 holds
+for it unchanged, the four exceptions of a flat chip run included. In the
+views of run r32 each model held 279 groups against ``core_clk`` and 189
+against ``hclk``, each on a port whose delays name that clock, and none from
+port to port. The sessions that wrote the models found no port path from
+one clock to the other, against 210 path ends within ``core_clk`` and 106
+within ``hclk`` for setup.
+
+10.7 ECO revision
+-----------------
+
+The derivative's ECO revision makes the same functional change as the
+one-lane ECO revision, by the rule of the specification, section 12
+(Functional change provision). An AHB tap read that has waited two core
+cycles while write-back holds its tap bank takes the bank on the next
+cycle. The firmware rules of section 8 on mixed taps and on slot clear
+therefore hold for it unchanged.
+
+10.8 Hand-off views
+-------------------
+
+The derivative is handed off as the views of section 9, named after its top
+cell (``peqt2.gds``, ``peqt2.lef`` and so on). The make targets below build
+them.
+
+================================  ========  ================================  ====================================
+Target                            Revision  Views in                          Reads
+================================  ========  ================================  ====================================
+``make DESIGN=peqt2 views``       Base      ``build/peqt2/flow/views/``       The base's final files, remade
+                                                                              first if they are out of date
+``make DESIGN=peqt2 views-eco``   ECO       ``build/peqt2/eco/flow/views/``   The ECO's final files as they stand,
+                                                                              and the base's final DEF for its pins
+================================  ========  ================================  ====================================
+
+Both end with the views check and the five broken copies of section 9. On
+the base views of run r32 the check passed every item, with 247 pins in
+the abstract and in each model, 24 supply straps a net on TopMetal1 and
+56,630 nets in each corner's parasitics, and it refused each broken copy
+for its own reason.

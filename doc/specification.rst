@@ -410,8 +410,13 @@ Interface           Clock       Delay (ns)    Left for the block, of the period
 Demodulator port    core_clk    5.5           2.97 ns less 0.255 ns uncertainty
 Result port         core_clk    3.8           4.67 ns less 0.255 ns uncertainty
 AHB-Lite and irq    hclk        5.0           5.0 ns less 0.30 ns uncertainty
+Reset inputs        own clock   5.5           2.97 ns less the recovery time
 Scan ports (shift)  both        16.0          24.0 ns less 1.20 ns uncertainty
 ==================  ==========  ============  =========================================
+
+The reset inputs are the exception. Their delay counts from the clock pin
+itself, since their one-period bound ignores the clock latency at the
+synchronizer, and so their slack does not depend on the tree.
 
 The SRAM inputs need 1.05 ns of hold at the slow corner and 0.41 ns at the fast
 one. Each SRAM's clock pin is driven from its channel's clock branch about
