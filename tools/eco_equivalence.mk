@@ -116,14 +116,27 @@ $(ECO_EQUIV_DIR)/bad/netlist_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v
 	  { print } END { exit done != 1 }' $< > $@ \
 	  || { echo "equivalence: no OR gate $(eco_bad_gate) found to change"; rm -f $@; exit 1; }
 
-# The first AND gate outside the arbiter becomes an OR
-$(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_SETTINGS)
+# The NOR outside the arbiter that drives its tap_request input becomes an
+# OR, its output pin renamed. The first AND gate of the netlist, used
+# before, fed the derivative's regressor, where the proof ended with no
+# answer (exit 2) in run r33; a gate at the arbiter's input shows at the
+# bank pin registers.
+eco_outside_port := tap_request
+
+$(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FLOW_DIR)/13_eco.ports tools/eco_equivalence.mk
 	@mkdir -p $(@D)
-	@awk -v path='\\$(call eco_setting,eco_arbiter_path).' \
-	  '!done && $$1 == "sg13g2_and2_1" && index($$2, path) != 1 { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); \
-	     print "equivalence: " $$2 " made an OR" > "$(@D)/outside.gate"; done = 1 } \
-	   { print } END { exit !done }' $< > $@ \
-	  || { echo "equivalence: no AND gate outside the arbiter found to change"; rm -f $@; exit 1; }
+	@net=$$(awk '$$1 == "$(eco_outside_port)" { print $$2 }' $(ECO_FLOW_DIR)/13_eco.ports); \
+	if [ -z "$$net" ]; then echo "equivalence: no net of the arbiter's $(eco_outside_port) in 13_eco.ports"; exit 1; fi; \
+	awk -v net="$$net" -v path='\\$(call eco_setting,eco_arbiter_path).' \
+	  '$$1 ~ /^sg13g2_/ { type = $$1; name = $$2; start = NR } \
+	   { lines[NR] = $$0 } \
+	   index($$0, ".Y(" net ")") && type == "sg13g2_nor2_1" && index(name, path) != 1 { gate = start; output = NR; found = name } \
+	   END { if (!gate) exit 1; \
+	         for (i = 1; i <= NR; i++) { if (i == gate) sub(/sg13g2_nor2_1/, "sg13g2_or2_1", lines[i]); \
+                                           if (i == output) sub(/[.]Y[(]/, ".X(", lines[i]); print lines[i] }; \
+	         print "equivalence: " found ", the NOR that drives the arbiter'"'"'s $(eco_outside_port) (" net "), made an OR" \
+	           > "$(@D)/outside.gate" }' $< > $@ \
+	  || { echo "equivalence: no NOR outside the arbiter drives $$net"; rm -f $@; exit 1; }
 
 # ECO sources that also change a second module: the result port passes
 # result_ready no longer
