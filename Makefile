@@ -377,7 +377,10 @@ signoff-eco-checks: eco-final eco-source eco-synth
 	exit $$status
 
 # Both designs, each with both revisions. The release run is
-# make -j8 release SIGNOFF_ARGS="--release --record".
+# make -j4 release SIGNOFF_ARGS=--release; sign-off refuses --record beside
+# --release, so the record is written by a run of its own with
+# SIGNOFF_ARGS=--record. Four jobs keep two or three whole sign-off runs at
+# once, which the machine's memory holds (eight ran out of it).
 .PHONY: release release-peqt release-peqt2
 
 release: release-peqt release-peqt2

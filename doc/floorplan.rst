@@ -646,3 +646,10 @@ within 0.324 ns of their mean at the slow corner. The scalar unit's branch
 is the latest, 0.329 ns behind the rest of the strip. Every SRAM clock
 leads its pin registers by 0.734 to 1.099 ns, lane 0's gain and equalizer
 banks by 0.905 and 0.820 ns (run r32).
+
+The SRAM read registers' worst slow-corner setup slack (path report, class
+``SRAM read registers``) is +1.634 ns on the derivative's layout of run r32,
+against +1.718 ns on run r31's, and +1.659 ns against +1.665 ns at one lane.
+In run r32 the derivative's worst read is burst buffer 0's, whose clock
+leads its read registers least (0.734 ns). The larger hold-back did not
+widen the worst read's margin; its cause was not traced further.
