@@ -53,6 +53,10 @@ r28    two lanes         routed          -0.405 / 4.131   -0.811     0.064      
 r29    two lanes         routed          0.011 / 3.846    0.000      0.068      0         0      833,886
 r30    two lanes         whole sign-off  0.011 / 3.846    0.000      0.068      0         0      863,103
 r31    two lanes         whole sign-off  0.120 / 4.167    0.000      0.047      0         0      855,348
+r33    one lane, frozen  whole sign-off  0.437 / 4.720    0.000      0.085      0         0      619,046
+r33    ECO revision      whole sign-off  0.437 / 4.705    0.000      0.085      \-        0      619,592
+r33    two lanes         whole sign-off  0.101 / 3.970    0.000      0.073      0         0      848,332
+r33    two-lane ECO      whole sign-off  0.101 / 3.970    0.000      0.073      \-        0      848,885
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -84,6 +88,8 @@ Run r14: release 1.0.1                 The release command from a clean checkout
 Runs r15 to r29: two-lane derivative   Strip fences, reset tree, route adjustments, clock hold-back
 Runs r30 and r31: derivative's         Whole sign-off of the two-lane derivative, the regressor's clock
 sign-off                               gates, fill after the routed repair
+Runs r32 to r34: release 1.1          Reset inputs from the clock pin, derivative's clock lead and ECO
+                                       revision, record and release of both designs
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
@@ -92,7 +98,7 @@ clock tree and its repair, and run r10 on the router's extracted wires,
 where sign-off read a setup WNS of 0.074 ns. The overflow of runs r10 to
 r14 is that of their global route (the ECO revision routes incrementally and
 has none of its own). The DRC count of run r10 is the router's, and that of
-runs r11 to r14, r30 and r31 the kit's deck in the whole sign-off, whose slack the row
+runs r11 to r14 and r30 to r34 the kit's deck in the whole sign-off, whose slack the row
 gives (slow corner for setup, fast for hold). Run r12b is timed by the path
 report on the open extractor and the router's DRC count.
 
@@ -107,3 +113,8 @@ run r27 is that of the kit's deck (NW.b and pSD.b markers), and that of runs
 r26 and r29 the router's. The area of runs r27 to r29 is the router's
 design area less the 1,334,840 um2 of the macros, where sign-off counted
 876,829 um2 on the layout of run r27.
+
+Run r32 is the layout of both designs under the reset inputs' delay from
+the clock pin, whose whole sign-off is run r33 (the ECO revisions' overflow
+is that of their incremental route, as for run r13). Run r34 rebuilds run
+r33 from a clean checkout.
