@@ -88,7 +88,7 @@ Run r14: release 1.0.1                 The release command from a clean checkout
 Runs r15 to r29: two-lane derivative   Strip fences, reset tree, route adjustments, clock hold-back
 Runs r30 and r31: derivative's         Whole sign-off of the two-lane derivative, the regressor's clock
 sign-off                               gates, fill after the routed repair
-Runs r32 to r34: release 1.1          Reset inputs from the clock pin, derivative's clock lead and ECO
+Runs r32 to r34: release 1.1           Reset inputs from the clock pin, derivative's clock lead and ECO
                                        revision, record and release of both designs
 =====================================  ==============================================================
 
