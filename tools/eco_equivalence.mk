@@ -123,10 +123,11 @@ $(ECO_EQUIV_DIR)/bad/netlist_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v
 # bank pin registers.
 eco_outside_port := tap_request
 
-$(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FLOW_DIR)/13_eco.ports tools/eco_equivalence.mk
+$(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FLOW_DIR)/13_eco.ports $(ECO_SETTINGS) \
+    tools/eco_equivalence.mk
 	@mkdir -p $(@D)
 	@net=$$(awk '$$1 == "$(eco_outside_port)" { print $$2 }' $(ECO_FLOW_DIR)/13_eco.ports); \
-	if [ -z "$$net" ]; then echo "equivalence: no net of the arbiter's $(eco_outside_port) in 13_eco.ports"; exit 1; fi; \
+	if [ -z "$$net" ]; then echo "equivalence: no net of the arbiter's $(eco_outside_port) in 13_eco.ports"; rm -f $@; exit 1; fi; \
 	awk -v net="$$net" -v path='\\$(call eco_setting,eco_arbiter_path).' \
 	  '$$1 ~ /^sg13g2_/ { type = $$1; name = $$2; start = NR } \
 	   { lines[NR] = $$0 } \
