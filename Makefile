@@ -379,8 +379,8 @@ signoff-eco-checks: eco-final eco-source eco-synth
 # Both designs, each with both revisions. The release run is
 # make -j4 release SIGNOFF_ARGS=--release; sign-off refuses --record beside
 # --release, so the record is written by a run of its own with
-# SIGNOFF_ARGS=--record. Four jobs keep two or three whole sign-off runs at
-# once, which the machine's memory holds (eight ran out of it).
+# SIGNOFF_ARGS=--record. With four jobs at least 20 GB of the machine's
+# 48 GB stayed free in run r34; eight ran out of memory.
 .PHONY: release release-peqt release-peqt2
 
 release: release-peqt release-peqt2
