@@ -603,7 +603,7 @@ report_scenes "after the tree"
 
 repair_timing -setup -setup_margin $route_setup_margin
 report_scenes "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 join_strip_groups
 detailed_placement
 check_placement -verbose

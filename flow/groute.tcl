@@ -109,7 +109,7 @@ if {[llength $unreached]} {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 join_strip_groups
 detailed_placement
 global_route -end_incremental

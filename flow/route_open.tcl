@@ -135,6 +135,19 @@ proc read_route_constraints {} {
   set_mode func
 }
 
+# Hold repair may take the kit's delay cells, which every other step keeps
+# out, and pads only the ends that miss the hold margin. With buffers alone,
+# and the ends that met the margin narrowly padded too, the clock tree
+# stage had put 2,213 buffers on 416 ends, most of them chains of the
+# smallest buffer into the SRAMs' data pins (run r32).
+proc repair_hold {{margin ""}} {
+  global hold_margin hold_delay_cells dont_use_cells
+  if {$margin eq ""} { set margin $hold_margin }
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $dont_use_cells
+}
+
 # Hold into the SRAMs is repaired with a larger margin than elsewhere, by a
 # larger hold uncertainty at their clock pins in this session alone
 proc add_sram_hold_margin {} {

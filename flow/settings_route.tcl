@@ -39,11 +39,14 @@ set clock_buffer_pattern     sg13g2_buf_*
 set clock_inverter_pattern   sg13g2_inv_*
 set data_buffer_pattern      sg13g2_buf_*
 
-# Leaves may hold 8 sinks, the fan-out limit of the library, and those in
-# the tap channel 6, so that a later change can add two flops to a leaf
-# there. The tree takes one leaf size, so 6 holds throughout.
+# Leaves may hold 8 sinks, the fan-out limit of the library. The tree
+# takes one leaf size. At 6, so that a later change could add two flops to
+# any leaf of the tap channel, the tree had 896 leaves for 4,544 sinks and
+# 1,098 buffers at one lane; at 8 it has 608 and 810, for 0.2 mW less clock
+# power (placement of run r32). The ECO stage hangs its flops on the
+# nearest leaf of the tap channel that still has room.
 set clock_leaf_sinks         8
-set clock_tap_sinks          6
+set clock_tap_sinks          8
 set clock_tap_region         tap_channel
 set clock_max_skew           0.15
 
@@ -72,12 +75,19 @@ set corner_capacitance       {slow 1.12 fast 0.88}
 
 # Setup is repaired to a small margin, which covers the nets that a repair
 # changes and the estimate then times at nominal. Hold has a margin
-# everywhere, and a larger one into the SRAMs, which is given as hold
-# uncertainty on their clock pins over that of the constraints.
+# everywhere, into the SRAMs as well: the extra 0.05 ns that their clock pins
+# had as hold uncertainty (0.10 ns in all) put 235 of their data pins under
+# the margin at the clock tree stage, where 40 are without it (placement of
+# run r32), and the routed repair rounds time them again on extracted
+# wires. The margin is given as hold uncertainty on their clock pins over
+# that of the constraints.
 set route_setup_margin       0.05
 set hold_margin              0.05
-set sram_hold_margin         0.10
+set sram_hold_margin         0.05
 set hold_uncertainty         0.05
+
+# Cells that hold repair alone may take
+set hold_delay_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ============================================================================
 # Global route
