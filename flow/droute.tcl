@@ -33,18 +33,39 @@ detailed_route {*}$route_options
 
 # Each round repairs what antenna violations the route left and routes the
 # changed nets again. The fill makes way for the diodes and comes back.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $flow_dir/11_droute.antenna]
-  puts "Antenna: round $round, $violations violations"
-  if {$violations == 0} break
-  remove_fillers
-  repair_antennas $diode_master -ratio_margin $antenna_margin
-  join_strip_groups
-  detailed_placement
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_options
+# The first round after the detailed route also gives diodes to gates whose
+# ratio meets the rules by less than the margin, which only the global
+# route's repair had kept in hand before: a lane 0 gain bank read bit's
+# Metal3 run reached 199.39 against 200 on the stricter deck (run r33).
+# Rounds run again after the routed repair, whose new wires can break the
+# rules too.
+proc antenna_rounds {within_margin} {
+  global flow_dir antenna_rounds diode_master antenna_margin fill_cells route_options
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $flow_dir/11_droute.antenna]
+    puts "Antenna: round $round, $violations violations"
+    if {$violations == 0 && (!$within_margin || $round > 1)} break
+    remove_fillers
+    if {$violations == 0} {
+      set diodes [repair_antennas $diode_master -ratio_margin $antenna_margin -diode_only]
+      puts "Antenna: [llength $diodes] diodes for ratios within the margin"
+      if {[llength $diodes] == 0} {
+        filler_placement $fill_cells
+        global_connect
+        break
+      }
+    } else {
+      repair_antennas $diode_master -ratio_margin $antenna_margin
+    }
+    join_strip_groups
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_options
+  }
 }
+antenna_rounds 1
+
 # ============================================================================
 # Routed timing
 # ============================================================================
@@ -55,6 +76,7 @@ define_process_corner -ext_model_index 0 X
 time_at_signoff_corners extraction
 report_scenes "after detailed route"
 run_hook droute_timing
+antenna_rounds 0
 
 # The routed repair takes the fill out to place its edits and leaves it
 # out, which opened NWell and pSD gaps between the cells (DRC NW.b and
