@@ -137,6 +137,20 @@ set route_bottom_layer       Metal1
 set route_top_layer          Metal5
 set antenna_rounds           3
 set routed_repair_rounds     2
+
+# Routed repair times the extracted wires as sign-off does (within 5 ps), so
+# its hold margin is smaller. At the full margin the derivative's one round
+# padded 884 ends that met hold by under 0.05 ns, after a worst of -0.010 ns
+# at the fast corner, and its new wires broke the antenna rules on 19 nets
+# (run r35).
+set routed_hold_margin       0.02
+
+# Cells on paths with more setup slack than this are made smaller on the
+# routed database, for power and area. On the one-lane layout of run r35 it
+# took 7,855 um2 of cells, and setup slack went from +0.669 to +0.300 ns
+# once the changed cells were routed again (run r38).
+set routed_recovery_margin   0.30
+
 set extraction_rules         $platform_dir/rcx_patterns.rules
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
