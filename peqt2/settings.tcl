@@ -270,10 +270,13 @@ set pin_register_gap  1.0
 set port_buffer       sg13g2_buf_2
 
 # The core reset reaches every register of the core clock. Its network gets
-# a tree of buffers, eight loads a buffer, before repair.
+# a tree of buffers, eight loads a buffer, before repair. The 1,024 leaves
+# drive eight reset pins each within a few rows, which the smaller buffer
+# does within the slew limit: the recovery had 2.5 ns to spare with the
+# buf_4 leaves of release 1.1, which took 5,600 um2 more.
 set reset_tree_drivers          {{^u_core_reset_sync\.synced}}
 set reset_tree_fanout           8
-set reset_tree_leaf_buffer      sg13g2_buf_4
+set reset_tree_leaf_buffer      sg13g2_buf_2
 set reset_tree_buffer           sg13g2_buf_16
 set reset_tree_inverter         sg13g2_inv_16
 set reset_tree_buffer_pattern   sg13g2_buf_*
