@@ -39,8 +39,32 @@ module peqt_predictor_bank (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read data pin register
+  // The macro's output changes only on a read and holds until the next one,
+  // so the read data pin register loads only on the clock after a read. Its
+  // clock is gated by a flag of that read, and scan shift opens the gate.
+  // The tap banks are read on under 1% of the clocks of the power workload,
+  // and the lane banks on about a third, where the register had loaded on
+  // every clock.
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= select & ~write;
+    end
+  end
+
+  peqt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // Read data pin register
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
