@@ -60,18 +60,23 @@ set die_width   [expr {$core_width + 2.0 * $core_margin_x}]
 puts [format "Outline: cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_delta $macro_area]
 puts [format "Outline: derived core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
-# The frozen outline stands unless the netlist has outgrown it
+# The frozen outline stands unless the netlist has outgrown it: its
+# utilization of the frozen core may not pass the planned one. The derived
+# outline above is rounded up to whole rows and sites, so it can pass the
+# frozen one by a row while the netlist still fits; the read data clock
+# gates of the SRAM banks took the one-lane netlist to 0.52999.
 lassign $frozen_die frozen_width frozen_height
-if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
-  error "floorplan: the netlist needs a die of $die_width x $die_height um, over the frozen $frozen_width x $frozen_height um"
-}
 set die_width   $frozen_width
 set die_height  $frozen_height
 set core_width  [expr {$die_width - 2.0 * $core_margin_x}]
 set core_height [expr {$die_height - 2.0 * $core_margin_y}]
-puts [format "Outline: frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
-  $core_width $core_height $die_width $die_height \
-  [expr {($cell_area + $scan_delta + $macro_area) / ($core_width * $core_height)}]]
+set frozen_utilization [expr {($cell_area + $scan_delta + $macro_area) / ($core_width * $core_height)}]
+if {$frozen_utilization > $core_utilization + 1e-9} {
+  error [format "floorplan: the netlist needs a utilization of %.5f of the frozen %.2f x %.2f um core, over %.4f" \
+    $frozen_utilization $core_width $core_height $core_utilization]
+}
+puts [format "Outline: frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.5f" \
+  $core_width $core_height $die_width $die_height $frozen_utilization]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
