@@ -79,3 +79,52 @@ power-sources-bad:
 	@grep -q '^+  \["TopMetal1"' $(EM_BAD_DIR)/moved.diff \
 	  || { echo "power-sources: the moved strap failed for another reason"; exit 1; }
 	@echo "power-sources: the moved strap is refused, as it must be"
+
+# ============================================================================
+# Power at both corners, and cells by function
+# ============================================================================
+
+# Sign-off judges power at the slow corner. The same layout's power at both
+# corners comes from sign-off's own parasitics and workload activity of its
+# last whole run (make signoff), which must be of this layout; the cells by
+# function come with sign-off's power table of each cell. A revision is
+# named by REPORT_REVISION (base or eco).
+REPORT_REVISION ?= base
+REPORT_SIGNOFF  := $(BUILD_DIR)/signoff/$(DESIGN)-$(REPORT_REVISION)
+REPORT_DEF       = $(if $(filter eco,$(REPORT_REVISION)),$(ECO_FLOW_DIR)/12_final.def,$(FLOW_DIR)/12_final.def)
+REPORT_DIR      := $(BUILD_DIR)/checks/recovery/$(REPORT_REVISION)
+
+.PHONY: power-report
+
+# Stops unless sign-off's last run read the layout as it is now
+report_same_layout = python3 -c 'import hashlib, json, sys; \
+  inputs = json.load(open("$(REPORT_SIGNOFF)/report.json"))["inputs"]; \
+  digest = hashlib.sha256(open("$(REPORT_DEF)", "rb").read()).hexdigest(); \
+  sys.exit(0 if inputs.get("$(REPORT_DEF)") == digest else \
+           "power-report: $(REPORT_SIGNOFF) was not run on $(REPORT_DEF) as it is now")'
+
+power-report: $(REPORT_DIR)/power_slow.txt $(REPORT_DIR)/power_fast.txt $(REPORT_DIR)/cells.rst
+	@cat $(REPORT_DIR)/power_slow.txt $(REPORT_DIR)/power_fast.txt
+	@sed -n '1,30p' $(REPORT_DIR)/cells.rst
+
+$(REPORT_DIR)/power_%.txt: $(REPORT_DEF) scripts/power_corner.tcl $(REPORT_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	@$(call report_same_layout)
+	@spef=$$(ls $(REPORT_SIGNOFF)/parasitics/$*_*.spef) || exit 1; \
+	FLOW_SETTINGS=$(FLOW_SETTINGS) POWER_CORNER=$* POWER_DEF=$(REPORT_DEF) POWER_SPEF=$$spef \
+	  POWER_ACTIVITY=$(REPORT_SIGNOFF)/activity/activity.tcl POWER_OUT=$@.new \
+	  openroad -threads 2 -no_splash -exit scripts/power_corner.tcl > $(@D)/power_$*.log 2>&1 \
+	  || { tail -5 $(@D)/power_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(REPORT_DIR)/cells.rst: $(REPORT_DEF) scripts/cell_classes.tcl scripts/cell_classes.py $(FLOW_DIR)/1_synth.v \
+    $(REPORT_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	@$(call report_same_layout)
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) CLASSES_DEF=$(REPORT_DEF) CLASSES_OUT=$(@D)/cells.txt \
+	  openroad -threads 2 -no_splash -exit scripts/cell_classes.tcl > $(@D)/cells.log 2>&1 \
+	  || { tail -5 $(@D)/cells.log; exit 1; }
+	@python3 scripts/cell_classes.py $(@D)/cells.txt $(FLOW_DIR)/1_synth.v \
+	  --power $(REPORT_SIGNOFF)/power/instances.tsv --title "$(DESIGN) $(REPORT_REVISION): cells by function" > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
