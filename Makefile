@@ -322,8 +322,8 @@ bench-faults:
 # targets, the global-route regions (base; the ECO routes incrementally),
 # the clock report, the scan shift of every chain, the worst paths and port
 # figures, the stricter antenna deck, the hand-off views, the turnaround
-# (base), and for the ECO revision its frozen connections and the proof of
-# its netlist against its RTL. The current density on sign-off's supply
+# (base), and for the ECO revision its frozen connections and the proofs of
+# its netlist and of its arbiter against its RTL. The current density on sign-off's supply
 # currents and the feed points follow the sign-off run. A failing check
 # does not stop the others; the target fails at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -372,6 +372,7 @@ signoff-eco-checks: eco-final eco-source eco-synth
 	$(call signoff_check,ci-xcheck XCHECK_DIR=$(ECO_DIR)/xcheck FLOW_RTL="$$($(eco_rtl_files))"); \
 	$(call signoff_check,eco-checks); \
 	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
+	$(call signoff_check,eco-equivalence-arbiter eco-equivalence-arbiter-bad); \
 	$(call signoff_check,antenna-strict ANTENNA_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds); \
 	$(call signoff_check,views-eco); \
 	exit $$status

@@ -29,57 +29,62 @@ step() {
 # ============================================================================
 
 # The groups share no build folder, so they run side by side. The ECO's
-# steps all stay in one group, as they share its patched sources.
+# steps each stay in one group, as they share its patched sources. Routing,
+# the ECO layouts and their proofs, the views and the power checks run in
+# make release, with every other check on the routed layouts.
 
-sources() {
-  group=sources
+benches() {
+  group=benches
   step model        python3 -m pytest -q model/test_model.py
   step units        bash -c "tb/unit/run_store.sh && tb/unit/run_regs.sh && tb/unit/run_access.sh && tb/unit/run_access.sh --bad"
-  step function     make ci-function
-  step faults       make bench-faults
-  step peqt2-source make derivative-sources-check derivative-sources-check-bad
-  step peqt2-bench  make derivative-benches derivative-benches-bad
-  step peqt2-xcheck make DESIGN=peqt2 ci-xcheck ci-xcheck-bad
-  step peqt2-func   make DESIGN=peqt2 ci-function
   step turnaround   make turnaround-bench
   step antenna-bad  make antenna-strict-bad
 }
 
+function_checks() {
+  group=function_checks
+  step function     make ci-function
+  step faults       make bench-faults
+}
+
+derivative_sources() {
+  group=derivative_sources
+  step peqt2-source make derivative-sources-check derivative-sources-check-bad
+  step peqt2-bench  make derivative-benches derivative-benches-bad
+  step peqt2-xcheck make DESIGN=peqt2 ci-xcheck ci-xcheck-bad
+  step peqt2-func   make DESIGN=peqt2 ci-function
+}
+
 one_lane() {
   group=one_lane
-  step flow         make ci-flow
-  step floorplan    make ci-floorplan-check
+  step flow         make FLOW_THREADS=4 ci-flow
+  step floorplan    make FLOW_THREADS=4 ci-floorplan-check
   step constraints  make ci-constraints-check-bad
   step equivalence  make ci-equivalence
   step xcheck       make ci-xcheck ci-xcheck-bad
   step equiv-bad    make ci-equivalence-bad
   step early        make ci-early
-  step route        make final groute clock-report ci-final-check
-  step scan         make scan-shift scan-shift-bad
-  step views        make views
-  step power        make ci-power
-  step eco-units    make eco-units eco-bench-bad
   step eco-function signoff run signoff/peqt.toml -D revision=eco --only lock,design,bench --out build/ci/eco_function
-  step eco-layout   make eco-final eco-checks
-  step eco-proof    make eco-equivalence eco-equivalence-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
-  step eco-views    make views-eco
+}
+
+eco_units() {
+  group=eco_units
+  step eco-units    make eco-units eco-bench-bad
 }
 
 two_lane() {
   group=two_lane
   step peqt2-flow   make DESIGN=peqt2 FLOW_THREADS=4 ci-flow ci-floorplan-check
-  step peqt2-route  make DESIGN=peqt2 FLOW_THREADS=4 final groute clock-report ci-final-check
-  step peqt2-scan   make DESIGN=peqt2 scan-shift scan-shift-bad
-  step peqt2-paths  make DESIGN=peqt2 turnaround-report
+  step peqt2-equivalence make DESIGN=peqt2 ci-equivalence
+  step peqt2-early  make DESIGN=peqt2 ci-early
   step peqt2-eco-function bash -c "make DESIGN=peqt2 eco-source && signoff run signoff/peqt2.toml \
                       -D revision=eco --only lock,design,bench --out build/peqt2/ci/eco_function"
-  step peqt2-eco-layout make DESIGN=peqt2 eco-final eco-checks
-  step peqt2-eco-proof  make DESIGN=peqt2 eco-equivalence eco-equivalence-bad
 }
 
-sources &
-one_lane &
-two_lane &
+groups="benches function_checks derivative_sources one_lane eco_units two_lane"
+for group in $groups; do
+  "$group" &
+done
 wait
 
 # ============================================================================
@@ -88,7 +93,7 @@ wait
 
 passed=0
 failed=0
-for group in sources one_lane two_lane; do
+for group in $groups; do
   echo "$group:"
   cat "$LOG_DIR/$group.result"
   passed=$((passed + $(grep -c '^PASS' "$LOG_DIR/$group.result")))
