@@ -158,14 +158,46 @@ proc output_port_net {name} {
   error "eco_paths: no arbiter cell drives $name"
 }
 
+# Arbiter cell pins of the synthesized flat netlist, by the net they read
+proc arbiter_loads {netlist} {
+  set stream [open $netlist]
+  set text [read $stream]
+  close $stream
+  set loads {}
+  set prefix [string map {. \\.} $::eco_arbiter_path]
+  foreach {- cell pins} [regexp -all -inline "sg13g2_\\w+\\s+\\\\($prefix\\.\\S+)\\s*\\((\[^;\]*)\\);" $text] {
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+      dict lappend loads [plain_net $net] [list $cell $pin]
+    }
+  }
+  return $loads
+}
+
 # An input bit is its named net and the buffered copies of it, of which
 # those that arbiter cells load. A net that repair took out is found
-# through the synthesized buffer that made it.
-proc input_port_nets {name buffers} {
+# through the synthesized buffer that made it or, where repair merged its
+# driver with an equal gate, as the one net that the arbiter cells which
+# read it in the synthesized netlist now read. The ECO's proofs check the
+# choice.
+proc input_port_nets {name buffers loads} {
   set net [find_net $name]
   for {set depth 0} {$net eq "NULL" && $depth < 8 && [dict exists $buffers $name]} {incr depth} {
     set name [dict get $buffers $name]
     set net [find_net $name]
+  }
+  if {$net eq "NULL" && [dict exists $loads $name]} {
+    set found {}
+    foreach load [dict get $loads $name] {
+      lassign $load cell pin
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend found [[$iterm getNet] getName]
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} {
+      puts "eco_paths: no net $name for an arbiter input; the arbiter cells that read it read [lindex $found 0]"
+      set net [find_net [lindex $found 0]]
+    }
   }
   if {$net eq "NULL"} { error "eco_paths: no net $name for an arbiter input" }
 
@@ -185,10 +217,11 @@ proc input_port_nets {name buffers} {
 # Port bits with their database nets, as {port direction nets}
 proc arbiter_port_nets {netlist} {
   set buffers [synthesized_buffers $netlist]
+  set loads [arbiter_loads [string map {.hier.v .v} $netlist]]
   lmap entry [arbiter_ports $netlist $::eco_arbiter_module $::eco_arbiter_path] {
     lassign $entry port direction name
     if {$direction eq "input"} {
-      set nets [input_port_nets $name $buffers]
+      set nets [input_port_nets $name $buffers $loads]
     } else {
       set nets [lmap net [list [output_port_net $name]] { if {$net eq "NULL"} continue; set net }]
     }
