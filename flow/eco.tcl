@@ -165,13 +165,40 @@ proc in_tap_channel {inst} {
   lassign [center_of $inst] x y
   expr {[um $x] >= $::tap_x1 && [um $x] <= $::tap_x2 && [um $y] >= $::tap_y1 && [um $y] <= $::tap_y2}
 }
-set clock_root [buffer_root [[$reset_flop findITerm CLK] getNet]]
+
+# The tree builder pairs inverters as well as buffers, so the clock is
+# followed through both, and only nets of the clock's own phase count
+proc is_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || !([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "eco: no root above [$net getName]"
+}
+proc clock_tree_nets {root} {
+  set nets [list [list $root 0]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    lassign [lindex $nets $i] net inverted
+    foreach iterm [signal_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} { lappend nets [list [[$inst findITerm X] getNet] $inverted] }
+      if {[is_inverter $inst]} { lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]] }
+    }
+  }
+  lmap entry $nets { lassign $entry net inverted; if {$inverted} continue; set net }
+}
+
+set clock_root [clock_root [[$reset_flop findITerm CLK] getNet]]
 if {[llength [$clock_root getBTerms]] != 1} {
-  error "eco: the clock of [$reset_flop getName] is not a port through buffers"
+  error "eco: the clock of [$reset_flop getName] is not a port through buffers and inverters"
 }
 set clock_port [[lindex [$clock_root getBTerms] 0] getName]
 set leaves {}
-foreach net [buffer_tree $clock_root] {
+foreach net [clock_tree_nets $clock_root] {
   set clocked 0
   set in_tap 0
   foreach iterm [signal_loads $net] {
