@@ -652,4 +652,12 @@ The SRAM read registers' worst slow-corner setup slack (path report, class
 against +1.718 ns on run r31's, and +1.659 ns against +1.665 ns at one lane.
 In run r32 the derivative's worst read is burst buffer 0's, whose clock
 leads its read registers least (0.734 ns). The larger hold-back did not
-widen the worst read's margin; its cause was not traced further.
+widen the worst read's margin, because the tree stage aims each SRAM clock
+chain at the mean clock of the SRAM's pin registers less the advance: the
+registers' later clock raised the aim by as much, and the chain moved down
+the tree from the tap channel's trunk tap to the corridor's branch buffer,
+0.56 ns later. The lead to the worst read register fell from 0.707 to
+0.510 ns, and the longer common clock path took back 0.114 ns of it as
+reconvergence pessimism (run r33 against run r31 built again;
+``runs/r35_release12.rst``, section 6). In release 1.2 the class stands at
++1.705 ns (run r39).

@@ -341,8 +341,9 @@ buffer, so a write during training applies from the next burst and a rescue
 runs under the settings its burst started with.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``peqt_clock_gate``, test enable from
-``scan_en``) switch each lane, the scalar unit, the regressor, compounding and
-the register groups. Every flop is scanned. Ten chains are stitched by
+``scan_en``) switch each lane, the scalar unit, the regressor, compounding,
+the register groups and the read data register of each tap and lane bank,
+which loads only on the clock after a read (section 13). Every flop is scanned. Ten chains are stitched by
 location: chains 0 to 7 on ``core_clk`` and 8 and 9 on ``hclk``. Chains do not
 mix clocks, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. In ``shift`` the resets are held inactive through
@@ -622,6 +623,19 @@ Core area                       3.803 mm2
 Starting utilization            0.528
 ==============================  ==============================================
 
-The flow places every later netlist in this outline and stops if a netlist
-would need a larger core. A change to the RTL after the freeze needs a reason
-from a report, a review or a failing test, which its commit message gives.
+The flow places every later netlist in this outline and stops if a
+netlist's utilization of the frozen core would pass 0.53. A change to the
+RTL after the freeze needs a reason from a report, a review or a failing
+test, which its commit message gives.
+
+One such change has been made since. Sign-off's power table of release 1.1
+showed the SRAM banks' read data registers loading the macro's output on
+every clock, while the tap banks are enabled on 0.4 to 0.5% of the power
+workload's clocks and the lane banks on 32 to 42%. Each tap and lane bank
+(``peqt_tap_bank``, ``peqt_predictor_bank``) now sets a read flag on each read
+and clocks its read data register through a clock gate that the flag opens
+on the next clock and scan shift opens always. The macro's output changes
+only on a read, so the register's values are those of the frozen RTL. The
+burst buffers keep their ungated register. The change adds eight flops and
+eight gates at one lane (twelve of each in the derivative), and the one-lane
+netlist fills 0.52999 of the frozen core.

@@ -5,7 +5,8 @@
 # Sign-off judges power at one corner. This gives the same layout's power at
 # another, from sign-off's own parasitics of that corner and its switching
 # activity of the workload, with the functional constraints. At the slow
-# corner it read 27.61 mW for run r33's one-lane layout, as sign-off did.
+# corner it read 27.576 mW for run r33's one-lane layout and 45.186 mW for
+# the derivative's, where sign-off read 27.610 and 45.259 mW.
 
 source $::env(FLOW_SETTINGS)
 
