@@ -14,46 +14,46 @@ peqt-base,synth_cells,30584
 peqt-base,timed_endpoints,24166
 peqt-base,wire_length_um,2.57261e+06
 peqt-eco,bench_symbol_cycles,220
-peqt-eco,cell_area_um2,619592
+peqt-eco,cell_area_um2,596163
 peqt-eco,core_area_um2,3.09859e+06
 peqt-eco,die_area_um2,3.17698e+06
 peqt-eco,eco_cells_added_or_moved,46
 peqt-eco,excepted_endpoints,556
 peqt-eco,exceptions,15
-peqt-eco,hold_slack_ns,0.085399
+peqt-eco,hold_slack_ns,0.054
 peqt-eco,max_delays_ns,8.474
 peqt-eco,period_ns,8.474
-peqt-eco,power_mw,27.6219
-peqt-eco,setup_slack_ns,0.43674
-peqt-eco,synth_cells,30541
-peqt-eco,timed_endpoints,24176
-peqt-eco,wire_length_um,2.57605e+06
+peqt-eco,power_mw,25.3247
+peqt-eco,setup_slack_ns,0.300621
+peqt-eco,synth_cells,30604
+peqt-eco,timed_endpoints,24224
+peqt-eco,wire_length_um,2.5831e+06
 peqt2-base,bench_symbol_cycles,125
-peqt2-base,cell_area_um2,848332
+peqt2-base,cell_area_um2,801631
 peqt2-base,core_area_um2,3.80338e+06
 peqt2-base,die_area_um2,3.89018e+06
 peqt2-base,excepted_endpoints,556
 peqt2-base,exceptions,15
-peqt2-base,hold_slack_ns,0.072508
+peqt2-base,hold_slack_ns,0.027874
 peqt2-base,max_delays_ns,8.474
 peqt2-base,period_ns,8.474
-peqt2-base,power_mw,45.2589
-peqt2-base,setup_slack_ns,0.101113
-peqt2-base,synth_cells,41124
-peqt2-base,timed_endpoints,30980
-peqt2-base,wire_length_um,3.89015e+06
+peqt2-base,power_mw,42.0293
+peqt2-base,setup_slack_ns,0.063392
+peqt2-base,synth_cells,41116
+peqt2-base,timed_endpoints,31052
+peqt2-base,wire_length_um,4.03217e+06
 peqt2-eco,bench_symbol_cycles,125
-peqt2-eco,cell_area_um2,848885
+peqt2-eco,cell_area_um2,802177
 peqt2-eco,core_area_um2,3.80338e+06
 peqt2-eco,die_area_um2,3.89018e+06
-peqt2-eco,eco_cells_added_or_moved,47
+peqt2-eco,eco_cells_added_or_moved,46
 peqt2-eco,excepted_endpoints,556
 peqt2-eco,exceptions,15
-peqt2-eco,hold_slack_ns,0.072508
+peqt2-eco,hold_slack_ns,0.027874
 peqt2-eco,max_delays_ns,8.474
 peqt2-eco,period_ns,8.474
-peqt2-eco,power_mw,45.2704
-peqt2-eco,setup_slack_ns,0.101114
-peqt2-eco,synth_cells,41078
-peqt2-eco,timed_endpoints,30990
-peqt2-eco,wire_length_um,3.89273e+06
+peqt2-eco,power_mw,42.0402
+peqt2-eco,setup_slack_ns,0.063393
+peqt2-eco,synth_cells,41168
+peqt2-eco,timed_endpoints,31062
+peqt2-eco,wire_length_um,4.03402e+06

@@ -57,6 +57,15 @@ r33    one lane, frozen  whole sign-off  0.437 / 4.720    0.000      0.085      
 r33    ECO revision      whole sign-off  0.437 / 4.705    0.000      0.085      \-        0      619,592
 r33    two lanes         whole sign-off  0.101 / 3.970    0.000      0.073      0         0      848,332
 r33    two-lane ECO      whole sign-off  0.101 / 3.970    0.000      0.073      \-        0      848,885
+r35    one lane, gates   routed          0.669 / 4.298    0.000      0.054      \-        0      603,430
+r36    two lanes, gates  routed          0.061 / 4.236    0.000      0.036      \-        0      823,161
+r37    two lanes         routed          0.098 / 4.167    0.000      0.030      \-        0      820,882
+r38    one lane          routed          0.300 / 4.136    0.000      0.054      0         0      595,617
+r38    two lanes         routed          0.063 / 4.164    0.000      0.028      2         0      801,631
+r39    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      0         0      595,617
+r39    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
+r39    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
+r39    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -90,6 +99,8 @@ Runs r30 and r31: derivative's         Whole sign-off of the two-lane derivative
 sign-off                               gates, fill after the routed repair
 Runs r32 to r34: release 1.1           Reset inputs from the clock pin, derivative's clock lead and ECO
                                        revision, record and release of both designs
+Runs r35 to r39: release 1.2           Power and area recovery: hold repair, clock leaves, SRAM read
+                                       gates, reset leaves, routed power recovery; record run
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
@@ -118,3 +129,13 @@ Run r32 is the layout of both designs under the reset inputs' delay from
 the clock pin, whose whole sign-off is run r33 (the ECO revisions' overflow
 is that of their incremental route, as for run r13). Run r34 rebuilds run
 r33 from a clean checkout.
+
+Runs r35 to r38 are timed by the flow's own extraction after the routed
+repair (``11_droute.timing``), and their area is that of
+``scripts/cell_classes.py`` on the final DEF; run r39 gives sign-off's
+figures. The router's DRC count is 0 for runs r35 to r38 and the kit's
+deck's for run r39; the ECO revision of run r39 ended on two tool
+time-outs (``runs/r35_release12.rst``, section 1). Global-route overflow
+is that of the region check on the layouts of runs r38 and r39 (the
+derivative's 2 tracks over in the lane 0 channel fail that check), and was
+not kept for runs r35 to r37.
