@@ -186,22 +186,13 @@ def main():
         header += ['Internal (mW)', 'Switching (mW)', 'Leakage (uW)', 'Total (mW)']
     rows = []
     for kind in CLASSES:
-        row = [kind, f'{count[kind]:,}', f'{area[kind]:,.0f}', f'{100 * area[kind] / cell_area:.1f}%']
-        if power is not None:
-            internal, switching, leakage, total = watts[kind]
-            row += [f'{internal * 1e3:.3f}', f'{switching * 1e3:.3f}', f'{leakage * 1e6:.2f}', f'{total * 1e3:.3f}']
-        rows.append(row)
-    total_row = ['standard cells', f'{sum(count[k] for k in CLASSES):,}', f'{cell_area:,.0f}', '100.0%']
-    if power is not None:
-        sums = [sum(watts[k][i] for k in CLASSES) for i in range(4)]
-        total_row += [f'{sums[0] * 1e3:.3f}', f'{sums[1] * 1e3:.3f}', f'{sums[2] * 1e6:.2f}', f'{sums[3] * 1e3:.3f}']
-    rows.append(total_row)
+        rows.append([kind, f'{count[kind]:,}', f'{area[kind]:,.0f}', f'{100 * area[kind] / cell_area:.1f}%']
+                    + power_columns(power, watts[kind]))
+    sums = [sum(watts[k][i] for k in CLASSES) for i in range(4)]
+    rows.append(['standard cells', f'{sum(count[k] for k in CLASSES):,}', f'{cell_area:,.0f}', '100.0%']
+                + power_columns(power, sums))
     for kind in ('macros', 'fill'):
-        row = [kind, f'{count[kind]:,}', f'{area[kind]:,.0f}', '']
-        if power is not None:
-            internal, switching, leakage, total = watts[kind]
-            row += [f'{internal * 1e3:.3f}', f'{switching * 1e3:.3f}', f'{leakage * 1e6:.2f}', f'{total * 1e3:.3f}']
-        rows.append(row)
+        rows.append([kind, f'{count[kind]:,}', f'{area[kind]:,.0f}', ''] + power_columns(power, watts[kind]))
     out += table(header, rows)
 
     out.append('')
@@ -219,6 +210,14 @@ def main():
     if len(holds) != count['hold-repair cells']:
         sys.exit(f'cell_classes: {len(holds)} hold chains read for {count["hold-repair cells"]} hold cells')
     print('\n'.join(out))
+
+
+def power_columns(power, watts):
+    """Internal, switching, leakage and total power in W as table cells, or none without a power table."""
+    if power is None:
+        return []
+    internal, switching, leakage, total = watts
+    return [f'{internal * 1e3:.3f}', f'{switching * 1e3:.3f}', f'{leakage * 1e6:.2f}', f'{total * 1e3:.3f}']
 
 
 def table(header, rows):
