@@ -70,8 +70,15 @@ route_setting = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTING
   'source $$env(FLOW_SETTINGS); source $$env(ROUTE_SETTINGS); puts [set $(1)]')
 
 # The global route's overflow in each region of the plan; the regions
-# between the macros must have none
-$(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_report.py $(ROUTE_SETTINGS)
+# between the macros must have none. Each region over capacity is a
+# failure 'overflow:REGION'; a design whose failures are all listed in
+# signoff/pending under groute:DESIGN:ITEM passes as open, and prints them;
+# a row under which nothing fails fails the check. A region missing from
+# the report fails whatever the list says.
+groute_open_items = python3 scripts/open_items.py --log $(1) --pending signoff/pending --key groute:$(DESIGN)
+
+$(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_report.py scripts/open_items.py \
+    $(wildcard signoff/pending) $(ROUTE_SETTINGS)
 	@total=$$(awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { print $$NF; exit }' $(FLOW_DIR)/10_groute.log); \
 	if [ -z "$$total" ]; then echo "groute: no final congestion total in $(FLOW_DIR)/10_groute.log"; exit 1; fi; \
 	if [ ! -s $(FLOW_DIR)/10_groute.congestion ] && [ "$$total" != 0 ]; then \
@@ -81,10 +88,12 @@ $(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_repo
 	  $(route_lefs) > $@.new
 	@mv $@.new $@
 	@cat $@
-	@status=0; for region in $(call route_setting,clean_regions); do \
-	  awk -v region=$$region '$$1 == region && $$4 ~ /%$$/ { found = 1; if ($$6 != 0) { print "groute: overflow of " $$6 " tracks in " region; bad = 1 } } \
-	    END { if (!found) print "groute: no region " region " in the report"; exit (bad || !found) }' $@ || status=1; \
+	@status=0; : > $(FLOW_DIR)/10_groute.overflow; for region in $(call route_setting,clean_regions); do \
+	  awk -v region=$$region '$$1 == region && $$4 ~ /%$$/ { found = 1; if ($$6 != 0) print "FAIL overflow: " region " " $$6 " tracks" } \
+	    END { if (!found) { print "groute: no region " region " in the report"; exit 1 } }' $@ >> $(FLOW_DIR)/10_groute.overflow || status=1; \
 	done; \
+	cat $(FLOW_DIR)/10_groute.overflow; \
+	if [ $$status -eq 0 ]; then $(call groute_open_items,$(FLOW_DIR)/10_groute.overflow) || status=1; fi; \
 	if [ $$status -ne 0 ]; then mv $@ $@.failed; exit 1; fi
 
 # ----------------------------------------------------------------------------
