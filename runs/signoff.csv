@@ -1,18 +1,18 @@
 name,figure,value
 peqt-base,bench_symbol_cycles,220
-peqt-base,cell_area_um2,619046
+peqt-base,cell_area_um2,595617
 peqt-base,core_area_um2,3.09859e+06
 peqt-base,die_area_um2,3.17698e+06
 peqt-base,excepted_endpoints,556
 peqt-base,exceptions,15
-peqt-base,hold_slack_ns,0.085399
+peqt-base,hold_slack_ns,0.054
 peqt-base,max_delays_ns,8.474
 peqt-base,period_ns,8.474
-peqt-base,power_mw,27.6103
-peqt-base,setup_slack_ns,0.436763
-peqt-base,synth_cells,30584
-peqt-base,timed_endpoints,24166
-peqt-base,wire_length_um,2.57261e+06
+peqt-base,power_mw,25.3136
+peqt-base,setup_slack_ns,0.30062
+peqt-base,synth_cells,30610
+peqt-base,timed_endpoints,24214
+peqt-base,wire_length_um,2.58035e+06
 peqt-eco,bench_symbol_cycles,220
 peqt-eco,cell_area_um2,596163
 peqt-eco,core_area_um2,3.09859e+06
