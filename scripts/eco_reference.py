@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # eco_reference.py    Base netlist with an RTL module in place of cells
 # ----------------------------------------------------------------------------
-"""Usage: eco_reference.py --netlist V --ports FILE --path P --module M --lib LIB.. --out V
+"""Usage: eco_reference.py --netlist V --ports FILE --path P --module M [--rtl SV] --lib LIB.. --out V
 
 Takes out the cells of a flat netlist whose names start with the path, and
 puts in one instance of the module under that path, each port on the net
@@ -10,7 +10,14 @@ that the ports file gives ("port net" a line, bits as port[3], "-" for an
 output left open). A cell
 under the path that makes a net which other cells read stays, with its
 cone under the path up to the port nets. The Liberty files give the output
-pins of the cells.
+pins of the cells, and the module's RTL file which ports are outputs.
+
+Repair on the routed database may rebuild the gate that makes an output
+port's net under a name outside the path. Such a cell goes too, with the
+cells outside the path whose every net only cells that go read, up to the
+port nets and the nets made under the path. Cells outside the path that
+are taken so are counted apart. Without --rtl no port is known as an
+output, and no cell outside the path goes.
 """
 
 import argparse
@@ -66,14 +73,30 @@ def read_ports(path):
     return ports
 
 
-def reference(text, ports, path, module, outputs):
+def module_outputs(path):
+    """Names of the output ports of the module in an SystemVerilog file"""
+    with open(path) as stream:
+        text = re.sub(r"//[^\n]*", "", stream.read())
+    names = set()
+    for declaration in re.findall(r"\boutput\b([^;()]*?)(?=,\s*(?:input|output|inout)\b|\)\s*;|$)", text, re.S):
+        for item in declaration.split(","):
+            words = re.findall(r"[A-Za-z_]\w*", re.sub(r"\[[^\]]*\]", " ", item))
+            if words:
+                names.add(words[-1])
+    if not names:
+        sys.exit(f"eco_reference: no output port in {path}")
+    return names
+
+
+def reference(text, ports, path, module, outputs, module_ports_out):
     top_end = text.rfind("endmodule")
     if top_end < 0:
         sys.exit("eco_reference: no module in the netlist")
 
-    # Cells under the path, and the nets that the other cells touch
+    # Cells under the path, and those outside it with the nets they make
+    # and read
     inside = []
-    kept_nets = set()
+    outside = []
     for match in INSTANCE.finditer(text, 0, top_end):
         name = plain(match.group(2))
         if name.startswith(path + "."):
@@ -82,14 +105,47 @@ def reference(text, ports, path, module, outputs):
             driven = nets_of(match.group(3), outputs[match.group(1)])
             inside.append((match, driven, nets_of(match.group(3)) - driven))
         else:
-            kept_nets |= nets_of(match.group(3))
+            driven = nets_of(match.group(3), outputs.get(match.group(1), set()))
+            outside.append((match, driven, nets_of(match.group(3)) - driven))
     if not inside:
         sys.exit(f"eco_reference: no cell under {path}")
+
+    # Output port nets that a cell outside the path makes: that cell goes,
+    # with the cells outside the path whose nets only going cells read
+    port_nets = set(net for net in ports.values() if net != "-")
+    output_nets = set(net for port, net in ports.items()
+                      if net != "-" and (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out)
+    inside_made = set(net for _, driven, _ in inside for net in driven)
+    outside_driver = {net: index for index, (_, driven, _) in enumerate(outside) for net in driven}
+    inside_read = set(net for _, _, reads in inside for net in reads)
+    readers = {}
+    for index, (_, _, reads) in enumerate(outside):
+        for net in reads:
+            readers.setdefault(net, set()).add(index)
+    taken = set(outside_driver[net] for net in output_nets if net in outside_driver)
+    changed = True
+    while changed:
+        changed = False
+        for index in list(taken):
+            for net in outside[index][2]:
+                if net in port_nets or net in inside_made or net not in outside_driver:
+                    continue
+                source = outside_driver[net]
+                if source in taken:
+                    continue
+                made = outside[source][1]
+                if all(readers.get(made_net, set()) <= taken and made_net not in port_nets
+                       and made_net not in inside_read for made_net in made):
+                    taken.add(source)
+                    changed = True
+    kept_nets = set()
+    for index, (_, driven, reads) in enumerate(outside):
+        if index not in taken:
+            kept_nets |= driven | reads
 
     # Repair may have other cells read a net inside the path. The cells
     # that make such a net, and their cone inside the path, stay. The cone
     # ends at the port nets, which the module's instance drives.
-    port_nets = set(net for net in ports.values() if net != "-")
     driver = {net: index for index, (_, driven, _) in enumerate(inside) for net in driven}
     staying = set()
     pending = [driver[net] for net in kept_nets - port_nets if net in driver]
@@ -101,6 +157,8 @@ def reference(text, ports, path, module, outputs):
         pending.extend(driver[net] for net in inside[index][2] if net in driver and net not in port_nets)
 
     removed = [match for index, (match, _, _) in enumerate(inside) if index not in staying]
+    removed += [outside[index][0] for index in taken]
+    removed.sort(key=lambda match: match.start())
     pieces = []
     last = 0
     for match in removed:
@@ -144,7 +202,7 @@ def reference(text, ports, path, module, outputs):
     instance = wires + f"  {module} \\{path}  (\n" + ",\n".join(connections) + "\n  );\n"
 
     pieces.append(text[last:top_end])
-    return "".join(pieces) + instance + text[top_end:], len(removed), len(staying)
+    return "".join(pieces) + instance + text[top_end:], len(removed) - len(taken), len(staying), len(taken)
 
 
 def main():
@@ -153,6 +211,7 @@ def main():
     parser.add_argument("--ports", required=True)
     parser.add_argument("--path", required=True)
     parser.add_argument("--module", required=True)
+    parser.add_argument("--rtl")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -160,11 +219,12 @@ def main():
     with open(args.netlist) as stream:
         text = stream.read()
     ports = read_ports(args.ports)
-    result, count, staying = reference(text, ports, args.path, args.module, output_pins(args.lib))
+    result, count, staying, taken = reference(text, ports, args.path, args.module, output_pins(args.lib),
+                                              module_outputs(args.rtl) if args.rtl else set())
     with open(args.out, "w") as stream:
         stream.write(result)
     print(f"eco_reference: {count} cells under {args.path} replaced by {args.module} on {len(ports)} port bits,"
-          f" {staying} kept for other cells")
+          f" {staying} kept for other cells, {taken} outside the path taken with output ports they made")
 
 
 if __name__ == "__main__":
