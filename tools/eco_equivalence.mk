@@ -43,10 +43,12 @@ $(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SOURCE)/$(DESIGN_FILE) tools/eco_equivalence.mk
 
 # The base's routed netlist with the ECO RTL's arbiter in place of the
 # arbiter's cells, on the nets of the ECO's ports
-$(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13_eco.ports scripts/eco_reference.py
+$(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13_eco.ports scripts/eco_reference.py \
+    $(ECO_SOURCE)/$(DESIGN_FILE)
 	@mkdir -p $(@D)
 	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_FLOW_DIR)/13_eco.ports \
 	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
+	  --rtl $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv \
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
 	  --out $@.new && mv $@.new $@
 
@@ -84,9 +86,10 @@ $(ECO_EQUIV_DIR)/stitched/arbiter.v: $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTING
 	  || { tail -20 $(@D)/arbiter.log; exit 1; }
 
 $(ECO_EQUIV_DIR)/stitched/netlist.v: $(eco_base_stitched) $(ECO_EQUIV_DIR)/stitched/ports \
-    $(ECO_EQUIV_DIR)/stitched/arbiter.v scripts/eco_reference.py
+    $(ECO_EQUIV_DIR)/stitched/arbiter.v scripts/eco_reference.py $(ECO_SOURCE)/$(DESIGN_FILE)
 	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_EQUIV_DIR)/stitched/ports \
 	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
+	  --rtl $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv \
 	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
 	  --out $(@D)/top.v
 	@cat $(@D)/top.v $(ECO_EQUIV_DIR)/stitched/arbiter.v > $@
