@@ -4,7 +4,10 @@
 
 ECO_FLOW_DIR    ?= $(ECO_DIR)/flow
 ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
-ECO_EQUIV_WALL  ?= 600
+# The second step of the one-lane proof took 67 to 90 s in release 1.1 and
+# 1,154 s with the read gates of release 1.2 (run r42, beside other runs);
+# the budget leaves room for the release run's load. No answer still fails.
+ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
 # The ECO's routed netlist is proved equal to the ECO RTL in two steps,
