@@ -123,7 +123,9 @@ $(ECO_EQUIV_DIR)/bad/netlist_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v
 	  || { echo "equivalence: no OR gate $(eco_bad_gate) found to change"; rm -f $@; exit 1; }
 
 # The NOR outside the arbiter that drives its tap_request input becomes an
-# OR, its output pin renamed. The first AND gate of the netlist, used
+# OR, its output pin renamed; where repair made it a NOR with an inverted
+# input (nor2b, as the one-lane routed recovery did), that input becomes a
+# plain one too. The first AND gate of the netlist, used
 # before, fed the derivative's regressor, where the proof ended with no
 # answer (exit 2) in run r33; a gate at the arbiter's input shows at the
 # bank pin registers.
@@ -137,11 +139,14 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FL
 	awk -v net="$$net" -v path='\\$(call eco_setting,eco_arbiter_path).' \
 	  '$$1 ~ /^sg13g2_/ { type = $$1; name = $$2; start = NR } \
 	   { lines[NR] = $$0 } \
-	   index($$0, ".Y(" net ")") && type == "sg13g2_nor2_1" && index(name, path) != 1 { gate = start; output = NR; found = name } \
+	   index($$0, ".Y(" net ")") && type ~ /^sg13g2_nor2b?_[0-9]+$$/ && index(name, path) != 1 { gate = start; output = NR; found = name; kind = type } \
 	   END { if (!gate) exit 1; \
-	         for (i = 1; i <= NR; i++) { if (i == gate) sub(/sg13g2_nor2_1/, "sg13g2_or2_1", lines[i]); \
-                                           if (i == output) sub(/[.]Y[(]/, ".X(", lines[i]); print lines[i] }; \
-	         print "equivalence: " found ", the NOR that drives the arbiter'"'"'s $(eco_outside_port) (" net "), made an OR" \
+	         last = gate; while (last < NR && lines[last] !~ /[)];[ \t]*$$/) last++; \
+	         made = kind; sub(/nor2b?_/, "or2_", made); \
+	         for (i = 1; i <= NR; i++) { if (i == gate) sub(kind, made, lines[i]); \
+	                                     if (i >= gate && i <= last) { sub(/[.]B_N[(]/, ".B(", lines[i]); sub(/[.]Y[(]/, ".X(", lines[i]) } \
+	                                     print lines[i] }; \
+	         print "equivalence: " found " (" kind "), the NOR that drives the arbiter'"'"'s $(eco_outside_port) (" net "), made an OR" \
 	           > "$(@D)/outside.gate" }' $< > $@ \
 	  || { echo "equivalence: no NOR outside the arbiter drives $$net"; rm -f $@; exit 1; }
 
