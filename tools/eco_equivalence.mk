@@ -4,9 +4,11 @@
 
 ECO_FLOW_DIR    ?= $(ECO_DIR)/flow
 ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
-# The second step of the one-lane proof took 67 to 90 s in release 1.1 and
-# 1,154 s with the read gates of release 1.2 (run r42, beside other runs);
-# the budget leaves room for the release run's load. No answer still fails.
+# The second step of the one-lane proof took 67 to 90 s in release 1.1.
+# With release 1.2's netlists and the base's synthesis stages as hints it
+# gave no answer within 600 s (run r42) and 2,400 s (run r43) under the
+# release run's load; with the ECO's own stages it took 570 s beside other
+# runs, and the derivative's 44 s. No answer still fails.
 ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
@@ -178,7 +180,7 @@ eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/lad
                        tools/equivalence_job.tcl $(DESIGN_FILE)
 eco_routed_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
                        tools/equivalence_job.tcl $(DESIGN_FILE)
-eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stitched_func.v base_stages/ladder.txt) \
+eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stitched_func.v stages/ladder.txt) \
                        tools/equivalence_job.tcl $(DESIGN_FILE)
 
 # ============================================================================
@@ -230,7 +232,7 @@ eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_routed_inputs)
 	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the base's stitched netlist with the ECO arbiter)
 
 eco-equivalence-stitched: $(eco_stitched_inputs)
-	@$(call eco_equiv_pass,stitched,ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals the ECO RTL)
+	@$(call eco_equiv_pass,stitched,ref.v,in/stitched_func.v,eco_stages,the base's stitched netlist with the ECO arbiter equals the ECO RTL)
 
 # The ECO sources differ from the base's in the arbiter alone, which the
 # stitched netlist takes from the ECO
@@ -245,7 +247,7 @@ eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(eco_routed_in
 	@$(call eco_equiv_fail,outside_bad,stitched_ref.v,bad/outside_func.v,base_stages,a routed netlist with a gate outside the arbiter changed)
 
 eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(eco_stitched_inputs)
-	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/stitched_func.v,base_stages,ECO sources that change $(eco_bad_module_file) too)
+	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/stitched_func.v,eco_stages,ECO sources that change $(eco_bad_module_file) too)
 
 eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) scripts/eco_sources.py
 	@if $(call eco_sources_check,$(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_source.log; then \
