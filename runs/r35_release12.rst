@@ -20,7 +20,8 @@ with ``SIGNOFF_ARGS=--record``, which wrote ``runs/signoff.csv``: the base
 layouts rebuilt at eight threads from a clean checkout (commit 3834357,
 final DEFs 8e1de9469bc4 and 4758e663e609, byte for byte those of run r38)
 and the ECO revisions made on them at commit d827ea8. The release command
-has not yet run to its end on release 1.2 (section 10).
+did not run to its end within these runs (section 10); the release is run
+r44 (``runs/r40_release12_close.rst``).
 
 The verdicts of run r39 were:
 
@@ -629,3 +630,8 @@ channel, which the region check refuses (``groute: overflow of 2 tracks in
 lane_0_channel``). Its detailed route is clean and sign-off's routing and
 DRC checks pass. The miss came with this release's layouts; its cause was
 not traced.
+
+The record of the one-lane revisions (run r41) and the release runs (runs
+r42 to r44) followed on an idle machine; they, the trials on the
+derivative's lane 0 channel (run r40) and the mending of the ECO proofs
+are in ``runs/r40_release12_close.rst``.

@@ -66,6 +66,21 @@ r39    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      
 r39    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
 r39    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
 r39    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
+r40    two lanes         global route    \-               \-         \-         1 to 25   \-     \-
+r41    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      0         0      595,617
+r41    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
+r42    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      0         0      595,617
+r42    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
+r42    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
+r42    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
+r43    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      0         0      595,617
+r43    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
+r43    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
+r43    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
+r44    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      0         0      595,617
+r44    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
+r44    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
+r44    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -139,3 +154,11 @@ time-outs (``runs/r35_release12.rst``, section 1). Global-route overflow
 is that of the region check on the layouts of runs r38 and r39 (the
 derivative's 2 tracks over in the lane 0 channel fail that check), and was
 not kept for runs r35 to r37.
+
+Run r40 is the derivative's global-route trials, whose overflow is the
+range over its seventeen routes (``runs/r40_release12_close.rst``,
+section 1). Run r41 is the record of the one-lane revisions on an idle
+machine, and runs r42 to r44 the release runs from clean checkouts on the
+same layouts, byte for byte; their slack and area are sign-off's, and they
+repeat run r39's. Runs r42 and r43 ended with exit 2 on the ECO proofs and
+run r44 with exit 0.
