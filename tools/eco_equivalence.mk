@@ -8,7 +8,8 @@ ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
 # With release 1.2's netlists and the base's synthesis stages as hints it
 # gave no answer within 600 s (run r42) and 2,400 s (run r43) under the
 # release run's load; with the ECO's own stages it took 570 s beside other
-# runs, and the derivative's 44 s. No answer still fails.
+# runs and 1,541 s in release run r44, and the derivative's 44 to 59 s.
+# No answer still fails.
 ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
