@@ -260,6 +260,24 @@ row, and every other project check passed with its bad input refused:
 scan shift (10 chains shifted at one lane), clock report, path and
 turnaround reports, current density and feed points, and the views.
 
+Sign-off's figures of run r44 against release 1.1's (run r33), each
+revision at the slow corner for power and setup and at the fast corner for
+hold, from run r44's figures lines and, for run r33, ``runs/table.rst``
+and the README's recovery table:
+
+==========  =========  =========  =========  =========  ========  ========  ========  ========
+Revision    Power r33  Power r44  Setup r33  Setup r44  Hold r33  Hold r44  Area r33  Area r44
+==========  =========  =========  =========  =========  ========  ========  ========  ========
+peqt-base   27.610     25.314     +0.437     +0.301     +0.085    +0.054    619,046   595,620
+peqt-eco    not here   25.325     +0.437     +0.301     +0.085    +0.054    619,592   596,160
+peqt2-base  45.259     42.029     +0.101     +0.063     +0.073    +0.028    848,332   801,630
+peqt2-eco   not here   42.040     +0.101     +0.063     +0.073    +0.028    848,885   802,180
+==========  =========  =========  =========  =========  ========  ========  ========  ========
+
+Power in mW, slack in ns, cell area in um2. Run r44's areas are given to
+the five digits of its figures lines (runs r39 and r41 give 595,617 and
+801,631 to the unit). The ECO revisions' power of run r33 is not in this record ("not here").
+
 4 Continuous integration
 ========================
 
@@ -281,5 +299,5 @@ steps in six groups side by side::
 
 The 19 min 16 s of release 1.2's earlier CI run (commit d827ea8) were
 taken beside the record run; the longest group, the ECO revision's unit
-benches, now sets the time. Later commits change only the records and the
-README.
+benches, now sets the time. Later commits change only the records, the
+README and one comment in ``tools/eco_equivalence.mk``.
