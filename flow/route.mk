@@ -244,10 +244,19 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v &: $(VIEWS_COMMON)
 	@echo "views: netlists"
 	@$(call views_run,netlist,netlist.log)
 
-$(VIEWS_DIR)/$(DESIGN).nominal.spef: $(VIEWS_COMMON)
+# Routed wires are extracted from the final DEF by OpenROAD's extractor with
+# the rules of the route stages, as sign-off extracts them. On the
+# derivative's release 1.2 layout the router's own extraction held a quarter
+# of sign-off's wire resistance, and the views read the slow setup slack
+# 0.085 ns below sign-off's.
+$(VIEWS_DIR)/$(DESIGN).nominal.spef: $(VIEWS_COMMON) flow/extract.tcl
 	@mkdir -p $(@D)
 	@echo "views: extraction"
-	@$(call views_run,parasitics,parasitics.log)
+	@$(route_env) EXTRACT_DEF=$(FLOW_DIR)/12_final.def EXTRACT_SPEF=$@.new \
+	  openroad -threads $(FLOW_THREADS) -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/parasitics.log; rm -f $@.new; exit 1; }
+	@test -s $@.new || { echo "views: no SPEF written, see $(VIEWS_DIR)/parasitics.log"; exit 1; }
+	@mv $@.new $@
 
 # The factor of each corner, rewritten only when it changes
 $(VIEWS_DIR)/stamps/%.capacitance: FLOW_FORCE
@@ -265,10 +274,23 @@ define views_mode_rule
 $(VIEWS_DIR)/$(DESIGN).$(1).sdc: $(FLOW_SDC_$(2)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef) $(VIEWS_COMMON)
 	@echo "views: constraints $(1)"
 	@$$(call views_run,constraints,constraints.$(1).log,VIEWS_MODE=$(1) VIEWS_SDC=$(FLOW_SDC_$(2)))
-	@grep '^Timing' $(VIEWS_DIR)/constraints.$(1).log
 endef
 $(eval $(call views_mode_rule,func,FUNC))
 $(eval $(call views_mode_rule,shift,SHIFT))
+
+# Each mode and corner timed in a session of its own on the delivered files.
+# $(1) mode, $(2) corner, $(3) parasitics, $(4) log
+views_timing = $(call views_run,timing,$(4),VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+  VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN).$(1).sdc VIEWS_SPEF=$(3))
+
+define views_timing_rule
+$(VIEWS_DIR)/timing.$(1).$(2).log: $(VIEWS_DIR)/$(DESIGN).$(1).sdc $(VIEWS_DIR)/$(DESIGN).$(2).spef \
+    $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_COMMON)
+	@echo "views: timing $(1) $(2)"
+	@$$(call views_timing,$(1),$(2),$(VIEWS_DIR)/$(DESIGN).$(2).spef,timing.$(1).$(2).log)
+	@grep '^Timing' $$@
+endef
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
 # The models' copy of the functional constraints, without driving cells
 $(VIEWS_DIR)/model/$(DESIGN)_func.sdc: $(FLOW_SDC_FUNC)
@@ -286,6 +308,8 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).func.$(corner).lib): $(
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef v pg.v $(addsuffix .sdc,$(FLOW_MODES)) \
                  $(foreach corner,$(VIEWS_CORNERS),$(corner).spef func.$(corner).lib))
 
+VIEWS_TIMING := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/timing.$(mode).$(corner).log))
+
 # The pins of another revision, which these must match where given
 VIEWS_REFERENCE_DEF ?=
 
@@ -299,7 +323,8 @@ views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
   $(if $(VIEWS_REFERENCE_DEF),--reference-def $(VIEWS_REFERENCE_DEF)) $(strip $(1)) > $(2) 2>&1; \
   status=$$?; cat $(2); grep -q '^VIEW CHECK PASSED' $(2) && [ $$status -eq 0 ]
 
-$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_DIR)/stamps/layout.sha scripts/check_views.py $(VIEWS_REFERENCE_DEF)
+$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_TIMING) $(VIEWS_DIR)/stamps/layout.sha scripts/check_views.py \
+    $(VIEWS_REFERENCE_DEF)
 	@$(call views_check,,$@.new) && mv $@.new $@
 
 # A broken copy must fail the one check named and no other.

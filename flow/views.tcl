@@ -6,7 +6,7 @@ source flow/route_open.tcl
 
 set view      $::env(VIEWS_STEP)
 set views_dir $::env(VIEWS_DIR)
-if {$view ni {abstract netlist parasitics constraints model}} {
+if {$view ni {abstract netlist constraints timing model}} {
   error "views: no view named $view"
 }
 set libraries [dict create \
@@ -40,24 +40,12 @@ if {$view eq "netlist"} {
 }
 
 # ============================================================================
-# Parasitics
-# ============================================================================
-
-# Nominal wires. The corners' files are made from this one by scaling its
-# capacitance.
-if {$view eq "parasitics"} {
-  read_db $flow_dir/12_final.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $views_dir/$design_top.nominal.spef
-}
-
-# ============================================================================
 # Constraints of a mode
 # ============================================================================
 
 # Both corners are loaded, so that each port budget takes the register
-# nearest the mean clock arrival at both
+# nearest the mean clock arrival at both. No slack is read here, because a
+# session with several corners can mix their delays.
 if {$view eq "constraints"} {
   set mode $::env(VIEWS_MODE)
   foreach lib [concat {*}[dict values $libraries]] { read_liberty $lib }
@@ -72,12 +60,44 @@ if {$view eq "constraints"} {
   }
   set ::clock_tree_built 1
   read_sdc -mode $mode $::env(VIEWS_SDC)
+  set written $views_dir/$design_top.$mode.sdc
+  write_sdc -mode $mode $written
 
-  foreach corner {slow fast} {
-    puts [format "Timing %-11s setup %8.3f  hold %8.3f" ${mode}_$corner \
-      [worst_slack -max -scene ${mode}_$corner] [worst_slack -min -scene ${mode}_$corner]]
+  # The writer names the slow library in every driving cell, which a session
+  # of the fast corner cannot find, so the cell is left to each corner's own
+  set file [open $written]
+  set text [read $file]
+  close $file
+  set text [regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell }]
+  if {[regexp -line {^set_driving_cell .*-library } $text]} {
+    error "views: a driving cell in $written still names its library"
   }
-  write_sdc -mode $mode $views_dir/$design_top.$mode.sdc
+  set file [open $written w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# ============================================================================
+# Timing of a mode and corner
+# ============================================================================
+
+# The delivered netlist, parasitics and constraints of one mode, with only
+# the corner's libraries loaded, as sign-off times each corner. The
+# parasitics are read again after the constraints, because a load that they
+# set misses the nets that were reduced before it.
+if {$view eq "timing"} {
+  set mode   $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  foreach lib [dict get $libraries $corner] { read_liberty $lib }
+  read_verilog $views_dir/$design_top.v
+  link_design $design_top
+  read_spef $::env(VIEWS_SPEF)
+  read_sdc $::env(VIEWS_SDC)
+  read_spef $::env(VIEWS_SPEF)
+
+  puts [format "Timing %s %s setup %.4f hold %.4f" $mode $corner [worst_slack -max] [worst_slack -min]]
+  report_checks -path_delay max -format full_clock_expanded -digits 4
+  report_checks -path_delay min -format full_clock_expanded -digits 4
 }
 
 # ============================================================================
@@ -95,6 +115,7 @@ if {$view eq "model"} {
   read_spef $views_dir/$design_top.$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
+  read_spef $views_dir/$design_top.$corner.spef
 
   puts [format "Timing func_%-6s setup %8.3f  hold %8.3f" $corner [worst_slack -max] [worst_slack -min]]
   write_timing_model -library_name ${design_top}_func_$corner -cell_name $design_top \
