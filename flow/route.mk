@@ -313,6 +313,12 @@ VIEWS_TIMING := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$
 # The pins of another revision, which these must match where given
 VIEWS_REFERENCE_DEF ?=
 
+# Sign-off's report of the same revision, whose slacks the views must meet,
+# and the differences from it that are allowed, each with its cause
+VIEWS_REVISION       ?= base
+VIEWS_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(DESIGN)-$(VIEWS_REVISION)/report.json
+VIEWS_DIFFERENCES    := flow/views_differences.toml
+
 # $(1) further arguments, which replace the views of the same name, $(2) log
 views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
   --netlist $(VIEWS_DIR)/$(DESIGN).v --pg-netlist $(VIEWS_DIR)/$(DESIGN).pg.v \
@@ -320,11 +326,15 @@ views_check = python3 scripts/check_views.py --def $(FLOW_DIR)/12_final.def \
   $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(DESIGN).func.$(corner).lib \
     --spef $(corner)=$(VIEWS_DIR)/$(DESIGN).$(corner).spef --model-log $(corner)=$(VIEWS_DIR)/model.$(corner).log) \
   $(foreach mode,$(FLOW_MODES),--sdc $(mode)=$(VIEWS_DIR)/$(DESIGN).$(mode).sdc) \
+  $(foreach log,$(VIEWS_TIMING),--timing $(subst timing.,,$(basename $(notdir $(log))))=$(log)) \
+  --signoff-report $(VIEWS_SIGNOFF_REPORT) --signoff-name $(DESIGN)-$(VIEWS_REVISION) --differences $(VIEWS_DIFFERENCES) \
   $(if $(VIEWS_REFERENCE_DEF),--reference-def $(VIEWS_REFERENCE_DEF)) $(strip $(1)) > $(2) 2>&1; \
   status=$$?; cat $(2); grep -q '^VIEW CHECK PASSED' $(2) && [ $$status -eq 0 ]
 
+# A missing sign-off report is no prerequisite, so that the check itself
+# fails on it and says so
 $(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_TIMING) $(VIEWS_DIR)/stamps/layout.sha scripts/check_views.py \
-    $(VIEWS_REFERENCE_DEF)
+    $(VIEWS_REFERENCE_DEF) $(VIEWS_DIFFERENCES) $(wildcard $(VIEWS_SIGNOFF_REPORT))
 	@$(call views_check,,$@.new) && mv $@.new $@
 
 # A broken copy must fail the one check named and no other.
@@ -373,6 +383,10 @@ views-bad: $(VIEWS_DIR)/check.log
 	@$(call views_refused,no_hold_exception,an SDC without the hold exception from hclk,sdc/func/crossings,\
 	  wanting hclk to core_clk,--sdc func=$(VIEWS_DIR)/bad/no_hold_exception.sdc)
 
+	@$(call views_timing,func,slow,$(VIEWS_DIR)/$(DESIGN).fast.spef,bad/timing.func.slow.log)
+	@$(call views_refused,other_corner,a slow session on the fast parasitics,slack/func/slow,\
+	  apart from sign-off,--timing func.slow=$(VIEWS_DIR)/bad/timing.func.slow.log)
+
 	@awk '/^PINS / { inside = 1 } inside { print } /^END PINS/ { exit }' $(FLOW_DIR)/12_final.def > $(VIEWS_DIR)/bad/pins.def
 	@grep -q '^END PINS' $(VIEWS_DIR)/bad/pins.def || { echo "views: no PINS section in $(FLOW_DIR)/12_final.def"; exit 1; }
 	@awk '/^ *- ahb_hsel / { pin = 1 } \
@@ -391,5 +405,5 @@ views: $(VIEWS_DIR)/check.log views-bad
 VIEWS_ECO_DIR ?= $(if $(filter peqt,$(DESIGN)),build/eco/flow,$(BUILD_DIR)/eco/flow)
 
 views-eco:
-	@$(MAKE) --no-print-directory views FLOW_DIR=$(VIEWS_ECO_DIR) VIEWS_KEEP_LAYOUT=1 \
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(VIEWS_ECO_DIR) VIEWS_KEEP_LAYOUT=1 VIEWS_REVISION=eco \
 	  VIEWS_REFERENCE_DEF=$(FLOW_DIR)/12_final.def

@@ -4,12 +4,20 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import hashlib
+import json
+import math
+import os
 import re
 import sys
+import tomllib
 
 # Clock-to-output delays are compared at the smallest clock transition of
 # each table and at the output load of the constraints
 CLOCK_TO_OUTPUT_LOAD_PF = 0.010
+
+# Largest difference of a worst slack from sign-off's without a stated cause
+SLACK_AGREEMENT_NS = 0.03
 
 CAPACITANCE_UNITS_PF = {"pf": 1.0, "ff": 1e-3}
 TIME_UNITS_NS = {"1ns": 1.0, "1ps": 1e-3, "10ps": 1e-2, "100ps": 0.1}
@@ -686,6 +694,111 @@ def check_corners(report, delays):
             report.note(f"{clock:9s} {label:8s} {key[0]:20s} slow {slow[key]:.3f} ns  fast {fast[key]:.3f} ns")
 
 
+# ============================================================================
+# Slack against sign-off
+# ============================================================================
+
+TIMING_LINE = re.compile(r"^Timing (\S+) (\S+) setup (\S+) hold (\S+)\s*$")
+
+
+def read_timing_log(path, mode, corner):
+    """Worst setup and hold slack of the session that timed one mode and corner."""
+    with open(path) as file:
+        found = [TIMING_LINE.match(line) for line in file if line.startswith("Timing ")]
+    if len(found) != 1 or found[0] is None:
+        raise CheckError(f"{path}: {len(found)} timing lines, or one that cannot be read, for exactly one")
+    line = found[0]
+    if (line.group(1), line.group(2)) != (mode, corner):
+        raise CheckError(f"{path}: timing of {line.group(1)} {line.group(2)}, expected {mode} {corner}")
+    slacks = {"setup": float(line.group(3)), "hold": float(line.group(4))}
+    for check, value in slacks.items():
+        if not math.isfinite(value):
+            raise CheckError(f"{path}: {check} slack {value} is not a number")
+    return slacks
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_signoff(path, name, def_file):
+    """Sign-off's worst slacks as {(check, mode, corner): ns}, from the run of that name on the layout of def_file."""
+    with open(path) as file:
+        signoff = json.load(file)
+    if signoff.get("name") != name:
+        raise CheckError(f"{path}: sign-off of {signoff.get('name')}, expected {name}")
+    inputs = {os.path.normpath(key): value for key, value in signoff.get("inputs", {}).items()}
+    wanted = os.path.normpath(def_file)
+    if wanted not in inputs:
+        raise CheckError(f"{path}: sign-off {name} did not read {def_file}")
+    if inputs[wanted] != sha256(def_file):
+        raise CheckError(f"{path}: sign-off {name} read another {def_file} than the views' layout")
+    slacks = {}
+    for key, value in signoff.get("figures", {}).items():
+        figure = re.fullmatch(r"(setup|hold)_slack_(func|shift)_([a-z]+)_\S+_ns", key)
+        if not figure:
+            continue
+        index = figure.groups()
+        if index in slacks:
+            raise CheckError(f"{path}: two {figure.group(3)} corners of {figure.group(2)} {figure.group(1)}")
+        if not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise CheckError(f"{path}: figure {key} is {value!r}")
+        slacks[index] = float(value)
+    return slacks
+
+
+def read_differences(path):
+    """Allowed differences as {(sign-off name, check/mode/corner): (most ns, cause)}."""
+    with open(path, "rb") as file:
+        entries = tomllib.load(file).get("difference", [])
+    differences = {}
+    for entry in entries:
+        if set(entry) != {"signoff", "slack", "most_ns", "cause"} or not str(entry["cause"]).strip():
+            raise CheckError(f"{path}: each difference needs signoff, slack, most_ns and a cause, not {entry}")
+        key = (entry["signoff"], entry["slack"])
+        if key in differences:
+            raise CheckError(f"{path}: two entries for {key[1]} of {key[0]}")
+        differences[key] = (float(entry["most_ns"]), entry["cause"])
+    return differences
+
+
+def check_slacks(report, timing_logs, signoff_path, name, def_file, differences_path):
+    signoff = read_signoff(signoff_path, name, def_file)
+    differences = read_differences(differences_path)
+    used = set()
+    for label, path in sorted(timing_logs.items()):
+        mode, corner = label.split(".")
+        views = read_timing_log(path, mode, corner)
+        problems, parts = [], []
+        for check in ("setup", "hold"):
+            if (check, mode, corner) not in signoff:
+                raise CheckError(f"{signoff_path}: no {check} slack of {mode} at a {corner} corner")
+            theirs, ours = signoff[(check, mode, corner)], views[check]
+            apart = ours - theirs
+            parts.append(f"{check} {ours:+.4f} ns, sign-off {theirs:+.4f} ns")
+            if ours < 0:
+                problems.append(f"{check} is negative")
+            key = (name, f"{check}/{mode}/{corner}")
+            allowed = SLACK_AGREEMENT_NS
+            if key in differences:
+                used.add(key)
+                allowed = max(allowed, differences[key][0])
+            if abs(apart) > allowed + 5e-7:
+                problems.append(f"{check} {abs(apart):.4f} ns apart from sign-off")
+            elif key in differences and abs(apart) <= SLACK_AGREEMENT_NS:
+                problems.append(f"{check} stated as different, but only {abs(apart):.4f} ns apart")
+        report.result(f"slack/{mode}/{corner}", not problems,
+                      "; ".join(parts) + (f" ({', '.join(problems)})" if problems else ""))
+    stale = sorted(key[1] for key in differences if key[0] == name and key not in used)
+    report.result("slack/differences", not stale,
+                  f"{len(used)} stated differences of {name} used"
+                  + (f"; not timed here: {listed(stale)}" if stale else ""))
+
+
 def check_spef(report, corner, path, pins):
     nets, unit = read_spef(path)
     name = f"spef/{corner}"
@@ -715,6 +828,11 @@ def main():
     parser.add_argument("--model-log", action="append", default=[], metavar="CORNER=FILE",
                         help="log of the session that wrote each corner's model")
     parser.add_argument("--reference-def", help="DEF of another revision whose pins must be the same")
+    parser.add_argument("--timing", action="append", default=[], metavar="MODE.CORNER=FILE",
+                        help="log of the session that timed the views in one mode and corner")
+    parser.add_argument("--signoff-report", required=True, help="sign-off's report.json of the same layout")
+    parser.add_argument("--signoff-name", required=True, help="name of that sign-off run, DESIGN-REVISION")
+    parser.add_argument("--differences", required=True, help="allowed differences from sign-off, with causes")
     arguments = parser.parse_args()
 
     def by_name(entries, kind, wanted):
@@ -732,6 +850,8 @@ def main():
     spefs = by_name(arguments.spef, "spef", {"slow", "fast"})
     sdcs = by_name(arguments.sdc, "sdc", {"func", "shift"})
     model_logs = by_name(arguments.model_log, "model-log", {"slow", "fast"})
+    timing_logs = by_name(arguments.timing, "timing",
+                          {f"{mode}.{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")})
 
     report = Report()
     try:
@@ -756,7 +876,9 @@ def main():
         totals = {corner: check_spef(report, corner, path, pins) for corner, path in spefs.items()}
         report.result("spef/corners", totals["slow"] > totals["fast"],
                       f"slow {totals['slow']:.2f} pF, fast {totals['fast']:.2f} pF")
-    except (OSError, CheckError, ValueError, IndexError, KeyError) as error:
+        check_slacks(report, timing_logs, arguments.signoff_report, arguments.signoff_name, arguments.def_file,
+                     arguments.differences)
+    except (OSError, CheckError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         report.result("views/read", False, f"{type(error).__name__}: {error}")
 
     print("VIEW CHECK PASSED" if not report.failures else f"VIEW CHECK FAILED ({report.failures} failures)")
