@@ -296,12 +296,16 @@ Abstract                   ``peqt.lef``                Outline, signal pins, sup
                                                        routing layer blocked over the die
 Netlist                    ``peqt.v``                  Flat netlist without filler cells
 Netlist with supplies      ``peqt.pg.v``               Flat netlist with supply connections and filler cells
-Parasitics                 ``peqt.slow.spef``,         Extracted wires, capacitance scaled by 1.12 at the slow
-                           ``peqt.fast.spef``          corner and 0.88 at the fast one, as at sign-off
+Parasitics                 ``peqt.slow.spef``,         Wires extracted by the extractor and rules of sign-off,
+                           ``peqt.fast.spef``          capacitance scaled by 1.12 at the slow corner and 0.88 at
+                                                       the fast one, as at sign-off
 Constraints                ``peqt.func.sdc``,          The block's constraints of each mode, as written from the
-                           ``peqt.shift.sdc``          routed layout, crossing exceptions included
+                           ``peqt.shift.sdc``          routed layout, crossing exceptions included; driving cells
+                                                       name no library, so that either corner's library serves
 Timing models              ``peqt.func.slow.lib``,     Functional mode, one corner each, written in a session of
                            ``peqt.func.fast.lib``      its own without driving cells (section 5)
+Timing                     ``timing.MODE.CORNER.log``  Worst setup and hold slack of each mode and corner, timed
+                                                       on the netlist, parasitics and constraints above
 Check                      ``check.log``               Result of the views check
 =========================  ==========================  =========================================================
 
@@ -324,10 +328,51 @@ Target                                   Revision  Views in                     
 folder holds only the files of the ECO stage. It fails at once when
 ``12_final.odb``, ``12_final.def`` or ``final/peqt.gds`` is missing there.
 ``VIEWS_ECO_DIR`` points it at another folder. Each target ends with the views
-check, which must pass, and with the same check on five broken copies (a
+check, which must pass, and with the same check on six broken copies (a
 model without a port, a model with a check against the wrong clock, a model
-session with a port path across the clocks, an SDC without a hold exception
-and a reference DEF with a moved pin), each of which it must refuse.
+session with a port path across the clocks, an SDC without a hold exception,
+a slow timing session on the fast corner's parasitics and a reference DEF
+with a moved pin), each of which it must refuse.
+
+9.1 Timing against sign-off
+---------------------------
+
+Each mode and corner of the views is timed in a session of its own, with
+only that corner's libraries loaded, on the delivered netlist, parasitics
+and constraints. The views check reads these worst slacks beside sign-off's
+own for the same revision, from the report of the sign-off run on the same
+final DEF (the run's name and the DEF's hash must match), so sign-off must
+have run on the layout first. It fails where a slack of the views is
+negative, or differs from sign-off's by more than 0.03 ns, unless the
+difference is listed in the views' list of allowed differences
+(``flow/views_differences.toml``) with the largest difference and its
+cause, and stated in this section. No difference is listed.
+
+The timing of the views agrees with sign-off's because both rest on the same
+inputs, listed below.
+
+====================  ==================================================================
+Item                  Views and sign-off
+====================  ==================================================================
+Extraction            OpenROAD's extractor on the final DEF, with the kit's rules and
+                      the via resistances of the technology LEF
+Corners               One nominal extraction, capacitance scaled by 1.12 (slow) and
+                      0.88 (fast), resistance nominal
+Libraries             Slow 1.08 V 125 C cells and SRAMs, fast 1.32 V -40 C cells with
+                      the SRAMs' 1.32 V -55 C view
+Derates, uncertainty  Those of the block's constraints (5% early and late on cells and
+                      nets)
+Clocks                Propagated through the routed tree
+Port budgets          From a register near the mean clock arrival. Sign-off picks it
+                      at each corner alone, the constraints view one register for both
+====================  ==================================================================
+
+The views of release 1.2 were extracted by the router's own extractor, which
+on the derivative's release 1.2 layout gave a quarter of sign-off's wire
+resistance and slightly more capacitance. Its clocks arrived earlier and its
+worst data paths took longer, and the slow functional setup slack read
+0.085 ns below sign-off's, negative on the derivative. The router's timer
+itself read sign-off's parasitics within 0.001 ns of sign-off.
 
 10 Two-lane derivative
 ======================
@@ -517,7 +562,7 @@ Target                            Revision  Views in                          Re
                                                                               and the base's final DEF for its pins
 ================================  ========  ================================  ====================================
 
-Both end with the views check and the five broken copies of section 9. On
+Both end with the views check and the six broken copies of section 9. On
 the base views of run r32 the check passed every item, with 247 pins in
 the abstract and in each model, 24 supply straps a net on TopMetal1 and
 56,630 nets in each corner's parasitics, and it refused each broken copy
