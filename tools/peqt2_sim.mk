@@ -21,7 +21,8 @@ PEQT2_SIM_MODELS := tb/unit/sg13g2_slgcp_1.v \
 # ============================================================================
 
 # Runs every plusargs line of the design file $(1) with the RTL files $(2),
-# logs in the folder $(3). Each run gets the first clock's period last, as in
+# logs in the folder $(3), and the bench files $(4) after the design file's
+# own, where given. Each run gets the first clock's period last, as in
 # sign-off, and passes only on exit 0 with BENCH PASS as its last line and no
 # BENCH FAIL. Sets status to the number of failed runs.
 peqt2_sim_runs = mkdir -p $(3); \
@@ -35,7 +36,7 @@ peqt2_sim_runs = mkdir -p $(3); \
     name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); log=$(3)/run.$$name.log; start=$$SECONDS; \
     timeout --kill-after=10 $(PEQT2_SIM_WALL) $(PEQT2_SIM_TOOL) sim --top $$top --timescale 1ns/1ps \
       +define+FUNCTIONAL --threads $(PEQT2_SIM_THREADS) --cache $(3)/cache \
-      $(2) $(PEQT2_SIM_MODELS) $$bench $$plusargs +period_ns=$$period > $$log 2>&1 < /dev/null; \
+      $(2) $(PEQT2_SIM_MODELS) $$bench $(4) $$plusargs +period_ns=$$period > $$log 2>&1 < /dev/null; \
     exit_code=$$?; \
     if [ $$exit_code -eq 0 ] && [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] \
        && ! grep -q 'BENCH FAIL' $$log; then \
