@@ -285,7 +285,7 @@ include tools/scan.mk
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk
 
-.PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults
+.PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults read-gate-check read-gate-check-bad
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants
 ci-function:
@@ -312,6 +312,67 @@ ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/$(DESIGN).v
 # once left alive, each of which a run must now catch
 bench-faults:
 	JOBS=3 tb/run_mutants.sh
+
+# ----------------------------------------------------------------------------
+# Read gates of the tap and lane banks
+# ----------------------------------------------------------------------------
+
+# The check is bound into every bank, so it runs here rather than in
+# sign-off, whose bench may not reach inside the design and whose mutants
+# run on a flattened netlist where no bank module is left to bind into.
+READ_GATE_CHECK := tb/peqt_read_gate_check.sv
+READ_GATE_DIR   ?= build/read_gate
+
+read_gate_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Every run of both design files' benches with the check
+read-gate-check:
+	@total=0; \
+	$(call peqt2_sim_runs,design.json,$(call read_gate_rtl,design.json),$(READ_GATE_DIR)/peqt,$(READ_GATE_CHECK)); \
+	total=$$(( total + status )); \
+	$(call peqt2_sim_runs,peqt2/design.json,$(call read_gate_rtl,peqt2/design.json),$(READ_GATE_DIR)/peqt2,$(READ_GATE_CHECK)); \
+	total=$$(( total + status )); \
+	exit $$total
+
+# The workload run of each design on copies whose last lane has the test
+# enable of its equalizer bank's read gate held at 1, as mutant 12 of the
+# derivative's draw does. The check must fail on that bank alone.
+read_gate_bad_dir  := $(READ_GATE_DIR)/open
+read_gate_bad_bank := $(read_gate_bad_dir)/peqt_predictor_bank.sv
+read_gate_bad_lane := $(read_gate_bad_dir)/peqt_lane.sv
+read_gate_bad_rtl   = $(patsubst rtl/peqt_lane.sv,$(read_gate_bad_lane),$(patsubst rtl/peqt_predictor_bank.sv,$(read_gate_bad_bank),$(call read_gate_rtl,$(1))))
+
+read-gate-check-bad:
+	@mkdir -p $(read_gate_bad_dir)
+	@sed "s/^module peqt_predictor_bank (/module peqt_predictor_bank #(parameter bit OPEN_READ_GATE = 1'b0) (/; \
+	      s/^\( *\.test_enable (scan_en\)),/\1 | OPEN_READ_GATE),/" rtl/peqt_predictor_bank.sv > $(read_gate_bad_bank)
+	@sed 's/^\( *peqt_predictor_bank \)\(u_equalizer_bank (\)/\1#(.OPEN_READ_GATE(INDEX == LANES - 1)) \2/' \
+	  rtl/peqt_lane.sv > $(read_gate_bad_lane)
+	@if [ $$(diff rtl/peqt_predictor_bank.sv $(read_gate_bad_bank) | grep -c '^>') -ne 2 ] \
+	   || [ $$(diff rtl/peqt_lane.sv $(read_gate_bad_lane) | grep -c '^>') -ne 1 ]; then \
+	  echo "read gate: the edits no longer apply"; exit 1; \
+	fi
+	@for design in peqt peqt2; do \
+	  file=$$([ $$design = peqt ] && echo design.json || echo peqt2/design.json); \
+	  lane=$$([ $$design = peqt ] && echo 0 || echo 1); \
+	  folder=$(read_gate_bad_dir)/$$design; \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = ["+test=workload"]; \
+	    open(sys.argv[2], "w").write(json.dumps(design, indent=2) + "\n")' $$file $(read_gate_bad_dir)/$$design.json || exit 1; \
+	  case $$design in \
+	    peqt)  $(call peqt2_sim_runs,$(read_gate_bad_dir)/peqt.json,$(call read_gate_bad_rtl,design.json),$$folder,$(READ_GATE_CHECK)) ;; \
+	    peqt2) $(call peqt2_sim_runs,$(read_gate_bad_dir)/peqt2.json,$(call read_gate_bad_rtl,peqt2/design.json),$$folder,$(READ_GATE_CHECK)) ;; \
+	  esac > $$folder.runs 2>&1; \
+	  cat $$folder.runs; \
+	  if ! grep -q '^FAIL  test=workload ' $$folder.runs; then \
+	    echo "read gate: $$design passed with the read gate held open"; exit 1; \
+	  fi; \
+	  if ! grep -q "g_lane\[$$lane\]\.u_lane\.u_equalizer_bank\.u_read_gate_check: read gate passed" $$folder/run.test=workload.log \
+	     || [ $$(grep 'BENCH FAIL' $$folder/run.test=workload.log | grep -vc "g_lane\[$$lane\]\.u_lane\.u_equalizer_bank\.") -gt 0 ]; then \
+	    echo "read gate: $$design failed for another reason"; exit 1; \
+	  fi; \
+	  echo "read gate: $$design's open gate in lane $$lane is found, as it must be"; \
+	done
 
 # ============================================================================
 # Sign-off of both revisions

@@ -45,6 +45,7 @@ function_checks() {
   group=function_checks
   step function     make ci-function
   step faults       make bench-faults
+  step read-gate    make read-gate-check read-gate-check-bad
 }
 
 derivative_sources() {
