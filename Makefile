@@ -382,10 +382,11 @@ read-gate-check-bad:
 # checks on its layout: the four-state reset check of its RTL, the floorplan
 # targets, the global-route regions (base; the ECO routes incrementally),
 # the clock report, the scan shift of every chain, the worst paths and port
-# figures, the stricter antenna deck, the hand-off views, the turnaround
-# (base), and for the ECO revision its frozen connections and the proofs of
-# its netlist and of its arbiter against its RTL. The current density on sign-off's supply
-# currents and the feed points follow the sign-off run. A failing check
+# figures, the stricter antenna deck, the turnaround (base), and for the
+# ECO revision its frozen connections and the proofs of its netlist and of
+# its arbiter against its RTL. The current density on sign-off's supply
+# currents, the feed points and the hand-off views, whose timing is judged
+# against sign-off's report, follow the sign-off run. A failing check
 # does not stop the others; the target fails at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -406,6 +407,7 @@ signoff-base-run: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
 	$(call signoff_run,base) || status=1; \
 	$(call signoff_check,current-density current-density-bad EM_IR_DIR=$(call signoff_out,base)/ir); \
 	$(call signoff_check,power-sources power-sources-bad); \
+	$(call signoff_check,views); \
 	exit $$status
 
 signoff-base-checks: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
@@ -418,7 +420,6 @@ signoff-base-checks: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN)
 	$(call signoff_check,path-report); \
 	$(call signoff_check,turnaround-report); \
 	$(call signoff_check,antenna-strict); \
-	$(call signoff_check,views); \
 	exit $$status
 
 signoff-eco-run: eco-final eco-source eco-synth
@@ -426,6 +427,7 @@ signoff-eco-run: eco-final eco-source eco-synth
 	$(call signoff_run,eco) || status=1; \
 	$(call signoff_check,current-density EM_IR_DIR=$(call signoff_out,eco)/ir EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
 	$(call signoff_check,power-sources EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
+	$(call signoff_check,views-eco); \
 	exit $$status
 
 signoff-eco-checks: eco-final eco-source eco-synth
@@ -435,7 +437,6 @@ signoff-eco-checks: eco-final eco-source eco-synth
 	$(call signoff_check,eco-equivalence eco-equivalence-bad); \
 	$(call signoff_check,eco-equivalence-arbiter eco-equivalence-arbiter-bad); \
 	$(call signoff_check,antenna-strict ANTENNA_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds); \
-	$(call signoff_check,views-eco); \
 	exit $$status
 
 # Both designs, each with both revisions. The release run is
