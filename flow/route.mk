@@ -77,6 +77,17 @@ route_setting = $$(FLOW_SETTINGS=$(FLOW_SETTINGS) ROUTE_SETTINGS=$(ROUTE_SETTING
 # the report fails whatever the list says.
 groute_open_items = python3 scripts/open_items.py --log $(1) --pending signoff/pending --key groute:$(DESIGN)
 
+# Region report of congestion file $(1) into $(2), with the failures in $(3);
+# fails on a clean region over capacity that the pending list does not hold
+groute_check = python3 scripts/region_report.py $(FLOW_DIR)/10_groute.def $(FLOW_DIR)/2_floorplan.regions $(1) \
+    $(route_lefs) > $(2) && cat $(2) && { \
+  status=0; : > $(3); for region in $(call route_setting,clean_regions); do \
+    awk -v region=$$region '$$1 == region && $$4 ~ /%$$/ { found = 1; if ($$6 != 0) print "FAIL overflow: " region " " $$6 " tracks" } \
+      END { if (!found) { print "groute: no region " region " in the report"; exit 1 } }' $(2) >> $(3) || status=1; \
+  done; \
+  cat $(3); \
+  [ $$status -eq 0 ] && $(call groute_open_items,$(3)); }
+
 $(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_report.py scripts/open_items.py \
     $(wildcard signoff/pending) $(ROUTE_SETTINGS)
 	@total=$$(awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { print $$NF; exit }' $(FLOW_DIR)/10_groute.log); \
@@ -84,17 +95,31 @@ $(FLOW_DIR)/10_groute.regions.rst: $(FLOW_DIR)/10_groute.def scripts/region_repo
 	if [ ! -s $(FLOW_DIR)/10_groute.congestion ] && [ "$$total" != 0 ]; then \
 	  echo "groute: the router left $$total congested edges but wrote no congestion report"; exit 1; fi
 	@test -f $(FLOW_DIR)/10_groute.congestion || : > $(FLOW_DIR)/10_groute.congestion
-	@python3 scripts/region_report.py $< $(FLOW_DIR)/2_floorplan.regions $(FLOW_DIR)/10_groute.congestion \
-	  $(route_lefs) > $@.new
+	@$(call groute_check,$(FLOW_DIR)/10_groute.congestion,$@.new,$(FLOW_DIR)/10_groute.overflow) \
+	  || { mv $@.new $@.failed; exit 1; }
 	@mv $@.new $@
-	@cat $@
-	@status=0; : > $(FLOW_DIR)/10_groute.overflow; for region in $(call route_setting,clean_regions); do \
-	  awk -v region=$$region '$$1 == region && $$4 ~ /%$$/ { found = 1; if ($$6 != 0) print "FAIL overflow: " region " " $$6 " tracks" } \
-	    END { if (!found) { print "groute: no region " region " in the report"; exit 1 } }' $@ >> $(FLOW_DIR)/10_groute.overflow || status=1; \
-	done; \
-	cat $(FLOW_DIR)/10_groute.overflow; \
-	if [ $$status -eq 0 ]; then $(call groute_open_items,$(FLOW_DIR)/10_groute.overflow) || status=1; fi; \
-	if [ $$status -ne 0 ]; then mv $@ $@.failed; exit 1; fi
+
+# The same check on a copy of the report with one edge one track over at
+# the middle of each clean region, each of which it must refuse
+GROUTE_BAD_DIR := $(FLOW_DIR)/checks/groute_bad
+
+groute-bad: $(FLOW_DIR)/10_groute.regions.rst
+	@mkdir -p $(GROUTE_BAD_DIR)
+	@cp $(FLOW_DIR)/10_groute.congestion $(GROUTE_BAD_DIR)/congestion
+	@for region in $(call route_setting,clean_regions); do \
+	  awk -v region=$$region '$$1 == region { x = ($$2 + $$4) / 2; y = ($$3 + $$5) / 2; \
+	    printf "violation type: Horizontal congestion\n\tsrcs: net:bad_input\n\tcomment: capacity:10 usage:11 congestion:1\n"; \
+	    printf "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer -\n", x, y, x + 7.2, y + 7.2; found = 1 } \
+	    END { if (!found) { print "groute-bad: no region " region > "/dev/stderr"; exit 1 } }' \
+	    $(FLOW_DIR)/2_floorplan.regions >> $(GROUTE_BAD_DIR)/congestion || exit 1; \
+	done
+	@if ( $(call groute_check,$(GROUTE_BAD_DIR)/congestion,$(GROUTE_BAD_DIR)/regions.rst,$(GROUTE_BAD_DIR)/overflow) ) > $(GROUTE_BAD_DIR)/log 2>&1; then \
+	  echo "groute-bad: the region check passed a report with an edge over in every clean region"; exit 1; fi
+	@for region in $(call route_setting,clean_regions); do \
+	  grep -q "^FAIL overflow: $$region " $(GROUTE_BAD_DIR)/overflow \
+	    || { echo "groute-bad: the region check did not refuse the edge in $$region"; exit 1; }; \
+	done
+	@echo "groute-bad: an edge over in each clean region is refused, as it must be"
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -187,10 +212,11 @@ $(FLOW_FINAL_DIR)/$(DESIGN).png: $(FLOW_FINAL_DIR)/$(DESIGN).gds scripts/layout_
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: cts groute route final clock-report clock-report-bad
+.PHONY: cts groute groute-bad route final clock-report clock-report-bad
 
 cts:    $(FLOW_DIR)/9_cts.odb
 groute: $(FLOW_DIR)/10_groute.odb $(FLOW_DIR)/10_groute.regions.rst
+	@$(MAKE) --no-print-directory groute-bad
 route:  $(FLOW_DIR)/11_droute.odb
 final:  $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_FINAL_DIR)/$(DESIGN).png
 

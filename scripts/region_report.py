@@ -100,22 +100,25 @@ def main():
                 census[unit] = census.get(unit, 0) + 1
         units.append((name, sum(census.values()), sorted(census.items(), key=lambda item: -item[1])))
 
-    print("=================  ========  ========  =======  ===========  ==========  ==========")
-    print("Region             Width     Height    Density  Over edges   Overflow    Worst use")
-    print("=================  ========  ========  =======  ===========  ==========  ==========")
+    wide = max([17] + [len(row[0]) for row in rows])
+    rule = "=" * wide + "  ========  ========  =======  ===========  ==========  =========="
+    print(rule)
+    print(f"{'Region':<{wide}}  Width     Height    Density  Over edges   Overflow    Worst use")
+    print(rule)
     for name, width, height, density, count, overflow, worst in rows:
         worst_text = f"{100 * worst:.0f}%" if count else "\\-"
-        print(f"{name:<17}  {width:8.1f}  {height:8.1f}  {100 * density:6.1f}%  {count:11d}  {overflow:10d}  {worst_text:>10}")
-    print("=================  ========  ========  =======  ===========  ==========  ==========")
+        print(f"{name:<{wide}}  {width:8.1f}  {height:8.1f}  {100 * density:6.1f}%  {count:11d}  {overflow:10d}  {worst_text:>10}")
+    print(rule)
 
     print()
-    print("=================  =========  ==================================================")
-    print("Region             Registers  Units, by registers")
-    print("=================  =========  ==================================================")
+    rule = "=" * wide + "  =========  =================================================="
+    print(rule)
+    print(f"{'Region':<{wide}}  Registers  Units, by registers")
+    print(rule)
     for name, count, census in units:
         listed = ", ".join(f"{unit} {number}" for unit, number in census[:4]) or "\\-"
-        print(f"{name:<17}  {count:9d}  {listed}")
-    print("=================  =========  ==================================================")
+        print(f"{name:<{wide}}  {count:9d}  {listed}")
+    print(rule)
 
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     all_overflow = sum(congestion for _, _, _, congestion in edges)
