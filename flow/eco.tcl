@@ -393,12 +393,16 @@ if {[dict size $register_names] != $eco_wait_bits} {
 
 # Every pin that the ECO connects or disconnects marks its net as touched
 set touched {}
-# The reset tree's nets are kept from repair; the ECO's flops join one
-# of them all the same
+# The reset tree's nets and those at the arbiter's border are kept from
+# repair; the ECO's cells join and leave them all the same
 proc attach {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    dict set ::touched [[$iterm getNet] getName] 1
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $kept
   }
   if {$net ne "NULL"} {
     set kept [$net isDoNotTouch]
