@@ -48,7 +48,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FL
 
 flow_inputs_1_synth     := $(FLOW_RTL) $(FLOW_SDC_FUNC) tools/synth.tcl tools/flow.mk
 flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
-flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.regions flow/pdn.tcl $(FLOW_COMMON)
 flow_inputs_4_scan      := $(FLOW_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
 flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 flow_inputs_6_stitch    := $(FLOW_DIR)/5_gplace.odb flow/stitch.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)

@@ -661,3 +661,41 @@ the tree from the tap channel's trunk tap to the corridor's branch buffer,
 reconvergence pessimism (run r33 against run r31 built again;
 ``runs/r35_release12.rst``, section 6). In release 1.2 the class stands at
 +1.705 ns (run r39).
+
+9.11 Slot mouths
+----------------
+
+A lane channel's wires to the scalar strip run along the channel and turn
+into the spine's slot at its west corner, past the last pins of the bank
+beside the slot. Release 1.1's first global route had that corner of the
+lane 0 channel at 100% of what detailed routing can fill (run r33), and
+release 1.2's left one track over on two gcell edges there (run r39). The
+nets across those edges are listed by class in the record of run r45. The
+new ones are nets of registers and repair buffers that placement put on
+the other side of the corner, not clock, reset or hold-repair nets. The
+last TopMetal1 strap before the spine (x = 1135.08 um) cuts the tracks at
+the first edge with its rail stacks, and the first strap inside the slot
+(x = 1185.08 um) those of the slot's west columns, which carry 15 to 18
+vertical wires each where the slot's middle carries under 8.
+
+Two changes, inside the frozen outline and with the macros, pin edges and
+kept-back capacity of release 1.1, open the corners:
+
+- A placement blockage of 36 x 60 um in the channel at both corners of each
+  bank row's slot, on the side of the bank's pins, so that no cell takes
+  the tracks of the wires turning there. The twelve blockages cover
+  25,920 um2, 0.7% of the core.
+- No rail stacks in the west blockages of the two slots that lead to the
+  strip (lane 0 north and lane 1 south) and in the west 36 um of those
+  slots, 102 shapes in all. No cell stands in a blockage and next to none
+  in a slot, and every rail piece keeps the stacks of its other straps.
+
+The derivative's first global route then leaves one track over on one
+gcell edge at the lane 0 corner, against two tracks on two edges in
+release 1.2 (run r45). The blockages and the mouths' stacks alone had left no edge over on an
+earlier placement, whose repair then took apart a port net of the tap
+arbiter that the ECO stage needs. With the arbiter's border kept through
+repair, as the flow now does, four variants of the changes left one to
+three tracks at the same corner. The corner stays at the edge of what the
+router fills, and the one track is listed open. The one-lane block takes
+neither change.

@@ -117,6 +117,47 @@ foreach net_name [list $power_net $ground_net] {
 }
 puts "Power grid: $removed rail stack shapes left out on alternate straps"
 
+# ============================================================================
+# Regions without rail stacks
+# ============================================================================
+
+# Regions of the plan that the settings name lose their rail stacks, as
+# they hold no cells, or next to none, that draw on them
+if {![info exists stackless_regions]} {
+  set stackless_regions {}
+}
+set boxes {}
+set file [open $flow_dir/2_floorplan.regions]
+foreach line [split [read $file] \n] {
+  lassign $line name x1 y1 x2 y2
+  if {$name ni $stackless_regions} continue
+  lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * [$block getDbUnitsPerMicron])} }]
+}
+close $file
+if {[llength $boxes] != [llength $stackless_regions]} {
+  error "pdn: [llength $boxes] of the regions '$stackless_regions' found in $flow_dir/2_floorplan.regions"
+}
+
+set removed 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Power grid: $removed rail stack shapes left out in [llength $boxes] regions"
+
 
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -152,6 +152,13 @@ set bank_rows {
   {tap_south       20.0  north  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[0\].*u_tap_bank}      {g_bank\[1\].*u_tap_bank}}
   {tap_north      170.0  south  RM_IHPSG13_1P_512x64_c2_bm_bist  {g_bank\[2\].*u_tap_bank}      {g_bank\[3\].*u_tap_bank}}
 }
+
+# Cell keep-out in the channel at both corners of each slot's pin-side
+# mouth, width and depth. Wires along a channel turn into the slot there,
+# past the last pins of the bank, and the cells at the corner took tracks
+# that they needed (run r45).
+set slot_mouth_keepout {36.0 60.0}
+
 set lane_channels {
   lane_0_channel  {lane_0_south lane_0_north}
   lane_1_channel  {lane_1_south lane_1_north}
@@ -211,6 +218,15 @@ set core_via_columns    2
 # the straps between, so that each strap column keeps half of the stacks
 # and their pads. Each rail is still fed every 200 um.
 set core_stack_stagger  1
+
+# Regions that lose their rail stacks: the west mouths of the two slots
+# from the lane channels to the scalar strip, and the west 36 um of those
+# slots. A lane's wires from its west banks turn into the slot there, and
+# the stacks of the TopMetal1 straps 24 and 26 um either side of the slot's
+# edge cut their tracks (runs r24 and r45). No cell stands in a mouth, next
+# to none in a slot, and each rail piece keeps the stacks of its other
+# straps.
+set stackless_regions   {mouth_lane_0_north_west mouth_lane_1_south_west slot_lane_0_north_west slot_lane_1_south_west}
 
 # Macro grids reach just past the macro, not over its placement halo, so
 # that the rails beside it keep their vias
