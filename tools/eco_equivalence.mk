@@ -4,24 +4,22 @@
 
 ECO_FLOW_DIR    ?= $(ECO_DIR)/flow
 ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
-# The second step of the one-lane proof took 67 to 90 s in release 1.1.
-# With release 1.2's netlists and the base's synthesis stages as hints it
-# gave no answer within 600 s (run r42) and 2,400 s (run r43) under the
-# release run's load; with the ECO's own stages it took 570 s beside other
-# runs and 1,541 s in release run r44, and the derivative's 44 to 59 s.
-# No answer still fails.
+# Each step is meant to decide within a quarter of this budget, beside
+# other runs too. No answer still fails.
 ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
-# The ECO's routed netlist is proved equal to the ECO RTL in two steps,
+# The ECO's routed netlist is proved equal to the ECO RTL in three steps,
 # each a refinement, so that together they prove the whole: the routed
 # netlist against the base's stitched netlist with the ECO arbiter put in
-# (gate for gate outside the arbiter), and that netlist against the ECO
-# RTL (synthesis' own names, with its stages as hints). The direct proof
-# of the routed netlist against the ECO RTL ended in 580 s and 1,478 s on
-# two layouts, but left 31 to 96 scalar multiplier points undecided after
-# 600 to 3,600 s in other runs, as the routed cells no longer follow the
-# synthesis stages.
+# (gate for gate outside the arbiter), that netlist against the same with
+# the ECO synthesis' input cones for the registers below (cone for cone),
+# and the latter against the ECO RTL with the ECO synthesis' stages as
+# hints. Without the second step the stages describe other multipliers
+# than the netlist's, and the product registers are left to a search that
+# ran out of its share of time under load.
+ECO_CUT_REGISTERS ?= u_trainer\.g_lane\[[0-9]+\]\.u_lane\.product_(real|imag)\[[0-9]+\]
+
 ECO_BASE_STAGES   ?= $(ECO_BASE_DIR)/1_synth.stages
 eco_base_stitched := $(EQUIV_DIR)/in/netlist.v
 
@@ -112,6 +110,27 @@ $(ECO_EQUIV_DIR)/in/stitched_ref.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(FLOW_S
 	  --findings $(@D)/stitched_ref.findings -o $@ $< > $(ECO_EQUIV_DIR)/stitched_ref.log 2>&1 \
 	  || { tail -20 $(ECO_EQUIV_DIR)/stitched_ref.log; exit 1; }
 
+# The same netlist with the input cones of the lanes' product registers
+# taken from the ECO synthesis, which the ECO stages describe
+$(ECO_EQUIV_DIR)/stitched/cut.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(ECO_FLOW_DIR)/1_synth.v scripts/eco_cut.py \
+    tools/eco_equivalence.mk
+	@python3 scripts/eco_cut.py --netlist $< --top $(call equiv_setting,design_top) --donor $(ECO_FLOW_DIR)/1_synth.v \
+	  --registers '$(ECO_CUT_REGISTERS)' \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  --out $@.new && mv $@.new $@
+
+$(ECO_EQUIV_DIR)/in/cut_func.v: $(ECO_EQUIV_DIR)/stitched/cut.v tools/remove_ports.py
+	@mkdir -p $(@D)
+	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
+
+$(ECO_EQUIV_DIR)/in/cut_ref.v: $(ECO_EQUIV_DIR)/stitched/cut.v $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+	  --findings $(@D)/cut_ref.findings -o $@ $< > $(ECO_EQUIV_DIR)/cut_ref.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIV_DIR)/cut_ref.log; exit 1; }
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
@@ -153,6 +172,16 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FL
 	           > "$(@D)/outside.gate" }' $< > $@ \
 	  || { echo "equivalence: no NOR outside the arbiter drives $$net"; rm -f $@; exit 1; }
 
+# An XOR or XNOR in the input cone of a product register becomes its
+# complement
+eco_cones_bad_register := u_trainer.g_lane[0].u_lane.product_real[20]
+
+$(ECO_EQUIV_DIR)/bad/cones_func.v: $(ECO_EQUIV_DIR)/in/stitched_func.v scripts/eco_cut.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_cut.py --netlist $< --top $(call equiv_setting,design_top) --flip '$(eco_cones_bad_register)' \
+	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+	  --out $@.new > $(@D)/cones.gate && mv $@.new $@ || { cat $(@D)/cones.gate; rm -f $@.new; exit 1; }
+
 # ECO sources that also change a second module: the result port passes
 # result_ready no longer
 eco_bad_module_file := rtl/peqt_result_port.sv
@@ -181,7 +210,9 @@ eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/lad
                        tools/equivalence_job.tcl $(DESIGN_FILE)
 eco_routed_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
                        tools/equivalence_job.tcl $(DESIGN_FILE)
-eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v stitched_func.v stages/ladder.txt) \
+eco_cones_inputs    := $(addprefix $(ECO_EQUIV_DIR)/in/,cut_ref.v base_stages/ladder.txt) \
+                       tools/equivalence_job.tcl $(DESIGN_FILE)
+eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v cut_func.v stages/ladder.txt) \
                        tools/equivalence_job.tcl $(DESIGN_FILE)
 
 # ============================================================================
@@ -213,27 +244,33 @@ eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(e
 eco_sources_check = python3 scripts/eco_sources.py --base $(DESIGN_FILE) --base-root . \
   --eco $(1)/$(DESIGN_FILE) --eco-root $(1) --module $(call eco_setting,eco_arbiter_module)
 
-.PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-routed eco-equivalence-stitched eco-sources \
-  eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-sources-bad \
+.PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched \
+  eco-sources eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-cones-bad \
+  eco-equivalence-stitched-bad eco-sources-bad \
   eco-equivalence-arbiter eco-equivalence-arbiter-bad
 
 # The base's job and run, in the ECO's folder
-eco_proofs := eco-equivalence-routed eco-equivalence-stitched eco-equivalence-routed-bad \
-  eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad
+eco_proofs := eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched eco-equivalence-routed-bad \
+  eco-equivalence-outside-bad eco-equivalence-cones-bad eco-equivalence-stitched-bad eco-equivalence-arbiter \
+  eco-equivalence-arbiter-bad
 $(eco_proofs): EQUIV_DIR = $(ECO_EQUIV_DIR)
 $(eco_proofs): EQUIV_WALL = $(ECO_EQUIV_WALL)
 
-# The ECO's routed netlist against the ECO RTL, as the two proofs and the
+# The ECO's routed netlist against the ECO RTL, as the three proofs and the
 # source check below
-eco-equivalence: eco-equivalence-routed eco-equivalence-stitched eco-sources
+eco-equivalence: eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched eco-sources
 
-eco-equivalence-bad: eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-stitched-bad eco-sources-bad
+eco-equivalence-bad: eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-cones-bad \
+  eco-equivalence-stitched-bad eco-sources-bad
 
 eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_routed_inputs)
 	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the base's stitched netlist with the ECO arbiter)
 
+eco-equivalence-cones: $(ECO_EQUIV_DIR)/in/stitched_func.v $(eco_cones_inputs)
+	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals it with the ECO synthesis' product cones)
+
 eco-equivalence-stitched: $(eco_stitched_inputs)
-	@$(call eco_equiv_pass,stitched,ref.v,in/stitched_func.v,eco_stages,the base's stitched netlist with the ECO arbiter equals the ECO RTL)
+	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the ECO arbiter and product cones equals the ECO RTL)
 
 # The ECO sources differ from the base's in the arbiter alone, which the
 # stitched netlist takes from the ECO
@@ -247,8 +284,12 @@ eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(eco_routed_in
 	@cat $(ECO_EQUIV_DIR)/bad/outside.gate
 	@$(call eco_equiv_fail,outside_bad,stitched_ref.v,bad/outside_func.v,base_stages,a routed netlist with a gate outside the arbiter changed)
 
+eco-equivalence-cones-bad: $(ECO_EQUIV_DIR)/bad/cones_func.v $(eco_cones_inputs)
+	@cat $(ECO_EQUIV_DIR)/bad/cones.gate
+	@$(call eco_equiv_fail,cones_bad,cut_ref.v,bad/cones_func.v,base_stages,a stitched netlist with a gate of a product cone changed)
+
 eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(eco_stitched_inputs)
-	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/stitched_func.v,eco_stages,ECO sources that change $(eco_bad_module_file) too)
+	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/cut_func.v,eco_stages,ECO sources that change $(eco_bad_module_file) too)
 
 eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) scripts/eco_sources.py
 	@if $(call eco_sources_check,$(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_source.log; then \
