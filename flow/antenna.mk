@@ -40,7 +40,8 @@ antenna_strict_edits = \
 
 antenna_strict_marks = "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '"
 
-# Writes the strict deck $(1), touching it only when its content changes
+# Writes the strict deck $(1), with the scripts $(2) ahead of the
+# worst-ratio search, touching it only when its content changes
 define antenna_deck
 	@mkdir -p $(dir $(1))
 	@sed $(antenna_strict_edits) $(ANTENNA_KIT_DECKS)/antenna.drc > $(1).new
@@ -51,7 +52,7 @@ define antenna_deck
 	@if grep -q '^ar_all_layers.forget' $(1).new; then \
 	  echo "antenna-strict: the kit's deck still forgets the gates before the worst-ratio search"; rm -f $(1).new; exit 1; \
 	fi
-	@cat scripts/antenna_worst.drc >> $(1).new
+	@cat $(2) scripts/antenna_worst.drc >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -98,6 +99,11 @@ $(ANTENNA_DIR)/gds.sha256: antenna_force
 
 $(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/strict.drc $(ANTENNA_DIR)/gds.sha256
 	$(call antenna_run,$(ANTENNA_GDS),$(ANTENNA_DIR),$(ANTENNA_THREADS))
+
+# The antenna stage's copy, which also lists every gate at or above the
+# margin that the stage is given
+$(ROUTE_ANTENNA_DECK): antenna_force
+	$(call antenna_deck,$@,scripts/antenna_margin.drc)
 
 antenna_force:
 

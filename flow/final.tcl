@@ -4,7 +4,7 @@
 
 source flow/route_open.tcl
 
-open_route_stage 11_droute
+open_route_stage 11_antenna
 run_hook final
 
 global_connect

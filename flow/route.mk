@@ -9,6 +9,9 @@ ROUTE_COMMON   := flow/route_open.tcl flow/extract.tcl flow/open.tcl tools/flow.
 # A Python with the klayout module, for the GDS and its picture
 PYTHON_EXE ?= python3
 
+# The strict antenna deck that the antenna stage runs, made in antenna.mk
+ROUTE_ANTENNA_DECK := $(FLOW_DIR)/antenna/margin.drc
+
 route_env = $(flow_env) ROUTE_SETTINGS=$(ROUTE_SETTINGS) FLOW_HOOK=$(ROUTE_HOOK)
 
 # ----------------------------------------------------------------------------
@@ -19,25 +22,34 @@ route_inputs_9_cts     := $(FLOW_DIR)/8_detail.odb $(FLOW_DIR)/2_floorplan.regio
                           $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
 route_inputs_10_groute := $(FLOW_DIR)/9_cts.odb flow/groute.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
 route_inputs_11_droute := $(FLOW_DIR)/10_groute.odb flow/droute.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
-route_inputs_12_final  := $(FLOW_DIR)/11_droute.odb flow/final.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+route_inputs_11_antenna := $(FLOW_DIR)/11_droute.odb flow/antenna.tcl flow/antenna_repair.tcl $(ROUTE_ANTENNA_DECK) \
+                           scripts/antenna_margin.py scripts/antenna_report.py scripts/gds_merge.py \
+                           $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
+route_inputs_12_final  := $(FLOW_DIR)/11_antenna.odb flow/final.tcl $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
 
 # Sections of the two settings files that each stage reads
 route_flow_sections_9_cts     := Scan|Repair
 route_flow_sections_10_groute := Repair
 route_flow_sections_11_droute := Repair
+route_flow_sections_11_antenna := Repair
 route_flow_sections_12_final  := Repair
 
 route_sections_9_cts     := Clock tree|Repair after the clock tree
 route_sections_10_groute := Clock tree|Repair after the clock tree|Global route
 route_sections_11_droute := Clock tree|Repair after the clock tree|Global route|Detailed route
+route_sections_11_antenna := Clock tree|Repair after the clock tree|Global route|Detailed route|Antenna margin|Final
 route_sections_12_final  := Final
 
 route_script_9_cts     := flow/cts.tcl
 route_script_10_groute := flow/groute.tcl
 route_script_11_droute := flow/droute.tcl
+route_script_11_antenna := flow/antenna.tcl
 route_script_12_final  := flow/final.tcl
 
-ROUTE_STAGES := 9_cts 10_groute 11_droute 12_final
+ROUTE_STAGES := 9_cts 10_groute 11_droute 11_antenna 12_final
+
+# The antenna stage runs the strict deck on the GDS that it writes
+route_stage_env_11_antenna = ANTENNA_DECK=$(ROUTE_ANTENNA_DECK) PYTHON_EXE=$(PYTHON_EXE)
 
 # The same section filter as the flow's, on the route settings
 route_settings_sections = $(subst $(FLOW_SETTINGS),$(ROUTE_SETTINGS),$(call flow_settings_sections,$(1)))
@@ -56,7 +68,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stamp_rule,$(stage))))
 define route_stage_rule
 $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/stamps/$(1).sha
 	@echo "flow: $(1)"
-	@$(route_env) $(flow_pnr_command) $(route_script_$(1)) > $(FLOW_DIR)/$(1).log 2>&1 \
+	@$(route_env) $$(route_stage_env_$(1)) $(flow_pnr_command) $(route_script_$(1)) > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rule,$(stage))))
@@ -217,7 +229,7 @@ $(FLOW_FINAL_DIR)/$(DESIGN).png: $(FLOW_FINAL_DIR)/$(DESIGN).gds scripts/layout_
 cts:    $(FLOW_DIR)/9_cts.odb
 groute: $(FLOW_DIR)/10_groute.odb $(FLOW_DIR)/10_groute.regions.rst
 	@$(MAKE) --no-print-directory groute-bad
-route:  $(FLOW_DIR)/11_droute.odb
+route:  $(FLOW_DIR)/11_antenna.odb
 final:  $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_FINAL_DIR)/$(DESIGN).png
 
 clock-report: $(FLOW_DIR)/checks/clock.log

@@ -155,6 +155,22 @@ set extraction_rules         $platform_dir/rcx_patterns.rules
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ============================================================================
+# Antenna margin
+# ============================================================================
+
+# The router's checker and the kit's deck take a gate as protected by any
+# driver on its net, even one that only a higher metal joins, so the
+# antenna rounds of the route leave such gates alone. The antenna stage
+# runs the strict deck on the routed layout and gives every gate input at
+# or above this metal ratio a diode beside its cell, in the fill of the
+# nearest row, within the given reach of the pin. The margin lies 20 under
+# the kit's limit of 200, and 10 under the 190 that the final layouts
+# are held to, for the wires that later routing changes near a gate.
+set antenna_strict_margin    180
+set antenna_strict_rounds    3
+set antenna_diode_reach      10.0
+
+# ============================================================================
 # Final
 # ============================================================================
 
