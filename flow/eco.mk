@@ -23,6 +23,8 @@ ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
 
 eco_inputs := $(addprefix $(ECO_BASE_DIR)/,12_final.odb 1_synth.hier.v 2_floorplan.regions 6_stitch.chains) \
               $(ECO_SYNTH_NETLIST) flow/eco.tcl scripts/eco_paths.tcl $(ECO_SETTINGS) \
+              flow/antenna_repair.tcl $(ROUTE_ANTENNA_DECK) scripts/antenna_margin.py scripts/antenna_report.py \
+              scripts/gds_merge.py \
               $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
 
 eco_outputs := $(addprefix $(ECO_FLOW_DIR)/,12_final.odb 12_final.def 12_final.v 6_stitch.chains \
@@ -30,7 +32,8 @@ eco_outputs := $(addprefix $(ECO_FLOW_DIR)/,12_final.odb 12_final.def 12_final.v
 
 eco_env = FLOW_DIR=$(ECO_FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS) \
   ROUTE_SETTINGS=$(ROUTE_SETTINGS) FLOW_HOOK=$(ROUTE_HOOK) ECO_BASE_DIR=$(ECO_BASE_DIR) \
-  ECO_SETTINGS=$(ECO_SETTINGS) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+  ECO_SETTINGS=$(ECO_SETTINGS) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) ANTENNA_DECK=$(ROUTE_ANTENNA_DECK) \
+  PYTHON_EXE=$(PYTHON_EXE)
 
 # The ECO synthesis names the counter's registers
 $(ECO_SYNTH_NETLIST): eco-synth
@@ -40,7 +43,7 @@ $(ECO_SYNTH_NETLIST): eco-synth
 $(ECO_FLOW_DIR)/stamps/13_eco.sha: $(eco_inputs) $(FLOW_SETTINGS) $(ROUTE_SETTINGS) FLOW_FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(eco_inputs); $(call flow_settings_sections,Scan); \
-	   $(call route_settings_sections,Clock tree|Repair after the clock tree|Global route|Detailed route); \
+	   $(call route_settings_sections,Clock tree|Repair after the clock tree|Global route|Detailed route|Antenna margin|Final); \
 	   echo "$(flow_tool_versions)"; } | sha256sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 

@@ -4,6 +4,7 @@
 
 source flow/route_open.tcl
 source $::env(ECO_SETTINGS)
+source flow/antenna_repair.tcl
 set eco_paths_library 1
 source scripts/eco_paths.tcl
 
@@ -744,6 +745,17 @@ if {$violations} { error "eco: $violations antenna violations left after $antenn
 detailed_route -check_only -output_drc $flow_dir/13_eco.drc
 global_connect
 
+# The base's antenna stage on the ECO's wires: diodes for gates at or
+# above the strict margin, which count as added cells
+lassign [strict_antenna_repair $flow_dir/antenna 13_eco ${eco_prefix}antenna_ $flow_dir/13_eco.drc \
+  $flow_dir/13_eco.antenna] strict_repaired strict_added strict_nets
+lappend added {*}$strict_added
+lappend rerouted {*}$strict_nets
+puts "ECO: $strict_repaired gate inputs over the strict antenna margin, [llength $strict_added] cells added for them"
+if {[llength $added] + [llength $moved] > $eco_cell_limit} {
+  error "eco: [llength $added] cells added and [llength $moved] moved with the antenna diodes, over the limit of $eco_cell_limit"
+}
+
 # Nets whose wires changed, touched or not
 set changed_wires {}
 foreach net [$block getNets] {
@@ -868,6 +880,7 @@ puts $stream ""
 puts $stream "Connections: clock [plain_net [$clock_net getName]], reset [plain_net [$reset_net getName]],\
   scan enable [plain_net [$scan_enable_net getName]], chain $chain ahead of [plain_net [$scan_next getName]]"
 puts $stream "Antenna violations: $violations"
+puts $stream "Gate inputs given a diode for the strict antenna margin: $strict_repaired"
 puts $stream ""
 puts $stream "Worst slack (ns) of each scene, base and ECO, and of the paths through the new cells:"
 puts $stream [format "%-11s %17s %17s %8s %8s" scene "setup base  eco" "hold base  eco" "new setup" "new hold"]
