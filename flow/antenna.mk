@@ -42,18 +42,21 @@ antenna_strict_marks = "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) >
 
 # Writes the strict deck $(1), with the scripts $(2) ahead of the
 # worst-ratio search, touching it only when its content changes
+# The copy is written under a name of its own process and moved in place
+# only when it differs, as several makes of one layout can write it at once
 define antenna_deck
 	@mkdir -p $(dir $(1))
-	@sed $(antenna_strict_edits) $(ANTENNA_KIT_DECKS)/antenna.drc > $(1).new
-	@for mark in $(antenna_strict_marks); do \
-	  test "$$(grep -cF "$$mark" $(1).new)" = 1 \
-	    || { echo "antenna-strict: the kit's deck no longer takes the edit giving $$mark"; rm -f $(1).new; exit 1; }; \
-	done
-	@if grep -q '^ar_all_layers.forget' $(1).new; then \
-	  echo "antenna-strict: the kit's deck still forgets the gates before the worst-ratio search"; rm -f $(1).new; exit 1; \
-	fi
-	@cat $(2) scripts/antenna_worst.drc >> $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).$$$$.new; \
+	sed $(antenna_strict_edits) $(ANTENNA_KIT_DECKS)/antenna.drc > $$new; \
+	for mark in $(antenna_strict_marks); do \
+	  test "$$(grep -cF "$$mark" $$new)" = 1 \
+	    || { echo "antenna-strict: the kit's deck no longer takes the edit giving $$mark"; rm -f $$new; exit 1; }; \
+	done; \
+	if grep -q '^ar_all_layers.forget' $$new; then \
+	  echo "antenna-strict: the kit's deck still forgets the gates before the worst-ratio search"; rm -f $$new; exit 1; \
+	fi; \
+	cat $(2) scripts/antenna_worst.drc >> $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # ============================================================================
