@@ -43,17 +43,17 @@ peqt2-base,synth_cells,41116
 peqt2-base,timed_endpoints,31052
 peqt2-base,wire_length_um,3.93082e+06
 peqt2-eco,bench_symbol_cycles,125
-peqt2-eco,cell_area_um2,802177
+peqt2-eco,cell_area_um2,802215
 peqt2-eco,core_area_um2,3.80338e+06
 peqt2-eco,die_area_um2,3.89018e+06
 peqt2-eco,eco_cells_added_or_moved,46
 peqt2-eco,excepted_endpoints,556
 peqt2-eco,exceptions,15
-peqt2-eco,hold_slack_ns,0.027874
+peqt2-eco,hold_slack_ns,0.033224
 peqt2-eco,max_delays_ns,8.474
 peqt2-eco,period_ns,8.474
-peqt2-eco,power_mw,42.0402
-peqt2-eco,setup_slack_ns,0.063393
+peqt2-eco,power_mw,41.8961
+peqt2-eco,setup_slack_ns,0.070522
 peqt2-eco,synth_cells,41168
 peqt2-eco,timed_endpoints,31062
-peqt2-eco,wire_length_um,4.03402e+06
+peqt2-eco,wire_length_um,3.93332e+06
