@@ -81,6 +81,11 @@ r44    one lane          whole sign-off  0.301 / 4.136    0.000      0.054      
 r44    ECO revision      whole sign-off  0.301 / 4.137    0.000      0.054      \-        0      596,163
 r44    two lanes         whole sign-off  0.063 / 4.164    0.000      0.028      2         0      801,631
 r44    two-lane ECO      whole sign-off  0.063 / 4.164    0.000      0.028      \-        0      802,177
+r45    two lanes         global route    \-               \-         \-         0 to 3    \-     \-
+r46    one lane          whole sign-off  0.307 / 4.127    0.000      0.028      0         0      599,149
+r46    ECO revision      whole sign-off  0.307 / 4.128    0.000      0.028      \-        0      599,701
+r46    two lanes         whole sign-off  0.070 / 4.153    0.000      0.033      1         0      801,664
+r46    two-lane ECO      whole sign-off  0.071 / 4.153    0.000      0.033      \-        0      802,215
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -116,6 +121,9 @@ Runs r32 to r34: release 1.1           Reset inputs from the clock pin, derivati
                                        revision, record and release of both designs
 Runs r35 to r39: release 1.2           Power and area recovery: hold repair, clock leaves, SRAM read
                                        gates, reset leaves, routed power recovery; record run
+Runs r40 to r44: release 1.2 close     Derivative's global-route trials, one-lane record, release runs
+Runs r45 to r47: release 1.2.1         Slot mouths, arbiter border, antenna stage, views against
+                                       sign-off, ECO proof in three steps, record and release
 =====================================  ==============================================================
 
 Runs r09 and r10 are timed with propagated clocks at both corners, and their
@@ -162,3 +170,11 @@ machine, and runs r42 to r44 the release runs from clean checkouts on the
 same layouts, byte for byte; their slack and area are sign-off's, and they
 repeat run r39's. Runs r42 and r43 ended with exit 2 on the ECO proofs and
 run r44 with exit 0.
+
+Run r45 is the release 1.2.1 work on the layouts, whose overflow is the
+range over the derivative's first global routes of its trials
+(``runs/r45_release121.rst``, section 1). Run r46 is the record of all four
+revisions in the working checkout, and run r47 the release run from a clean
+checkout on the same layouts; their slack and area are sign-off's, and the
+derivative's overflow is its first route's one track in lane_0_channel.
+
