@@ -28,6 +28,14 @@ eco_eco_stages  = cat
 
 eco_setting = $(shell ECO_SETTINGS=$(ECO_SETTINGS) tclsh <<< 'source $$env(ECO_SETTINGS); puts [set $(1)]')
 
+# The reference netlist $(1) (its log and findings take the name) of the
+# netlists $(2), with the flow's slow libraries and without the scan ports
+eco_reference = $(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
+  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+  --findings $(@D)/$(1).findings -o $@ $(2) > $(ECO_EQUIV_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(ECO_EQUIV_DIR)/$(1).log; exit 1; }
+
 # ============================================================================
 # Designs
 # ============================================================================
@@ -58,11 +66,7 @@ $(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13
 
 $(ECO_EQUIV_DIR)/in/arbiter_ref.v: $(ECO_EQUIV_DIR)/arbiter/golden.v $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-	  --findings $(@D)/arbiter_ref.findings -o $@ $< $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv \
-	  > $(ECO_EQUIV_DIR)/arbiter_ref.log 2>&1 || { tail -20 $(ECO_EQUIV_DIR)/arbiter_ref.log; exit 1; }
+	@$(call eco_reference,arbiter_ref,$< $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv)
 
 $(ECO_EQUIV_DIR)/in/stages/ladder.txt: $(ECO_FLOW_DIR)/1_synth.v
 	@rm -rf $(@D)
@@ -104,11 +108,7 @@ $(ECO_EQUIV_DIR)/in/stitched_func.v: $(ECO_EQUIV_DIR)/stitched/netlist.v tools/r
 
 $(ECO_EQUIV_DIR)/in/stitched_ref.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-	  --findings $(@D)/stitched_ref.findings -o $@ $< > $(ECO_EQUIV_DIR)/stitched_ref.log 2>&1 \
-	  || { tail -20 $(ECO_EQUIV_DIR)/stitched_ref.log; exit 1; }
+	@$(call eco_reference,stitched_ref,$<)
 
 # The same netlist with the input cones of the lanes' product registers
 # taken from the ECO synthesis, which the ECO stages describe
@@ -125,11 +125,7 @@ $(ECO_EQUIV_DIR)/in/cut_func.v: $(ECO_EQUIV_DIR)/stitched/cut.v tools/remove_por
 
 $(ECO_EQUIV_DIR)/in/cut_ref.v: $(ECO_EQUIV_DIR)/stitched/cut.v $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-	  --findings $(@D)/cut_ref.findings -o $@ $< > $(ECO_EQUIV_DIR)/cut_ref.log 2>&1 \
-	  || { tail -20 $(ECO_EQUIV_DIR)/cut_ref.log; exit 1; }
+	@$(call eco_reference,cut_ref,$<)
 
 # ============================================================================
 # Bad inputs
