@@ -406,7 +406,10 @@ on the same inputs.
 
 CI (``.ci/run``) on a clean clone of commit 7587a24 with an empty home,
 beside the release run, passed all 24 steps in 377 s. The later commits
-change documents and records alone.
+change documents and records, and commit 942bc20 writes the ECO proof's
+three reference netlists through one make macro; they came out byte for
+byte as before, and the one-lane cones, stitched (17 s on an idle machine)
+and arbiter steps passed again with the cones step's bad input found.
 
 9 What failed or was not run
 ============================
