@@ -87,8 +87,12 @@ set route_adjustments {
 set lanes          1
 set synth_effort   medium
 
-# The tap arbiter is the target of a functional ECO
-set keep_modules   {peqt_tap_arbiter}
+# The tap arbiter is the target of a functional ECO, and the tap store of
+# the first metal-only fix: both keep their borders, so that the nets on
+# their ports (the store's previous_accept and clear_grant among them) are
+# nets of the routed netlist, and the ECO proofs splice them (design
+# review DR-33)
+set keep_modules   {peqt_tap_arbiter peqt_tapstore}
 
 # ============================================================================
 # Floorplan

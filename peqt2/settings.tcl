@@ -95,8 +95,9 @@ set synth_effort   medium
 # lanes keep their borders too, so that every one of their cells carries
 # the unit's path and the floorplan can hold them in the strip (run r15:
 # with their registers alone held there, their gates stood in the lane
-# channels and filled them to 60%).
-set keep_modules   {peqt_tap_arbiter peqt_scalar peqt_sequencer peqt_regressor}
+# channels and filled them to 60%). The tap store keeps its border for the
+# first metal-only fix, as at one lane (design review DR-33).
+set keep_modules   {peqt_tap_arbiter peqt_tapstore peqt_scalar peqt_sequencer peqt_regressor}
 
 # ============================================================================
 # Floorplan
