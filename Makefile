@@ -47,7 +47,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FL
 # ----------------------------------------------------------------------------
 
 flow_inputs_1_synth     := $(FLOW_RTL) $(FLOW_SDC_FUNC) tools/synth.tcl tools/flow.mk
-flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl $(FLOW_COMMON)
 flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.regions flow/pdn.tcl $(FLOW_COMMON)
 flow_inputs_4_scan      := $(FLOW_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
 flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
@@ -104,7 +104,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/1_synth.sha
 # Files that a stage writes beside its database, named so that a parallel
 # make waits for the stage
 $(FLOW_DIR)/1_synth.hier.v $(FLOW_DIR)/1_synth.stages: $(FLOW_DIR)/1_synth.v ;
-$(FLOW_DIR)/2_floorplan.regions: $(FLOW_DIR)/2_floorplan.odb ;
+$(FLOW_DIR)/2_floorplan.regions $(FLOW_DIR)/2_floorplan.spares: $(FLOW_DIR)/2_floorplan.odb ;
 $(FLOW_DIR)/6_stitch.chains: $(FLOW_DIR)/6_stitch.odb ;
 
 # Sign-off reads the synthesized netlist under its own name

@@ -186,6 +186,23 @@ set mouth_reach       60.0
 set eco_margin        40.0
 set eco_arbiter       {u_tapstore\.u_arbiter}
 
+# Spare clusters on a grid over every standard-cell row, fences included,
+# none in a keep-out, a blocked row or the ECO region, and one beside that
+# region. Every input is tied low, eight to a tie cell (the fan-out limit).
+# No flop: it would need a clock leaf and a scan chain to pass the checks.
+set spare_pitch       150.0
+set spare_tie_fanout  8
+set spare_cluster {
+  nand2  sg13g2_nand2_1    2
+  nor2   sg13g2_nor2_1     2
+  and2   sg13g2_and2_2     2
+  or2    sg13g2_or2_1      2
+  inv    sg13g2_inv_2      2
+  mux2   sg13g2_mux2_1     1
+  xor2   sg13g2_xor2_1     1
+  diode  sg13g2_antennanp  1
+}
+
 # Pins: demodulator on the west edge below the burst buffers, result on
 # the east edge along the tap channel, fabric and test on the north edge
 set demodulator_pins  {burst_*}
