@@ -220,8 +220,8 @@ ci-flow: $(FLOW_DIR)/6_stitch.def
 	@$(call flow_check_layout,$<,stitched,$(FLOW_CHECK_DIR)/ci-layout.log)
 
 # Floorplan and scan targets on the placed design, then the same check on a
-# copy with one bank flipped and on one with the spine narrowed, which it
-# must refuse
+# copy with one bank flipped, on one with the spine narrowed and on one with
+# a spare input untied, which it must refuse
 ci-floorplan-check: $(FLOW_DIR)/8_detail.def
 	@mkdir -p $(FLOW_CHECK_DIR)
 	@$(call flow_check_layout,$<,detailed,$(FLOW_CHECK_DIR)/layout.log)
@@ -247,6 +247,14 @@ ci-floorplan-check-bad: $(FLOW_DIR)/8_detail.def
 	@grep -q '^FAIL channel/spine' $(FLOW_CHECK_DIR)/narrowed.log \
 	  || { echo "ci: the narrowed spine failed for another reason"; exit 1; }
 	@echo "ci: the narrowed spine is refused, as it must be"
+	@sed 's/ ( spare_000_nand2_0 A )//' $< > $(FLOW_CHECK_DIR)/untied.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/untied.def; then echo "ci: no spare input found to untie"; exit 1; fi
+	@if $(call flow_check_layout,$(FLOW_CHECK_DIR)/untied.def,detailed,$(FLOW_CHECK_DIR)/untied.log); then \
+	  echo "ci: the check passed a layout with a spare input untied"; exit 1; \
+	fi
+	@grep -q '^FAIL spares/inputs: .* 1 unconnected' $(FLOW_CHECK_DIR)/untied.log \
+	  || { echo "ci: the untied spare input failed for another reason"; exit 1; }
+	@echo "ci: the untied spare input is refused, as it must be"
 
 # The constraint check on a copy of the functional SDC with one port
 # misspelt, which it must refuse

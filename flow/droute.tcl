@@ -78,6 +78,70 @@ report_scenes "after detailed route"
 run_hook droute_timing
 antenna_rounds 0
 
+# Ends that hold repair leaves short get a delay cell in front of the
+# load pin alone, where the pin has setup slack to spare at every scene.
+# The repair had left a scan data pin of a tap bank register 0.013 ns short
+# at the fast corner in the derivative (run r48), as the launching
+# register's net reaches the arbiter's border and is kept whole.
+proc pad_hold_misses {margin} {
+  global route_scenes hold_delay_cells dont_use_cells
+  set ends {}
+  foreach {scene mode corner} $route_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 100 \
+                    -endpoint_path_count 1] {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  set padded 0
+  unset_dont_use $hold_delay_cells
+  foreach end [dict keys $ends] {
+    set setup 1e30
+    foreach {scene mode corner} $route_scenes {
+      foreach path [find_timing_paths -path_delay max -scenes $scene -to [get_pins $end] -group_path_count 1] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      }
+    }
+    if {$setup < 1.0} {
+      puts "Hold: [format %.3f $setup] ns of setup slack at $end, not padded"
+      continue
+    }
+
+    # The arbiter's border nets are kept whole for the ECO. A pad in front
+    # of a load outside the arbiter leaves the net on the arbiter's port as
+    # it was, so the net is opened for that one edit.
+    set iterm [[ord::get_db_block] findITerm $end]
+    set net [$iterm getNet]
+    set kept [expr {[$net isDoNotTouch] && ![regexp -- $::eco_arbiter [string map {\\ {}} [[$iterm getInst] getName]]]}]
+    if {$kept} { $net setDoNotTouch 0 }
+    set name hold_pad_$padded
+    insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins [get_pins $end] \
+      -buffer_name $name -net_name ${name}_net
+    if {$kept} { $net setDoNotTouch 1 }
+    incr padded
+  }
+  set_dont_use $dont_use_cells
+  puts "Hold: $padded of [dict size $ends] ends short of the margin padded at the load pin"
+  return $padded
+}
+
+# Ends that the repair rounds leave short of hold are padded at the load
+# pin, placed and routed alone, and timed again
+if {![route_timing_met]} {
+  remove_fillers
+  global_route -start_incremental
+  set padded [pad_hold_misses 0.0]
+  join_strip_groups
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  if {$padded} {
+    detailed_route {*}$route_options
+    time_at_signoff_corners extraction
+    report_scenes "after hold padding"
+  }
+}
+
 # The routed repair takes the fill out to place its edits and leaves it
 # out, which opened NWell and pSD gaps between the cells (DRC NW.b and
 # pSD.b at sign-off, run r27). Fill has no signal pins, so it goes back

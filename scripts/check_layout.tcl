@@ -647,6 +647,59 @@ if {[at_least detailed]} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Each spare input hangs on a tie cell of its own cluster, eight at most to
+# a tie cell, and every spare stands fixed where the floorplan put it. A
+# metal-only revision uses some of them: CHECK_SPARES_USED names how many
+# cells may have inputs off the ties.
+set spare_used_allowed [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : 0}]
+lassign $tie_low tie_master tie_pin
+set spare_drivers {}
+set spare_clusters {}
+set spare_unfixed 0
+set spare_loose 0
+set spare_used {}
+set spare_tie_worst 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![regexp {^spare_([0-9]+)_} $name - cluster]} continue
+  dict set spare_clusters $cluster 1
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { incr spare_unfixed }
+  set master [[$inst getMaster] getName]
+  if {$master eq $tie_master} {
+    set net [[$inst findITerm $tie_pin] getNet]
+    if {$net ne "NULL"} {
+      set spare_tie_worst [expr {max($spare_tie_worst, [llength [$net getITerms]] - 1)}]
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      incr spare_loose
+      continue
+    }
+    set driver "-"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+    }
+    dict incr spare_drivers $driver
+    if {![string match "spare_${cluster}_low_*" [plain_name $net]]} { dict set spare_used $name 1 }
+  }
+}
+set driver_list [join [lmap {cell count} $spare_drivers {format "%s %d" $cell $count}] ", "]
+verdict spares/clusters [expr {[dict size $spare_clusters] > 0 && $spare_unfixed == 0}] \
+  "[dict size $spare_clusters] clusters, $spare_unfixed spare cells not fixed"
+verdict spares/inputs [expr {$spare_loose == 0 && [dict size $spare_used] <= $spare_used_allowed}] \
+  "inputs driven by $driver_list; $spare_loose unconnected; [dict size $spare_used] cells in use ([join [dict keys $spare_used] { }]) of $spare_used_allowed allowed"
+verdict spares/ties [expr {$spare_tie_worst <= $target_fanout}] \
+  "largest fan-out of a spare tie cell $spare_tie_worst, limit $target_fanout"
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

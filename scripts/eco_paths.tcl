@@ -30,11 +30,30 @@ proc arbiter_ports {netlist module path} {
     dict set directions $name [list $direction $msb $lsb]
   }
 
-  set pattern "\n\\s*$module\\s+\\\\[string map {. \\.} $path]\\s+\\("
+  # An instance inside another kept module stands in that module under its
+  # own name, with the parent's local nets, which the flat netlist names
+  # with the parent's path in front. Nets on the parent's ports are those
+  # of the parent's instance.
+  set pattern "\n\\s*$module\\s+\\\\?[string map {. \\.} $path]\\s+\\("
+  set parent_path ""
   if {![regexp -indices $pattern $text start]} {
-    error "eco_paths: no instance $path of $module in $netlist"
+    set parent_path [join [lrange [split $path .] 0 end-1] .]
+    set pattern "\n\\s*$module\\s+[string map {. \\.} [lindex [split $path .] end]]\\s+\\("
+    if {$parent_path eq "" || ![regexp -indices $pattern $text start]} {
+      error "eco_paths: no instance $path of $module in $netlist"
+    }
   }
   set connections [string range $text [lindex $start 1] [string first "\n  );" $text [lindex $start 1]]]
+  set parent_nets {}
+  if {$parent_path ne ""} {
+    set header [string last "\nmodule " $text [lindex $start 0]]
+    if {![regexp -start $header {\nmodule (\w+)\(} $text - parent_module]} {
+      error "eco_paths: no module holds the instance $path in $netlist"
+    }
+    foreach entry [arbiter_ports $netlist $parent_module $parent_path] {
+      dict set parent_nets [lindex $entry 0] [lindex $entry 2]
+    }
+  }
 
   set ports {}
   foreach {- port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
@@ -59,6 +78,11 @@ proc arbiter_ports {netlist module path} {
     foreach bit $bits net $nets {
       if {$net eq "" || [string match {*'*} $net]} {
         error "eco_paths: $path.$bit is tied to '$net', not to a net"
+      }
+      if {[dict exists $parent_nets $net]} {
+        set net [dict get $parent_nets $net]
+      } elseif {$parent_path ne ""} {
+        set net $parent_path.$net
       }
       lappend ports [list $bit $direction $net]
     }
