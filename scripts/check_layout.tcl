@@ -492,10 +492,14 @@ proc passes {cell} {
   return ""
 }
 
-# Port behind a pin, through buffers, inverters and clock gates
+# Port behind a pin, through buffers, inverters and clock gates, however
+# deep the chain (the derivative's scan enable reached 66 buffers on a
+# stitched layout); a loop of them ends the walk with no port
 proc root_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
     lassign [driver_of $net] kind object
     if {$kind eq "bterm"} { return [$object getName] }
     if {$kind ne "iterm"} break
