@@ -240,7 +240,9 @@ proc input_port_nets {name buffers loads} {
 
 # Port bits with their database nets, as {port direction nets}
 proc arbiter_port_nets {netlist} {
-  set buffers [synthesized_buffers $netlist]
+  # Buffers are read from the flat netlist, whose net names are unique: a
+  # kept module's local names (u_tapstore's _1425_) also stand in others
+  set buffers [synthesized_buffers [string map {.hier.v .v} $netlist]]
   set loads [arbiter_loads [string map {.hier.v .v} $netlist]]
   lmap entry [arbiter_ports $netlist $::eco_arbiter_module $::eco_arbiter_path] {
     lassign $entry port direction name
