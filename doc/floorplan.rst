@@ -662,6 +662,47 @@ reconvergence pessimism (run r33 against run r31 built again;
 ``runs/r35_release12.rst``, section 6). In release 1.2 the class stands at
 +1.705 ns (run r39).
 
+At one lane the chains aim 1.00 ns ahead of the mean of each SRAM's pin
+registers (``sram_clock_advance``), against 0.90 ns in the derivative. An
+SRAM data pin must hold 0.37 ns after its clock at the fast corner, and
+the advance shrinks there with the corner's delays and the derates. With
+0.90 ns, tap bank 1's clock came out 0.917 ns ahead at the slow corner, and
+at the fast one its write registers clocked at 1.035 ns (early) and the
+SRAM at 0.761 ns (late): 0.274 ns of lead and 0.139 ns from clock to output
+against 0.377 ns of hold with the uncertainty and the reconvergence credit,
+0.036 ns of slack under the 0.05 ns margin. The tree stage's timing, up to
+its hold repair (``scripts/hold_trace.tcl``), had 186 ends under the margin
+at the fast corner, on the placement of commit 7be7071, as listed below.
+
+==================================================  =====  ======  =======  ======  ======  ======
+Ends under the hold margin, fast corner             Ends   Launch  Capture  Data    Hold    Worst
+==================================================  =====  ======  =======  ======  ======  ======
+Tap banks 0 and 1, data pins (lead 0.92 ns)         72     1.030   0.756    0.141   0.371   +0.030
+Tap banks 2 and 3, data pins (lead 0.95, 0.97 ns)   4      1.023   0.740    0.137   0.374   +0.042
+Lane 0 gain bank, data pins (lead 0.88 ns)          22     1.077   0.826    0.150   0.358   +0.034
+Lane 0 backward bank, data pins (lead 0.96 ns)      2      1.074   0.789    0.135   0.381   +0.035
+Lane 0 registers from the scalar unit and           80     1.000   1.197    0.154   -0.078  +0.015
+regressor, data and scan pins
+==================================================  =====  ======  =======  ======  ======  ======
+
+Arrivals are in ns, means of each row's ends, the lead is the slow
+corner's in the same timing, and hold is the required time less the
+capture arrival. The banks that led by 0.95 ns or more had few or no ends
+under the margin. At 1.00 ns the stage leaves five data pins under it, of
+the backward bank, whose chain already hangs on the lane gate's output,
+and inserts 186 hold-repair cells on 121 ends in place of 382 on 181; the
+detailed route (``11_droute``) holds 209 in place of 403. The gain bank's
+chain moves up to the lane gate's output too, which puts the lane's
+registers 0.04 ns later at the slow corner, so the register hops into them
+from the scalar unit and the regressor grow from 80 to 116 ends, and the
+worst setup slack at the tree stage falls from +0.239 to +0.189 ns. At
+global route it is +0.469 ns against +0.473 ns, on the detailed route
++0.288 ns against +0.298 ns, and fast-corner hold there is +0.035 ns in
+both. The SRAM read registers' worst setup slack at the tree stage rises
+from +1.697 to +1.786 ns, and the clock report on the extracted detailed
+route reads the leads as 0.938 to 1.126 ns, against 0.862 to 1.068 ns at
+0.90 ns and its limit of 1.20 ns.
+
 9.11 Slot mouths
 ----------------
 

@@ -52,8 +52,13 @@ set clock_max_skew           0.15
 
 # Every SRAM clock pin runs ahead of its pin registers at the slow corner.
 # The chain to the pin is first taken to cost the given delay, and gets a
-# repeater at every given length.
-set sram_clock_advance       0.90
+# repeater at every given length. An SRAM data pin holds 0.37 ns after its
+# clock at the fast corner, where the advance shrinks with the corner's
+# delays and the derates: at 0.90 ns the banks that came out 0.88 to
+# 0.92 ns ahead kept their write registers 0.27 ns ahead there, and 106
+# data pins missed the hold margin at the tree stage; at 1.00 ns five do
+# (floorplan document, section 9.10). The derivative keeps 0.90 ns.
+set sram_clock_advance       1.00
 set sram_advance_least       0.60
 set sram_advance_most        1.20
 set sram_advance_step        0.10
