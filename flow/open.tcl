@@ -40,13 +40,22 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Fences hold the units of the scalar strip, and legalizing pushes every
-# other cell out of them. Cells that a step put inside, such as buffers of
-# repair, join the fence's group first.
+# Fences hold the units of the scalar strip, and the lanes in the derivative
+# (lane_groups), and legalizing pushes every other cell out of them. Cells
+# that a step put inside, such as buffers of repair, join the fence's group
+# first.
+proc is_lane_group {name} {
+  if {![info exists ::lane_groups]} { return 0 }
+  foreach {lane channel patterns} $::lane_groups {
+    if {$lane eq $name} { return 1 }
+  }
+  return 0
+}
+
 proc strip_fences {} {
   set fences {}
   foreach group [[ord::get_db_block] getGroups] {
-    if {![string match strip_* [$group getName]]} continue
+    if {![string match strip_* [$group getName]] && ![is_lane_group [$group getName]]} continue
     foreach box [[$group getRegion] getBoundaries] { lappend fences [list $group $box] }
   }
   return $fences
