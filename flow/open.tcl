@@ -122,6 +122,54 @@ proc pull_into_strip_groups {patterns} {
   return $pulled
 }
 
+# Repair places the tie cells that it adds outside every fence, so a tie of
+# a lane's SRAM pins stood across a row from them, in a slot or in the
+# strip's free east end. Each tie cell that no group holds and whose load
+# pins lie, on the middle, within a row of a lane's fence moves to that
+# middle, inside the fence by a row, and joins the lane's group (the
+# derivative only). Returns how many moved.
+proc pull_ties_into_lanes {} {
+  if {![info exists ::lane_groups]} { return 0 }
+  set block [ord::get_db_block]
+  set reach [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+  set fences {}
+  foreach fence [strip_fences] {
+    if {[is_lane_group [[lindex $fence 0] getName]]} { lappend fences $fence }
+  }
+  set masters [list [lindex $::tie_low 0] [lindex $::tie_high 0]]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ni $masters} continue
+    if {[[$inst getPlacementStatus] isFixed]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    foreach fence $fences {
+      lassign $fence group box
+      if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach || $y < [$box yMin] - $reach || $y > [$box yMax] + $reach} continue
+      set x [expr {min(max($x, [$box xMin] + $reach), [$box xMax] - $reach)}]
+      set y [expr {min(max($y, [$box yMin] + $reach), [$box yMax] - $reach)}]
+      $inst setLocation $x $y
+      $group addInst $inst
+      incr pulled
+      break
+    }
+  }
+  puts "Lanes: $pulled tie cells moved to their loads in a lane's fence"
+  return $pulled
+}
+
 # Tool settings of the stage, if the tool has any
 proc run_hook {stage} {
   if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
