@@ -140,7 +140,7 @@ proc pull_ties_into_lanes {} {
   set pulled 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ni $masters} continue
-    if {[[$inst getPlacementStatus] isFixed]} continue
+    if {[$inst isFixed]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
