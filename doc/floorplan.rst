@@ -699,3 +699,54 @@ repair, as the flow now does, four variants of the changes left one to
 three tracks at the same corner. The corner stays at the edge of what the
 router fills, and the one track is listed open. The one-lane block takes
 neither change.
+
+9.12 Lane bounds
+----------------
+
+Placement had put registers of one lane in the other lane's channel: 43 of
+lane 1 in lane 0's channel and 66 of lane 0 in lane 1's on the layout of
+commit 7be7071, among them lane 1's data words at the west corner of the
+lane 0 north slot, whose nets took the corner's last tracks (record of run
+r45, section 1.1). Each lane is therefore held in a fence over its own
+channel, the stack's width between its two bank rows (``lane_groups``, the
+derivative only), as the strip's units are held in theirs (section 9.7).
+
+The fences hold whole lanes only because the synthesis keeps the lane's
+border (``peqt_lane``), so that every cell of a lane carries its path. The
+flat netlist names only the lane's registers and macros, 1,215 cells a lane,
+and the placer keeps every region free of the cells outside its group, so
+a fence on the registers alone would push the lane's gates out of the
+channel. The fences hold 9,789 and 9,797 cells at the floorplan, and 26
+spare clusters each. Cells that a step puts in a lane's fence join its
+group before legalizing, and the tree's buffers are pulled to their loads
+in it, as in the strip. Repair places the tie cells that it adds for the
+SRAM pins outside every fence: in the first run 1,633 of them stood in the
+slots and the strip's free east end, their wires crossed the rows, and the
+first global route left 299 edges at or over capacity, 119 tracks over in
+the spine. Each such tie now moves to the middle of its load pins inside
+the lane's fence and joins its group before each legalization of the
+detail and global-route stages (``pull_ties_into_lanes``).
+
+The runs to the first global route are listed below: overflow in all and
+in ``lane_0_channel``, worst setup slack at placement and after the global
+route's repair at the slow corner, and the worst turnaround slack on the
+global route's placement with estimated wires.
+
+=============================  ============  ==========  ==========  ==========  ===========
+Layout                         Overflow      Lane 0      Setup (ns)  Setup (ns)  Turnaround
+                               (edges)       channel     placed      groute      (ns)
+=============================  ============  ==========  ==========  ==========  ===========
+Spare clusters, no bounds      8 on 8        7 on 7      +0.44       +0.212      +4.159
+Lane fences (7acd1db)          > 200, 299    75 on 51    -0.87       +0.222      \-
+                               at or over
+Lane fences, ties pulled in    1 on 1        0           -0.87       +0.230      +4.020
+(f49a88b)
+=============================  ============  ==========  ==========  ==========  ===========
+
+With the bounds each lane channel holds its own lane's 1,210 registers
+alone, and the lane 0 corner is clear. The one edge left is vertical, at
+the gcell (1159.2, 734.4) um just inside the west edge of the lane 1 south
+slot, among the nets of lane 1's data words 0, 16 and 22 on their way down
+to the regressor: the lane's own traffic to the strip, at the mirror
+corner. The placed setup miss is inside lane 0's multiplier (operand to
+``product_real``), which the route stage's repair meets.
