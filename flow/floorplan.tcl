@@ -284,26 +284,6 @@ if {[info exists slot_mouth_keepout]} {
   }
 }
 
-# In the derivative the mouths of the two slots to the strip also hold no
-# cells over the slot's west columns, where a lane's traffic to the strip
-# turns down into the slot
-if {[info exists slot_mouth_inner]} {
-  lassign $slot_mouth_inner inner_width inner_depth
-  foreach {strip rows} $strip_rows {
-    foreach name $rows {
-      set pins [lindex [lsearch -index 0 -inline $bank_rows $name] 2]
-      lassign [dict get $row_spine $name] x1 y1 x2 y2
-      if {$pins eq "south"} {
-        set box [list $x1 [expr {$y1 - $inner_depth}] [expr {$x1 + $inner_width}] $y1]
-      } else {
-        set box [list $x1 $y2 [expr {$x1 + $inner_width}] [expr {$y2 + $inner_depth}]]
-      }
-      blockage {*}$box
-      lappend mouth_boxes mouth_${name}_inner $box
-    }
-  }
-}
-
 # ECO region in the tap channel: a box around the control pins of each
 # column of tap banks, and one at the spine for the arbiter
 set control_x {west {} east {}}

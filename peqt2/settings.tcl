@@ -162,12 +162,6 @@ set bank_rows {
 # that they needed (run r45).
 set slot_mouth_keepout {36.0 60.0}
 
-# The same keep-out over the west columns of the two slots to the strip, on
-# the channel side. With the lanes in their fences, lane 1's data-word
-# selects and repair buffers stood packed there, where its data words from
-# the regressor turn down into the slot, and left one track over.
-set slot_mouth_inner {36.0 60.0}
-
 set lane_channels {
   lane_0_channel  {lane_0_south lane_0_north}
   lane_1_channel  {lane_1_south lane_1_north}
