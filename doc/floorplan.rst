@@ -727,20 +727,23 @@ the spine. Each such tie now moves to the middle of its load pins inside
 the lane's fence and joins its group before each legalization of the
 detail and global-route stages (``pull_ties_into_lanes``).
 
-The runs to the first global route are listed below: overflow in all and
-in ``lane_0_channel``, worst setup slack at placement and after the global
-route's repair at the slow corner, and the worst turnaround slack on the
-global route's placement with estimated wires.
+The runs to the first global route are listed below: the overflow in all
+and in ``lane_0_channel`` (tracks on edges), the worst setup slack at
+placement and after the global route's repair at the slow corner, and the
+worst turnaround slack on the global route's placement with estimated
+wires.
 
 =============================  ============  ==========  ==========  ==========  ===========
 Layout                         Overflow      Lane 0      Setup (ns)  Setup (ns)  Turnaround
-                               (edges)       channel     placed      groute      (ns)
+                               (all)         channel     placed      groute      (ns)
 =============================  ============  ==========  ==========  ==========  ===========
 Spare clusters, no bounds      8 on 8        7 on 7      +0.44       +0.212      +4.159
-Lane fences (7acd1db)          > 200, 299    75 on 51    -0.87       +0.222      \-
-                               at or over
+Lane fences (7acd1db)          807 on 209    75 on 51    -0.87       +0.222      \-
 Lane fences, ties pulled in    1 on 1        0           -0.87       +0.230      +4.020
 (f49a88b)
+The same, keep-out also over   67 on 29      19 on 14    -0.17       +0.212      +4.573
+the slots' west 36 um
+(c3e92ec, reverted)
 =============================  ============  ==========  ==========  ==========  ===========
 
 With the bounds each lane channel holds its own lane's 1,210 registers
@@ -749,4 +752,11 @@ the gcell (1159.2, 734.4) um just inside the west edge of the lane 1 south
 slot, among the nets of lane 1's data words 0, 16 and 22 on their way down
 to the regressor: the lane's own traffic to the strip, at the mirror
 corner. The placed setup miss is inside lane 0's multiplier (operand to
-``product_real``), which the route stage's repair meets.
+``product_real``), which the route stage's repair meets. A keep-out like
+those of section 9.11 over the west 36 um of the two slots to the strip, on
+the channel side, where lane 1's data-word selects and repair buffers stood
+packed at that edge, pushed their wires into the slots and left 67 tracks
+over on 29 edges, most at the lane 0 north slot, as the keep-out on both
+sides of the slot's edge had done in run r45; it was taken back. The one
+track left is open in ``lane_1_channel``, which the pending list does not
+yet hold (it holds the ``lane_0_channel`` row).
