@@ -798,6 +798,17 @@ those of section 9.11 over the west 36 um of the two slots to the strip, on
 the channel side, where lane 1's data-word selects and repair buffers stood
 packed at that edge, pushed their wires into the slots and left 67 tracks
 over on 29 edges, most at the lane 0 north slot, as the keep-out on both
-sides of the slot's edge had done in run r45; it was taken back. The one
-track left is open in ``lane_1_channel``, which the pending list does not
-yet hold (it holds the ``lane_0_channel`` row).
+sides of the slot's edge had done in run r45; it was taken back.
+
+The lane fences were then taken back as well (the commit after the merge
+of f49a88b). They moved the last track from the lane 0 corner to its
+mirror at lane 1, so the lane's own traffic to the strip, not the other
+lane's registers, is what fills the corner; they cost 1.3 ns of placed
+setup slack that the route stage's repair had to win back, 0.14 ns of
+turnaround slack, and a kept lane border that every proof of the
+derivative would have to take. The released derivative therefore keeps
+the placement without lane bounds, whose first global route leaves one
+track over in ``lane_0_channel`` (the pending list's row), at the cause
+that section 9.11 gives: the regressor's inputs from both lanes' data
+words crossing the slot corner. The mouth's geometry inside the frozen
+outline, the other attempt at that cause, was not tried.

@@ -13,7 +13,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pull_ties_into_lanes
 join_strip_groups
 detailed_placement
 
@@ -22,7 +21,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-pull_ties_into_lanes
 join_strip_groups
 detailed_placement
 

@@ -383,38 +383,6 @@ foreach {strip rows} $strip_rows {
   }
 }
 
-# Each lane stays in its own channel, where the settings name its cells
-# (the derivative only): a fence over the channel, the stack's width between
-# its two rows, whose group holds every cell of the lane
-set lane_parts {}
-if {[info exists lane_groups]} {
-  foreach {name channel patterns} $lane_groups {
-    lassign [dict get $channel_spans $channel] y1 y2
-    set x1 $stack_west
-    set x2 $core_width
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [dbu [expr {$x1 + $core_margin_x}]] [dbu [expr {$y1 + $core_margin_y}]] \
-      [dbu [expr {$x2 + $core_margin_x}]] [dbu [expr {$y2 + $core_margin_y}]]
-    set group [odb::dbGroup_create $region $name]
-    set held 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-      set inst_name [string map {\\ {}} [$inst getName]]
-      foreach pattern $patterns {
-        if {[regexp -- $pattern $inst_name]} {
-          $group addInst $inst
-          incr held
-          break
-        }
-      }
-    }
-    if {$held == 0} {
-      error "floorplan: no cells match the lane of $name"
-    }
-    puts [format "Floorplan: %d cells held in %s, y %.2f to %.2f" $held $name $y1 $y2]
-  }
-}
-
 # ============================================================================
 # Pins
 # ============================================================================

@@ -59,7 +59,6 @@ foreach inst [$block getInsts] {
 }
 puts "Antenna: $diodes diodes at SRAM pins and the gates they drive"
 global_connect
-pull_ties_into_lanes
 join_strip_groups
 detailed_placement
 check_placement -verbose
@@ -111,7 +110,6 @@ if {[llength $unreached]} {
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold
-pull_ties_into_lanes
 join_strip_groups
 detailed_placement
 global_route -end_incremental

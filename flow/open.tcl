@@ -40,22 +40,13 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Fences hold the units of the scalar strip, and the lanes in the derivative
-# (lane_groups), and legalizing pushes every other cell out of them. Cells
-# that a step put inside, such as buffers of repair, join the fence's group
-# first.
-proc is_lane_group {name} {
-  if {![info exists ::lane_groups]} { return 0 }
-  foreach {lane channel patterns} $::lane_groups {
-    if {$lane eq $name} { return 1 }
-  }
-  return 0
-}
-
+# Fences hold the units of the scalar strip, and legalizing pushes every
+# other cell out of them. Cells that a step put inside, such as buffers of
+# repair, join the fence's group first.
 proc strip_fences {} {
   set fences {}
   foreach group [[ord::get_db_block] getGroups] {
-    if {![string match strip_* [$group getName]] && ![is_lane_group [$group getName]]} continue
+    if {![string match strip_* [$group getName]]} continue
     foreach box [[$group getRegion] getBoundaries] { lappend fences [list $group $box] }
   }
   return $fences
@@ -119,54 +110,6 @@ proc pull_into_strip_groups {patterns} {
     }
   }
   puts "Strip: $pulled buffers moved to their loads in a fence"
-  return $pulled
-}
-
-# Repair places the tie cells that it adds outside every fence, so a tie of
-# a lane's SRAM pins stood across a row from them, in a slot or in the
-# strip's free east end. Each tie cell that no group holds and whose load
-# pins lie, on the middle, within a row of a lane's fence moves to that
-# middle, inside the fence by a row, and joins the lane's group (the
-# derivative only). Returns how many moved.
-proc pull_ties_into_lanes {} {
-  if {![info exists ::lane_groups]} { return 0 }
-  set block [ord::get_db_block]
-  set reach [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
-  set fences {}
-  foreach fence [strip_fences] {
-    if {[is_lane_group [[lindex $fence 0] getName]]} { lappend fences $fence }
-  }
-  set masters [list [lindex $::tie_low 0] [lindex $::tie_high 0]]
-  set pulled 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ni $masters} continue
-    if {[$inst isFixed]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isOutputSignal]} continue
-        set box [$load getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-    if {![llength $xs]} continue
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    foreach fence $fences {
-      lassign $fence group box
-      if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach || $y < [$box yMin] - $reach || $y > [$box yMax] + $reach} continue
-      set x [expr {min(max($x, [$box xMin] + $reach), [$box xMax] - $reach)}]
-      set y [expr {min(max($y, [$box yMin] + $reach), [$box yMax] - $reach)}]
-      $inst setLocation $x $y
-      $group addInst $inst
-      incr pulled
-      break
-    }
-  }
-  puts "Lanes: $pulled tie cells moved to their loads in a lane's fence"
   return $pulled
 }
 

@@ -96,10 +96,8 @@ set synth_effort   medium
 # the unit's path and the floorplan can hold them in the strip (run r15:
 # with their registers alone held there, their gates stood in the lane
 # channels and filled them to 60%). The tap store keeps its border for the
-# first metal-only fix, as at one lane (design review DR-33). The lanes keep
-# theirs, so that every cell of a lane carries its path and the floorplan
-# can hold each lane on its own side of the strip (lane_groups).
-set keep_modules   {peqt_tap_arbiter peqt_tapstore peqt_scalar peqt_sequencer peqt_regressor peqt_lane}
+# first metal-only fix, as at one lane (design review DR-33).
+set keep_modules   {peqt_tap_arbiter peqt_tapstore peqt_scalar peqt_sequencer peqt_regressor}
 
 # ============================================================================
 # Floorplan
@@ -178,15 +176,6 @@ set strip_rows        {scalar_strip {lane_0_north lane_1_south}}
 set strip_groups {
   regressor  {west {spine_west -100.0}}  {{^u_trainer\.u_regressor\.}}
   scalar     {{spine_west -100.0} {east -150.0}}  {{^u_trainer\.u_scalar\.} {^u_trainer\.u_sequencer\.}}
-}
-
-# Each lane is held in a fence over its own channel, the stack's width
-# between its two bank rows. Placement had put registers of one lane in the
-# other lane's channel, and lane 1's data words 16 and 2 at the west corner
-# of the lane 0 north slot, where their nets took the last tracks (run r45).
-set lane_groups {
-  lane_0  lane_0_channel  {{^u_trainer\.g_lane\[0\]\.}}
-  lane_1  lane_1_channel  {{^u_trainer\.g_lane\[1\]\.}}
 }
 
 # Reach of the tap channel's spine mouth on either side of the spine
