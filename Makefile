@@ -282,6 +282,9 @@ include tools/scan.mk
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
 
+# The metal-only revisions base-m1 and eco-m1: sources and benches
+include eco/m1.mk
+
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk
 
