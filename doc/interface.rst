@@ -377,11 +377,15 @@ SLOT_CLEAR and write-back on one tap bank       The clear waits for the write-ba
                                                 A slot that is being written ends with unit taps.
 SLOT_CLEAR and the compounding read of          They never overlap. A clear under way finishes first, and
 previous taps                                   a clear not yet started on that bank waits for the
-                                                compounding read (section 7.6).
+                                                compounding read (section 7.6). In the metal revisions
+                                                a read that meets a clear's first word waits for the
+                                                whole clear.
 SLOT_CLEAR and a burst of the same slot still   The burst compounds on unit taps if the clear started
 in training                                     first and on the old taps if it came later, except in the
-                                                one-cycle case of section 7.6. The burst's result then
-                                                replaces the slot's taps unless the burst fails.
+                                                one-cycle case of section 7.6 (base and ECO revisions;
+                                                the metal revisions have no such case). The burst's
+                                                result then replaces the slot's taps unless the burst
+                                                fails.
 Configuration write during training             Applies from the next burst that is taken for training.
 Two configuration writes back to back           Applied in bus order, each whole.
 Capture and training on the burst buffers       Separate buffers. A buffer is free again once training
@@ -398,10 +402,13 @@ single-port SRAM behind pin registers and takes one access a cycle. The tap
 arbiter gives each bank to at most one user a cycle. The block ships in
 a base revision and an ECO revision, which differ only in how an AHB tap read
 meets write-back. The ECO revision's rule is given in the specification
-(section 12).
+(section 12). Release 1.3 adds a metal-only revision of each, base-m1 and
+eco-m1, which differ from the revision they are built on only in how
+compounding's previous-tap read meets a slot clear (section 7.6,
+specification section 12.4).
 
-The block has no revision field, and ID reads ``0x50450100`` in both
-revisions. A chip carries one of them, so software tells them apart by the
+The block has no revision field, and ID reads ``0x50450100`` in every
+revision. A chip carries one of them, so software tells them apart by the
 chip's own identification, and a testbench of the block is told which one it
 checks.
 
@@ -742,13 +749,56 @@ once accepted it holds its bank for 12 cycles, in which no clear on that bank
 is granted. A clear under way thus finishes before compounding reads, and
 compounding then reads unit taps if the clear was of its slot. A clear that
 has not started waits until compounding has read the old taps, and then
-writes its slot. The one exception is a clear whose first word is granted in
-the cycle in which compounding's read is accepted. Compounding then reads word
-0 of its slot as cleared and words 1 to 11 old, and the clear writes words 1
-to 11 after compounding's last word. In every case the clear has ended before
-compounding offers word 0 of its result, 147 cycles after its last
-previous-tap word (section 7.5). The firmware rule above also keeps a clear
-away from a burst in training.
+writes its slot. A clear of any bank that is part-way holds the read off
+too, because the tap store counts the words of one clear at a time.
+
+In the base and ECO revisions one exception is left: a clear whose first
+word is granted in the cycle in which compounding's read is accepted
+(``clear_word`` is still 0 in that cycle). Compounding then reads word 0 of
+its slot as cleared and words 1 to 11 old, and the clear writes words 1 to 11
+after compounding's last word. Only the firmware rule above, no SLOT_CLEAR
+while a result can be written back, keeps a burst in training away from this
+case in those revisions (design review DR-21). The metal revisions base-m1
+and eco-m1 close it in the tap store: the read also waits while the clear's
+word is granted, so it waits for the whole clear and is accepted in the cycle
+after the clear's last word. It then reads 12 unit words if the clear was of
+its slot. They need the firmware rule only for the bound on bus waits.
+
+=============================================  ==============================  ==============================
+Compounding's request and a clear              Base and ECO revisions          base-m1 and eco-m1
+=============================================  ==============================  ==============================
+In the cycle of the clear's first grant,       Accepted in that cycle. Word 0  Accepted *q* + 12, after the
+clear of its own slot                          cleared, words 1 to 11 old.     clear's last word. 12 unit
+                                               Clear's last word *q* + 23.     words. Last word *q* + 11.
+In the cycle of the first grant, clear of      Accepted in that cycle, old     Accepted *q* + 12, old taps.
+another slot of its bank                       taps. Last word *q* + 23.       Last word *q* + 11.
+In the cycle of the first grant, clear of      Accepted in that cycle, old     Accepted *q* + 12, old taps
+another bank                                   taps
+In *q* + 1 to *q* + 11                         Accepted *q* + 12               Accepted *q* + 12
+Before the clear reaches the tap store         Accepted at once, old taps;     As in the base revision
+                                               the clear follows the read
+Longest wait of the read for a clear           11 cycles                       12 cycles
+=============================================  ==============================  ==============================
+
+*q* is the cycle of the clear's first grant, which is the cycle in which it
+reaches the tap store when its bank is free. In the metal revisions a clear
+whose first grant meets compounding's request runs as listed below.
+
+=========  =======  ======  ===========  ============  ==============  ===========================================
+Cycle      Request  Accept  Clear grant  Clear word    Compounding     Event
+=========  =======  ======  ===========  ============  ==============  ===========================================
+*q*        1        0       1            0             \-              Clear word 0 granted, the read refused
+                                                                       (the base and ECO revisions accept it)
+*q* + 11   1        0       1            11            \-              Clear's last word
+*q* + 12   1        1       0            0             \-              Read accepted, ``slot_clear_done``
+*q* + 13   0        0       0            0             word 0          Compounding reads its slot
+*q* + 24   0        0       0            0             word 11         Compounding's last word
+=========  =======  ======  ===========  ============  ==============  ===========================================
+
+In every case and every revision the clear has ended before compounding
+offers word 0 of its result, 147 cycles after its last previous-tap word
+(section 7.5), and compounding's result is written back as in section 7.4.
+The firmware rule above also keeps a clear away from a burst in training.
 
 7.7 Initialization
 ------------------

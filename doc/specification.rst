@@ -289,6 +289,11 @@ AHB slave         ``peqt_ahb``                 AHB-Lite slave, fabric registers,
                                                fabric end of the access handshake
 ================  ===========================  =============================================
 
+The tap store accepts compounding's previous-tap read only while no clear is
+part-way through its slot. In the metal-only revisions of section 12.4 it
+also waits while a clear's word is granted, so that the read never meets a
+clear's first word.
+
 6.2 Memories
 ------------
 
@@ -480,7 +485,9 @@ read of that bank waits until write-back lets go. Compounding's previous-tap
 read always has the bank first, a slot clear comes before an AHB tap read,
 and initialization after a core reset holds all four banks. The ECO revision
 bounds the AHB tap read's wait and changes nothing else. What both revisions
-show at the ports is given in the interface document (section 7).
+show at the ports is given in the interface document (section 7). Release
+1.3 adds a metal-only revision of each, base-m1 on the base RTL and eco-m1
+on the ECO RTL, whose one change is in the tap store (section 12.4).
 
 12.1 Rule
 ---------
@@ -584,6 +591,66 @@ Clock tree                    Every buffer of the clock trees, its place and its
 Pins                          Every pin, its place and the order of the pins on each edge
 Outline                       Die and core as frozen in section 13
 ============================  ==============================================================
+
+12.4 Metal-only revisions
+-------------------------
+
+The metal-only revisions close the one case that the base revision leaves
+between compounding's previous-tap read and a slot clear (interface
+document, section 7.6; design review DR-21). The tap store accepts the read
+only while ``clear_word`` is 0, and ``clear_word`` is still 0 in the cycle in
+which a clear's first word is granted. A read accepted in that cycle reads
+word 0 of its slot cleared and words 1 to 11 old. base-m1 and eco-m1 add one
+term to the acceptance, so that the read also waits while ``clear_grant`` is
+up::
+
+    previous_accept = previous_request & ~init_busy & ~previous_active
+                    & ~|previous_stage & ~clear_grant & (clear_word == 0);
+
+A read that meets a clear's first grant therefore waits for the whole clear
+and is accepted in the cycle after its last word. It reads 12 unit words if
+the clear was of its slot, and the old taps otherwise. ``clear_grant`` is the
+arbiter's, formed from registered inputs only, and the acceptance feeds the
+arbiter only through ``previous_active``, a register, so no loop forms. The
+wait is at most 12 cycles. A read that meets the first grant of a clear on
+another bank now waits 12 cycles, where the base and ECO revisions give at
+most 11. Everything else is as in the revision that each is built on.
+
+The term gates the acceptance itself, and so every load of
+``previous_accept``: the tap store's own read register and compounding's
+request register. It is not a gate on ``previous_request``. Compounding's
+request register holds itself through its own output until the read is
+accepted, so a gate on its net would drop the request at the first clear
+grant that meets it and leave compounding waiting for ever (design review
+DR-36).
+
+=============================================  ==============================  ==============================
+Compounding's read and a clear                 Base and ECO revisions          base-m1 and eco-m1
+=============================================  ==============================  ==============================
+Request in the cycle of the clear's first      Accepted in that cycle. Word 0  Accepted in the cycle after
+grant, clear of its own slot                   read cleared, words 1 to 11     the clear's last word (12
+                                               old. The clear writes words 1   cycles later). 12 unit words.
+                                               to 11 after the read.
+Request in the cycle of the first grant,       Accepted in that cycle, old     Accepted 12 cycles later, old
+clear of another slot of its bank              taps. The clear waits for the   taps. The clear runs in 12
+                                               read, its last word 23 cycles   consecutive cycles.
+                                               after its first.
+Request in the cycle of the first grant,       Accepted in that cycle          Accepted 12 cycles later
+clear of another bank
+Request while a clear is part-way              Accepted in the cycle after     As in the base revision
+                                               the clear's last word
+Request before the clear reaches the tap       Accepted at once, old taps;     As in the base revision
+store                                          the clear follows the read
+Longest wait of the read for a clear           11 cycles                       12 cycles
+=============================================  ==============================  ==============================
+
+The change is made in the RTL as ``eco/m1/rtl.patch``, which applies without
+fuzz to the base revision's ``rtl/peqt_tapstore.sv`` and to the ECO copy's,
+whose patches do not touch those lines. Make applies it to copies of the
+sources in ``build/m1/base`` and ``build/m1/eco`` (the derivative's in its
+own build folder), as it builds the ECO revision's copy, and ``rtl/`` stays
+as it is. The patch sits in ``eco/m1/``, out of the ECO revision's
+``eco/*.patch``.
 
 13 RTL freeze
 =============
