@@ -12,7 +12,7 @@ M1_DIR         := $(if $(filter peqt,$(DESIGN)),build/m1,$(BUILD_DIR)/m1)
 M1_RTL_PATCH   := eco/m1/rtl.patch
 M1_BENCH_PATCH := eco/m1/bench.patch
 M1_SEEDS       ?= 1 2
-M1_UNITS       ?= access store
+M1_UNITS       ?= access bad store
 M1_REVISIONS   := base eco
 
 # Patches of each copy, in order. The unfixed copies take the bench patch
@@ -98,11 +98,11 @@ m1_unfixed_sources := $(foreach revision,$(M1_REVISIONS),$(M1_DIR)/unfixed-$(rev
 # Unit benches
 # ============================================================================
 
-# The access bench (patched) and the store benches with their lint (as they
-# stand in each copy) on both metal copies, side by side; every bench runs
-# even when another fails, and the target fails if any of them did.
-# M1_UNITS=access leaves out the store benches, which the fix's one gate
-# does not reach beyond the tap store's own checks (CI's short step).
+# The access bench (patched), its broken copies (run_access.sh --bad, as the
+# copy has it) and the store benches with their lint (as they stand in each
+# copy) on both metal copies, side by side; every bench runs even when
+# another fails, and the target fails if any of them did. M1_UNITS names the
+# parts to run: CI's short step takes access alone.
 m1-units: m1-source
 	@mkdir -p $(M1_DIR)/units
 	@for revision in $(M1_REVISIONS); do \
@@ -110,6 +110,8 @@ m1-units: m1-source
 	    failed=""; \
 	    $(if $(filter access,$(M1_UNITS)),ACCESS_DEFINES=$$defines BUILD_DIR=$(abspath $(M1_DIR))/units/$$revision/access \
 	      $(M1_DIR)/$$revision/source/tb/unit/run_access.sh $(M1_SEEDS) || failed="$$failed access";) \
+	    $(if $(filter bad,$(M1_UNITS)),ACCESS_DEFINES=$$defines BUILD_DIR=$(abspath $(M1_DIR))/units/$$revision/access \
+	      $(M1_DIR)/$$revision/source/tb/unit/run_access.sh --bad || failed="$$failed access-bad";) \
 	    $(if $(filter store,$(M1_UNITS)),BUILD=$(abspath $(M1_DIR))/units/$$revision/store JOBS=2 SEEDS="$(M1_SEEDS)" \
 	      $(M1_DIR)/$$revision/source/tb/unit/run_store.sh || failed="$$failed store";) \
 	    if [ -n "$$failed" ]; then echo "m1: $$revision-m1 unit benches failed:$$failed"; \

@@ -90,7 +90,7 @@
            $sformatf("compounding raised in q+%0d beside another bank's clear accepted in q+%0d, not q+12",
                      after, accept - arrival));
      for (int word = 0; word < WORDS; word++) begin
-@@ -1275,12 +1293,196 @@
+@@ -1275,9 +1293,253 @@
      for (int index = 0; index < 7; index++) begin
        check(reached[index] > 0, $sformatf("d = %0d never reached in %0d trials", index - 3, attempts));
      end
@@ -98,9 +98,69 @@
      other_bank_trial(1);
      other_bank_trial(1 + int'(random_below(10)));
      other_bank_trial(11);
-   endtask
- 
-   // ==========================================================================
++    preempted_trial();
++  endtask
++
++  // Metal revisions: with the clear's grant gated, the test of clear_word
++  // still matters in one cycle, that of a preemption, where clear_word is
++  // part-way and clear_grant is low. A clear of slot 27 (bank 3) has written
++  // 11 words when write-back offers word 0 of slot 31 on its bank, and
++  // compounding's request for slot 22 (bank 2) rises in that cycle, q+11. It
++  // is refused there and accepted in q+12, with clear_word back at 0. The
++  // trial holds in every revision.
++  task automatic preempted_trial();
++    logic [63:0] old[WORDS];
++    logic [63:0] words[WORDS];
++    logic [63:0] result[WORDS];
++    int          accepted[WORDS];
++    int          start;
++    int          raised;
++    int          accept;
++    int          arrival;
++
++    fill_slot(COMPOUND_SLOT);
++    wait_quiet();
++    old = store_model[COMPOUND_SLOT];
++    random_words(result);
++    transfers.delete();
++    add_transfer(1'b1, ADDR_SLOT_CLEAR, 32'(OTHER_SLOT));
++    result_ready = 1'b1;
++    start        = begin_trial();
++    fork
++      run_transfers();
++      begin
++        do begin
++          @(negedge core_clk);
++        end while (!slot_clear_valid);
++        arrival = cycle;
++        fork
++          begin
++            to_cycle(arrival + 10);
++            write_back(OTHER_SLOT + 4, result, 1, accepted);
++          end
++          begin
++            to_cycle(arrival + 11);
++            raise_previous(COMPOUND_SLOT, raised);
++            finish_previous(words, accept);
++          end
++        join
++      end
++    join
++    wait_quiet();
++    check(at(arrival + 11, T_CLEAR_PREEMPTED) && trace[arrival + 11].clear_word == 4'(WORDS - 1)
++          && raised == arrival + 11,
++          "preemption: compounding's request not raised in the cycle of the clear's preemption, q+11");
++    check(accept == arrival + 12 && trace[accept].clear_word == 0,
++          $sformatf("preemption: compounding raised in q+11 accepted in q+%0d, not q+12 with the clear back at word 0",
++                    accept - arrival));
++    for (int word = 0; word < WORDS; word++) begin
++      check(words[word] == old[word],
++            $sformatf("preemption: compounding read word %0d as %h, not the old word", word, words[word]));
++    end
++    check_unit_slot(OTHER_SLOT, "preemption");
++  endtask
++
++  // ==========================================================================
 +  // Case grant_meets_compounding
 +  // ==========================================================================
 +
@@ -281,13 +341,10 @@
 +    meet_trial(MEET_SAME_SLOT);
 +    meet_trial(MEET_SAME_BANK);
 +    meet_trial(MEET_OTHER_BANK);
-+  endtask
-+
-+  // ==========================================================================
-   // Case abandoned_read
-   // ==========================================================================
+   endtask
  
-@@ -1851,6 +2053,9 @@
+   // ==========================================================================
+@@ -1851,6 +2113,9 @@
      if (selected == "all" || selected == "clear_then_previous") begin
        case_clear_then_previous();
      end
