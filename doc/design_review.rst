@@ -225,7 +225,9 @@ was worked through in the same way. The cases below were found. Each was
 checked against the RTL of both revisions by reading it, and DR-19 to DR-21,
 DR-23 and DR-27 also in short simulations of the block or of the tap store
 outside the bench. The RTL is frozen, so every fix is in the documents, and a
-row says so where the RTL has a fault.
+row says so where the RTL has a fault. DR-36 is the exception: it concerns
+the metal-only revisions of release 1.3, whose fix is a patch applied to
+copies of the RTL, and ``rtl/`` stays frozen.
 
 .. list-table:: Tap bank access
    :header-rows: 1
@@ -280,7 +282,9 @@ row says so where the RTL has a fault.
        first word is granted in the cycle in which compounding's read is
        accepted. Compounding then reads word 0 cleared and words 1 to 11 old.
        The interface document states the interlock, this case and its outcome
-       (sections 6 and 7.6), and the firmware rule of DR-19 avoids it.
+       (sections 6 and 7.6), and the firmware rule of DR-19 avoids it. The
+       metal-only revisions of release 1.3, base-m1 and eco-m1, close the
+       case in the RTL (DR-36).
      - Base tap store unit bench, the clear test's compounding read after a
        clear under way (clear first). Tap bank access unit bench, case
        ``clear_then_previous``, on both revisions (clear first, same cycle and
@@ -440,3 +444,39 @@ row says so where the RTL has a fault.
        in the derivative (+0.101 ns), both run r32. The derivative's lane 0
        gain and equalizer bank clocks lead by 0.905 and 0.820 ns (clock
        report, run r32).
+   * - DR-36
+     - Metal-only revisions (base-m1, eco-m1): the fix of DR-21's last case,
+       a clear whose first word is granted in the cycle in which
+       compounding's read is accepted, put as ``~clear_grant`` on the net of
+       ``previous_request``. Compounding's request register holds itself
+       through its own output until the read is accepted, so a gate on its
+       net drops the request at the first clear grant that meets it, and
+       compounding, left in its request state, never reads: the burst
+       hangs. A gate of the wrong polarity (``& clear_grant``) accepts
+       compounding only beside a clear's grant, and hangs every read
+       without one.
+     - serious
+     - The gate is on the acceptance itself, ``previous_accept`` gains
+       ``& ~clear_grant`` beside ``clear_word == 0``, so every load of it
+       (the tap store's read register and compounding's request register)
+       sees the same wait, and ``previous_request`` is not touched
+       (``eco/m1/rtl.patch``, specification section 12.4). The read waits
+       for the whole clear, at most 12 cycles, and reads 12 unit words if
+       the clear was of its slot. ``clear_grant`` comes from registered
+       inputs only, so no loop forms. A read that meets another bank's
+       first clear grant waits 12 cycles, where the base and ECO revisions
+       give at most 11 (interface document, sections 6 and 7.6).
+     - The composed proof of the metal revisions. Tap bank access unit
+       bench, metal revisions' copy (``eco/m1/bench.patch``) on base-m1 and
+       eco-m1 (``make m1-units``): case ``clear_then_previous`` with 12 unit
+       words at *d* = 0, the other bank's first-grant cycle (12 cycles) and
+       the preemption trial; new case ``grant_meets_compounding``, a clear's
+       first grant meeting compounding's request for the same slot, the
+       same bank and another bank, with the read finished and its result
+       written back, sent on the result port and read back, each wait
+       bounded at 40 cycles so that a hang fails. Both cases fail on the
+       unpatched RTL of each revision and pass on the patched one
+       (``make m1-bench-unfixed``). The gate of wrong polarity fails
+       ``grant_meets_compounding`` with the hang message
+       (``make m1-bench-bad``). The top-level bench passes unchanged on both
+       metal copies of both designs (``make m1-bench-top``).
