@@ -23,11 +23,8 @@ m1_patches_eco          := $(ECO_PATCHES) $(M1_RTL_PATCH) $(M1_BENCH_PATCH)
 m1_patches_unfixed-base := $(M1_BENCH_PATCH)
 m1_patches_unfixed-eco  := $(ECO_PATCHES) $(M1_BENCH_PATCH)
 
-# The access bench takes the ECO's expectations on the ECO's RTL
-m1_defines_base         :=
-m1_defines_eco          := +define+ECO_REVISION
-m1_defines_unfixed-base :=
-m1_defines_unfixed-eco  := +define+ECO_REVISION
+# The access bench takes the ECO's expectations (+define+ECO_REVISION) on
+# the eco copies, as eco-units does
 
 .PHONY: m1-source m1-units m1-bench-unfixed m1-bench-bad m1-bench-top
 
