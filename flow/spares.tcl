@@ -20,6 +20,12 @@ proc overlaps {a b} {
   expr {$ax1 < $bx2 - 1e-6 && $bx1 < $ax2 - 1e-6 && $ay1 < $by2 - 1e-6 && $by1 < $ay2 - 1e-6}
 }
 
+proc contains {outer inner} {
+  lassign $outer ox1 oy1 ox2 oy2
+  lassign $inner ix1 iy1 ix2 iy2
+  expr {$ix1 >= $ox1 - 1e-6 && $ix2 <= $ox2 + 1e-6 && $iy1 >= $oy1 - 1e-6 && $iy2 <= $oy2 + 1e-6}
+}
+
 # Every blockage keeps spares out, the soft ones in the spine slots too
 set keepouts {}
 foreach blockage [$block getBlockages] {
@@ -94,6 +100,10 @@ proc spare_site {x y} {
     set box [list $x1 $ry1 [expr {$x1 + $::cluster_width}] $ry2]
     foreach keepout [concat $::keepouts $::taken] {
       if {[overlaps $box $keepout]} { return {} }
+    }
+    # A run across a fence's edge would join no group
+    foreach {fence fence_box} $::spare_fences {
+      if {[overlaps $box $fence_box] && ![contains $fence_box $box]} { return {} }
     }
     return [concat $box $orient]
   }

@@ -703,6 +703,34 @@ verdict spares/inputs [expr {$spare_loose == 0 && [dict size $spare_used] <= $sp
 verdict spares/ties [expr {$spare_tie_worst <= $target_fanout}] \
   "largest fan-out of a spare tie cell $spare_tie_worst, limit $target_fanout"
 
+# A spare that reaches into a fence stands wholly inside it, as a member
+# of its group, and none stands in the ECO's regions
+set fence_groups {}
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} { dict set fence_groups [[$group getRegion] getName] [$group getName] }
+}
+set spare_astray {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [plain_name $inst]]} continue
+  set box [$inst getBBox]
+  set own [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+  foreach region [$block getRegions] {
+    set name [$region getName]
+    set group [expr {[dict exists $fence_groups $name] ? [dict get $fence_groups $name] : ""}]
+    foreach fence [$region getBoundaries] {
+      if {[$box xMax] <= [$fence xMin] || [$box xMin] >= [$fence xMax]
+          || [$box yMax] <= [$fence yMin] || [$box yMin] >= [$fence yMax]} continue
+      set inside [expr {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+                        && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]}]
+      if {[string match eco_* $name] || !$inside || $group eq "" || $own ne $group} {
+        dict set spare_astray [plain_name $inst] $name
+      }
+    }
+  }
+}
+verdict spares/fences [expr {[dict size $spare_astray] == 0}] \
+  "[dict size $spare_astray] spare cells across a fence's edge, outside its group or in the ECO region[join [lmap {name group} [lrange $spare_astray 0 11] {format " %s (%s)" $name $group}] ,]"
+
 # ============================================================================
 # Verdict
 # ============================================================================
