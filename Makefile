@@ -269,6 +269,55 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 	  || { echo "ci: the misspelt SDC failed for another reason"; exit 1; }
 	@echo "ci: the misspelt port is refused, as it must be"
 
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Area, leakage at the slow corner and reach of the spares by region, on
+# the placed layout of SPARE_DIR
+SPARE_DIR ?= $(FLOW_DIR)
+
+spare_inputs := $(SPARE_DIR)/8_detail.def $(SPARE_DIR)/2_floorplan.spares $(SPARE_DIR)/2_floorplan.regions
+
+# Report the spares: $(1) DEF, $(2) regions
+spare_reach = python3 scripts/spare_reach.py --design $(DESIGN) --def $(1) \
+  --spares $(SPARE_DIR)/2_floorplan.spares --regions $(2) \
+  --lib $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts $$slow_cell_lib') \
+  --lef $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts "$$cell_lef $$macro_lefs"')
+
+.PHONY: spare-reach spare-reach-bad
+
+spare-reach: $(SPARE_DIR)/8_detail.reach.rst
+
+$(SPARE_DIR)/8_detail.reach.rst: $(spare_inputs) scripts/spare_reach.py $(FLOW_SETTINGS)
+	@$(call spare_reach,$<,$(SPARE_DIR)/2_floorplan.regions) > $@
+	@cat $@
+
+# The report on a copy of the layout without its spares and on a regions
+# file with a line out of form, both of which it must refuse
+spare-reach-bad: $(spare_inputs) scripts/spare_reach.py
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@awk 'NR == FNR { if (/^COMPONENTS /) in_list = 1; if (/^END COMPONENTS/) in_list = 0; \
+	       if (in_list && /^ *- spare_[0-9]+_/) spares++; next } \
+	     /^COMPONENTS / { in_list = 1; $$2 -= spares } /^END COMPONENTS/ { in_list = 0 } \
+	     !(in_list && /^ *- spare_[0-9]+_/)' $< $< > $(FLOW_CHECK_DIR)/no_spares.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/no_spares.def; then echo "spares: no spare found to take out"; exit 1; fi
+	@if $(call spare_reach,$(FLOW_CHECK_DIR)/no_spares.def,$(SPARE_DIR)/2_floorplan.regions) \
+	  > $(FLOW_CHECK_DIR)/no_spares.log 2>&1; then \
+	  echo "spares: the report took a layout without spares"; exit 1; \
+	fi
+	@grep -q '^spare_reach: .*: no spare cells$$' $(FLOW_CHECK_DIR)/no_spares.log \
+	  || { echo "spares: the layout without spares failed for another reason"; cat $(FLOW_CHECK_DIR)/no_spares.log; exit 1; }
+	@echo "spares: the layout without spares is refused, as it must be"
+	@sed '0,/^[a-z_0-9]* *[0-9.]* /s//&x /' $(SPARE_DIR)/2_floorplan.regions > $(FLOW_CHECK_DIR)/garbled.regions
+	@if cmp -s $(SPARE_DIR)/2_floorplan.regions $(FLOW_CHECK_DIR)/garbled.regions; then echo "spares: no region line found to garble"; exit 1; fi
+	@if $(call spare_reach,$<,$(FLOW_CHECK_DIR)/garbled.regions) > $(FLOW_CHECK_DIR)/garbled.log 2>&1; then \
+	  echo "spares: the report took a regions line out of form"; exit 1; \
+	fi
+	@grep -q '^spare_reach: .*: line not read: ' $(FLOW_CHECK_DIR)/garbled.log \
+	  || { echo "spares: the garbled regions failed for another reason"; cat $(FLOW_CHECK_DIR)/garbled.log; exit 1; }
+	@echo "spares: the regions line out of form is refused, as it must be"
+
 # ============================================================================
 # Clock tree, routing and layout
 # ============================================================================
