@@ -812,3 +812,216 @@ track over in ``lane_0_channel`` (the pending list's row), at the cause
 that section 9.11 gives: the regressor's inputs from both lanes' data
 words crossing the slot corner. The mouth's geometry inside the frozen
 outline, the other attempt at that cause, was not tried.
+
+10 Spare cells
+==============
+
+Release 1.3 places clusters of spare cells into both base layouts, so that
+a later metal-only revision can take up small logic changes. The clusters
+are placed by the floorplan stage after the keep-outs, fences and the ECO
+region, and before global placement. They stand fixed, marked do-not-touch
+with their tie nets, so that repair, the clock tree and the placement ECO
+leave them alone. The outline stays as frozen (sections 2 and 9.2), and the
+utilization at synthesis is that of the netlist without spares. The
+floorplan stage lists the clusters with their boxes and fences in
+``2_floorplan.spares``. The figures of this section come from the placed
+base of commit ca42f1a, whose spares are those of the release, and were
+read by ``make spare-reach`` for each design.
+
+10.1 Cluster
+------------
+
+Each cluster is one run of 16 cells in a single row, 37.92 um long and
+143.34 um2 in area. Its cells and the reason for each are listed below.
+
+================  ==================  =====  =========================================================
+Cell              Master              Count  Use
+================  ==================  =====  =========================================================
+NAND2             sg13g2_nand2_1      2      Gating of a net by another, inverted
+NOR2              sg13g2_nor2_1       2      Merging of two nets, inverted
+AND2              sg13g2_and2_2       2      Gating without an inversion, at drive 2 for an enable
+                                             that fans out
+OR2               sg13g2_or2_1        2      Merging without an inversion
+Inverter          sg13g2_inv_2        2      Inversion of a net, a polarity fix or a small buffer
+MUX2              sg13g2_mux2_1       1      Selection between two nets
+XOR2              sg13g2_xor2_1       1      Parity, compare or a conditional inversion
+Antenna diode     sg13g2_antennanp    1      Antenna repair on a net that a metal change lengthens
+Tie low           sg13g2_tielo        3      Ties of the inputs above, eight to a tie cell
+================  ==================  =====  =========================================================
+
+The logic cells come in pairs, so that one fix can take two gates of a
+kind or two fixes can share a cluster. With the inverters, the NAND2 and
+NOR2 give any function of two nets.
+
+10.2 Ties
+---------
+
+Every input of a spare is tied low, so that no input floats and every gate
+rests in a known state. One tie cell takes at most eight inputs
+(``spare_tie_fanout``), the fan-out limit of the constraints
+(``set_max_fanout 8``) that sign-off's electrical check also applies. A
+cluster has 23 gate inputs and the diode's pin, 24 loads on three tie cells
+``spare_NNN_tie_0`` to ``_2``, whose nets are ``spare_NNN_low_0`` to
+``_2``. A single tie cell for the whole cluster broke the limit (design
+review DR-34). A fix cuts the inputs it uses off their tie net, and the tie
+cell keeps the rest.
+
+10.3 No flop
+------------
+
+The first set has no flop. A spare flop needs its clock tied, and a register
+with a tied clock is an unclocked register for the constraint checks. It is
+also a register outside every scan chain, with its scan enable off the
+``scan_en`` tree, so the layout check's scan coverage and scan enable items
+fail on it (design review DR-35). A spare flop of a later set would have its
+clock from a leaf of the tree with spare fan-out and would be stitched into
+a chain, as the ECO region's room is planned (specification, section 12.2).
+
+10.4 Fixes the spares can take
+------------------------------
+
+The fixes that a cluster can take, and those that it cannot, are listed
+below.
+
+==============================================================  ===================
+Fix                                                             Spares
+==============================================================  ===================
+Gating or inversion of a net whose detour to a cluster and      Yes
+back fits in the path's slack
+A mux of two nets                                               Yes
+A parity bit or a compare, with the XOR2                        Yes
+Antenna repair of a net, with the cluster's diode               Yes
+A new state bit                                                 No, it needs a flop
+A change inside an SRAM                                         No
+A change of a clock or a reset                                  No
+A change needing a flop, or more gates than one or two          No
+clusters hold
+A change on a path without the slack for the detour             No
+==============================================================  ===================
+
+10.5 Pitch and placement
+------------------------
+
+The clusters stand on a grid of 150 um (``spare_pitch``), the pitch at which
+no point of the open rows lies more than 150 um along x and y from a grid
+point. A fix's detour to the nearest cluster and back then stays within
+about 300 um, the wire length beyond which the timing plan ends a wire in a
+flop (specification, section 10). Each grid point takes the nearest free
+site within a third of the pitch. A site is free when the run of 16 cells
+meets no macro, blockage or earlier cluster, so the clusters follow these
+rules:
+
+- A cluster inside a fence of the strip joins the fence's group, as the
+  flow's other cells in it do (section 9.7).
+- No cluster stands in the ECO region, whose boxes keep their room for the
+  placement ECO. One cluster stands beside it, in the row above the
+  arbiter's box at its middle (``spare_092`` at one lane, ``spare_124`` in
+  the derivative).
+- No cluster stands in a slot-mouth keep-out of the derivative (section
+  9.11), in a blocked row of the ECO region or in a macro's halo.
+
+The floorplan check's spare items cover the result on every placed layout:
+the clusters and their fixed status, every spare input on a tie of its own
+cluster, and the largest fan-out of a tie cell (``spares/clusters``,
+``spares/inputs`` and ``spares/ties``).
+
+10.6 Count and area
+-------------------
+
+The count follows from the free row area of each design, the row area
+outside macros, blockages and the ECO region, at the 150 um pitch. The
+figures are listed below, from the placed bases of commit ca42f1a. The standard-cell area is that of the placed
+base's standard cells other than the spares, with scan flops, repair and
+port buffers and tie cells. Leakage is the slow corner's, the corner of the
+project's power figures, from the kit's library, with every input low as
+tied and as the library's mean over the input states.
+
+============================================  ==============  ==============
+Figure                                        One lane        Derivative
+============================================  ==============  ==============
+Clusters                                      93              125
+Cells (tie cells)                             1,488 (279)     2,000 (375)
+Spare area                                    13,330 um2      17,917 um2
+Standard-cell area without the spares         584,710 um2     781,939 um2
+Spares' share of the standard-cell area       2.28%           2.29%
+Spares' share of the core                     0.43%           0.47%
+Leakage, inputs low                           0.553 uW        0.743 uW
+Leakage, library mean                         0.719 uW        0.967 uW
+Free row area                                 1,653,334 um2   1,900,965 um2
+Free row area a cluster                       17,778 um2      15,208 um2
+============================================  ==============  ==============
+
+The spares take 2.3% of the standard-cell area in both designs, and their
+leakage lies under 1 uW, against a block power of tens of milliwatts at the
+same corner.
+
+The derivative's 125 clusters lie above the 80 to 110 that the plan
+expected. Its free row area is 0.25 mm2 larger than the one lane's, and the
+two fences of the strip hold 0.54 mm2 of it (191,463 um2 in the regressor's
+and 344,561 um2 in that of the scalar unit and the sequencer) with 24
+clusters as members of their groups, 8 and 16. At one cluster per 150 um
+square the free area alone would give 84 clusters, and 73 at one lane. Both
+designs hold more, because a grid point over a bank takes the nearest free
+site within 50 um, which lies in the rows along the bank's edge. The
+derivative has six bank rows with narrow channels between them, so its
+lane channels hold a cluster per 14,361 um2, and its free area per cluster
+is 15,208 um2 against 17,778 um2 at one lane. Two more clusters stand at
+the strip's west end and reach 28.8 um into the regressor's fence from the
+corridor side, outside its group (``spare_033`` and ``spare_048``).
+
+10.7 Reach
+----------
+
+The reach of a cell is its distance from its middle to the middle of the
+nearest cluster. It is given along x and y, and routed, as a walk on a 4 um
+grid in which a wire crosses a macro horizontally on Metal5 but never
+vertically, so that a bank row is passed only in the spine or the corridor
+(section 3.2). The farthest cell of each region at one lane, on the placed
+base of commit ca42f1a, is listed below.
+
+=====================  ======  ========  ==============  ===========  ===========
+Region                 Cells   Clusters  Free area a     Farthest     Farthest
+                                         cluster (um2)   x+y (um)     routed (um)
+=====================  ======  ========  ==============  ===========  ===========
+Lane channel           30,030  60        21,278          210          212
+Tap channel            4,560   10        22,003          228          224
+North band             416     12        3,812           91           92
+West column            45      1         8,307           107          108
+Corridor               1,644   10        10,442          129          128
+Spine                  3,786   11        18,459          296          292
+Whole core             36,737  93        17,778          296          292
+=====================  ======  ========  ==============  ===========  ===========
+
+The derivative's, on its placed base of commit ca42f1a, are listed below.
+Clusters are counted by their middle,
+so the regressor's fence counts the two that reach into it from the west.
+The last column gives the routed reach with the 24 clusters of the strip's
+fences left out, the reach that the strip would have without clusters
+inside its fences.
+
+=====================  ======  ========  ==============  ===========  ===========  ==============
+Region                 Cells   Clusters  Free area a     Farthest     Farthest     Routed, no
+                                         cluster (um2)   x+y (um)     routed (um)  fence clusters
+=====================  ======  ========  ==============  ===========  ===========  ==============
+Lane 0 channel         11,708  28        14,361          151          152          152
+Lane 1 channel         12,125  28        14,361          157          156          156
+Regressor's fence      4,809   10        19,146          166          176          556
+Scalar unit's fence    14,610  16        21,535          167          176          520
+Tap channel            4,273   11        19,341          223          224          224
+North band             469     14        3,693           92           92           92
+West column            45      2         21,184          109          108          108
+Corridor               1,778   14        15,584          141          140          140
+Spine                  12,229  19        17,241          341          344          344
+Whole core             49,947  125       15,208          341          344          556
+=====================  ======  ========  ==============  ===========  ===========  ==============
+
+Every cell of the lane channels and the strip lies within 212 um of a
+cluster on its routed way, in both designs. Without the clusters in its
+fences the strip's farthest cells would lie 520 um (the scalar unit's) and
+556 um (the regressor's) from one, since their way to the lane channels
+leads through the spine (design review DR-37). The tap channel's farthest
+cells stand beside the ECO region, which holds no cluster, at 224 um. The
+farthest cells of all are repair buffers in the spine's slot through tap
+row S, where the blockages keep the spares out, at 292 um at one lane and
+344 um in the derivative (``rebuffer8525``). A fix there would take a
+cluster at the slot's mouth.
