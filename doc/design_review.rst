@@ -225,9 +225,11 @@ was worked through in the same way. The cases below were found. Each was
 checked against the RTL of both revisions by reading it, and DR-19 to DR-21,
 DR-23 and DR-27 also in short simulations of the block or of the tap store
 outside the bench. The RTL is frozen, so every fix is in the documents, and a
-row says so where the RTL has a fault. DR-36 is the exception: it concerns
-the metal-only revisions of release 1.3, whose fix is a patch applied to
-copies of the RTL, and ``rtl/`` stays frozen.
+row says so where the RTL has a fault. DR-33 to DR-37 concern release 1.3.
+DR-33 and DR-36 concern its metal-only revisions, whose fix of DR-36 is a
+patch applied to copies of the RTL, and ``rtl/`` stays frozen. DR-34, DR-35
+and DR-37 concern the spare cells of the base layouts, whose fixes are in
+the flow's settings (floorplan document, section 10).
 
 .. list-table:: Tap bank access
    :header-rows: 1
@@ -444,6 +446,59 @@ copies of the RTL, and ``rtl/`` stays frozen.
        in the derivative (+0.101 ns), both run r32. The derivative's lane 0
        gain and equalizer bank clocks lead by 0.905 and 0.820 ns (clock
        report, run r32).
+   * - DR-33
+     - Metal-only revisions (base-m1, eco-m1): their fix (DR-36) changes the
+       tap store's acceptance of compounding's read, ``previous_accept``,
+       outside the tap arbiter. The routed netlist kept the arbiter's border
+       alone, so the tap store's logic was flattened and its nets renamed.
+       The ECO proof puts one module's RTL in place of the cells under one
+       path and passes sources that differ in that module alone, so it could
+       neither splice the tap store's change nor accept its sources.
+     - serious
+     - The bases keep the tap store's border as well as the arbiter's
+       (``keep_modules`` in the flow settings), so that ``previous_accept``
+       and ``clear_grant`` are nets of the routed netlist. The proof's
+       reference step (the base netlist with RTL modules in place of their
+       cells) and its source step (the revision's sources differ in the
+       named modules alone) take a list of kept modules.
+     - Planned: the composed proof of base-m1 and eco-m1 in both designs,
+       each step within a quarter of its budget, and its refusal of the
+       gate of wrong polarity (``make m1-equivalence`` and
+       ``m1-equivalence-bad``).
+   * - DR-34
+     - Spare cells: a cluster with a single tie cell hangs all 24 of its
+       inputs (23 gate inputs and the diode) on one net, three times the
+       fan-out limit of 8 that the constraints set (``set_max_fanout``) and
+       sign-off's electrical check applies. Every cluster, 93 at one lane
+       and 125 in the derivative, would fail it.
+     - serious
+     - A tie cell takes at most eight inputs (``spare_tie_fanout``). Each
+       cluster has three tie cells, ``spare_NNN_tie_0`` to ``_2`` on the
+       nets ``spare_NNN_low_0`` to ``_2`` (floorplan document, section
+       10.2).
+     - The floorplan check's spare items (``spares/clusters``,
+       ``spares/inputs``, ``spares/ties``) on the placed bases of commit
+       ca42f1a: 93 and 125 clusters fixed, every spare input on a tie of
+       its cluster, largest tie fan-out 8. The same check refuses a copy
+       with one spare input untied (``make ci-floorplan-check-bad``), as it
+       did on copies of both bases. Planned: sign-off's fan-out and slew checks
+       on the rebuilt bases.
+   * - DR-35
+     - Spare cells: a spare flop in each cluster needs its clock tied. The
+       constraint check then finds an unclocked register in every cluster,
+       and the layout check finds a scan flop outside every chain whose
+       scan enable does not hang on ``scan_en``, so its scan coverage and
+       scan enable items fail.
+     - serious
+     - No flop in the first set. A spare flop of a later set takes its
+       clock from a leaf of the tree with spare fan-out and is stitched
+       into a chain (floorplan document, section 10.3).
+     - CI's flow through global placement and stitching, with both modes'
+       constraint checks and the layout check on the bases with spares
+       (``make ci-flow``). On the detailed placement of the bases of
+       commit ca42f1a the same checks pass, with no unclocked register in
+       either mode, all 4,654 and 5,962 scan flops in chains and every
+       scan enable pin on ``scan_en``.
    * - DR-36
      - Metal-only revisions (base-m1, eco-m1): the fix of DR-21's last case,
        a clear whose first word is granted in the cycle in which
@@ -480,3 +535,21 @@ copies of the RTL, and ``rtl/`` stays frozen.
        ``grant_meets_compounding`` with the hang message
        (``make m1-bench-bad``). The top-level bench passes unchanged on both
        metal copies of both designs (``make m1-bench-top``).
+   * - DR-37
+     - Derivative: with no cluster inside the strip's fences, the scalar
+       unit and the regressor have no spare in the strip. The nearest lies
+       across a bank row, whose wires pass only through the spine, so the
+       farthest cells of the strip lie 520 um (the scalar unit's) and
+       556 um (the regressor's) from a cluster on their routed way.
+     - serious
+     - A cluster inside a fence joins its group as a member, and the count
+       follows from each design's free row area at the 150 um pitch: 24
+       clusters in the strip's fences (8 in the regressor's, 16 in that of
+       the scalar unit and the sequencer) of 125 in all (floorplan
+       document, sections 10.5 and 10.6).
+     - The farthest-cell table of the floorplan document, section 10.7, from
+       ``make spare-reach`` on the placed bases of commit ca42f1a: 176 um
+       routed to the farthest cell of either fence, and 520 and 556 um with
+       the fences' clusters left out. ``make spare-reach-bad`` shows the
+       report refusing a layout without spares and a regions file with a
+       line out of form.
