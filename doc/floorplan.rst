@@ -908,8 +908,8 @@ point. A fix's detour to the nearest cluster and back then stays within
 about 300 um, the wire length beyond which the timing plan ends a wire in a
 flop (specification, section 10). Each grid point takes the nearest free
 site within a third of the pitch. A site is free when the run of 16 cells
-meets no macro, blockage or earlier cluster, so the clusters follow these
-rules:
+lies on a row and meets no macro, blockage, box of the ECO region or
+earlier cluster. The placement therefore keeps the rules below.
 
 - A cluster inside a fence of the strip joins the fence's group, as the
   flow's other cells in it do (section 9.7).
@@ -920,10 +920,12 @@ rules:
 - No cluster stands in a slot-mouth keep-out of the derivative (section
   9.11), in a blocked row of the ECO region or in a macro's halo.
 
-The floorplan check's spare items cover the result on every placed layout:
-the clusters and their fixed status, every spare input on a tie of its own
-cluster, and the largest fan-out of a tie cell (``spares/clusters``,
-``spares/inputs`` and ``spares/ties``).
+The floorplan check's spare items cover the result on every placed layout.
+They require every spare to stand fixed, every spare input to hang on a tie
+of its own cluster and no tie cell to drive more than the fan-out limit
+(``spares/clusters``, ``spares/inputs`` and ``spares/ties``). On the placed
+bases of commit ca42f1a they pass with 93 and 125 clusters and a largest
+tie fan-out of 8.
 
 10.6 Count and area
 -------------------
