@@ -50,9 +50,9 @@ flow_inputs_1_synth     := $(FLOW_RTL) $(FLOW_SDC_FUNC) tools/synth.tcl tools/fl
 flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl $(FLOW_COMMON)
 flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.regions flow/pdn.tcl $(FLOW_COMMON)
 flow_inputs_4_scan      := $(FLOW_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
-flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/1_synth.hier.v scripts/eco_paths.tcl flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 flow_inputs_6_stitch    := $(FLOW_DIR)/5_gplace.odb flow/stitch.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
-flow_inputs_7_repair    := $(FLOW_DIR)/6_stitch.odb flow/repair.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_7_repair    := $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/1_synth.hier.v scripts/eco_paths.tcl flow/repair.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 flow_inputs_8_detail    := $(FLOW_DIR)/7_repair.odb flow/detail.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 
 # Sections of the settings file that each stage reads

@@ -7,6 +7,7 @@ source flow/open.tcl
 open_stage 4_scan
 free_scan_enable
 run_hook gplace
+keep_borders placement
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

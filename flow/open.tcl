@@ -40,6 +40,46 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# The nets between the tap arbiter and the rest, and those on the ports
+# that a metal-only fix gates (kept_ports: instance path, module, port),
+# stay as they are through placement and every repair, so that the ECO and
+# metal stages find them on the routed database. Placement repair had
+# taken out the inverter that drives one of the derivative's arbiter inputs
+# (run r45), and global placement's buffering the one-lane arbiter's
+# inverter on select_tap[0] (run r48).
+proc keep_borders {stage} {
+  set block [ord::get_db_block]
+  set border_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set inside 0
+    set outside [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[regexp -- $::eco_arbiter [string map {\\ {}} [[$iterm getInst] getName]]]} { incr inside } else { incr outside }
+    }
+    if {$inside && $outside} {
+      $net setDoNotTouch 1
+      incr border_nets
+    }
+  }
+  if {$border_nets == 0} { error "$stage: no net joins the cells of '$::eco_arbiter' to the rest" }
+
+  set ::eco_paths_library 1
+  source scripts/eco_paths.tcl
+  set port_nets {}
+  foreach {path module port} $::kept_ports {
+    foreach entry [arbiter_ports $::flow_dir/1_synth.hier.v $module $path] {
+      lassign $entry bit direction name
+      if {$bit ne $port && ![string match "$port\\\[*" $bit]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$stage: no net $name on $path.$bit" }
+      $net setDoNotTouch 1
+      lappend port_nets $name
+    }
+  }
+  puts "[string totitle $stage]: $border_nets nets at the tap arbiter's border kept, and [join $port_nets { }] on the kept ports"
+}
+
 # Fences hold the units of the scalar strip, and legalizing pushes every
 # other cell out of them. Cells that a step put inside, such as buffers of
 # repair, join the fence's group first.

@@ -15,29 +15,10 @@ foreach {layer adjustment} $route_adjustments {
 estimate_parasitics -placement
 
 # ============================================================================
-# Tap arbiter's border
+# Kept borders
 # ============================================================================
 
-# The nets between the tap arbiter and the rest stay as they are through
-# every repair, so that the ECO stage finds the arbiter's ports on the
-# routed database. Placement repair had taken out the inverter that drives
-# one of the derivative's arbiter inputs and joined its loads to three other
-# nets, and the ECO stage stopped on the missing port net (run r45).
-set border_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set inside 0
-  set outside [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[regexp -- $eco_arbiter [string map {\\ {}} [[$iterm getInst] getName]]]} { incr inside } else { incr outside }
-  }
-  if {$inside && $outside} {
-    $net setDoNotTouch 1
-    incr border_nets
-  }
-}
-if {$border_nets == 0} { error "repair: no net joins the cells of '$eco_arbiter' to the rest" }
-puts "Repair: $border_nets nets at the tap arbiter's border kept"
+keep_borders repair
 
 # ============================================================================
 # Port buffers

@@ -250,6 +250,10 @@ set place_seed        1
 # two staggered rows or columns this far from the pin edge
 set pin_register_gap  1.0
 
+# Ports whose nets placement and repair leave whole, for the metal-only
+# fix's gate (instance path, module, port)
+set kept_ports        {u_tapstore peqt_tapstore previous_accept}
+
 # ============================================================================
 # Repair
 # ============================================================================

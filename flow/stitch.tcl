@@ -11,6 +11,16 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A chain may take its scan data from a kept border net: the nets are
+# opened for the stitch and kept again before the stage is saved
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # ============================================================================
 # Tracing
 # ============================================================================
@@ -139,5 +149,7 @@ dict for {clock members} $flops {
   }
 }
 close $report
+
+foreach net $kept_nets { $net setDoNotTouch 1 }
 
 save_stage 6_stitch

@@ -159,9 +159,20 @@ proc find_net {name} {
 }
 
 # An output bit is the net that an arbiter cell drives. A repair buffer on
-# the named net is followed back to that cell.
-proc output_port_net {name} {
+# the named net is followed back to that cell. Where placement's buffering
+# put a new net on the cell's output, the synthesized driver's pin names it.
+proc output_port_net {name loads} {
   set net [find_net $name]
+  if {$net eq "NULL" && [dict exists $loads $name]} {
+    foreach load [dict get $loads $name] {
+      lassign $load cell pin
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      puts "eco_paths: no net $name for an arbiter output; its driver $cell $pin drives [$net getName]"
+    }
+  }
   if {$net eq "NULL"} {
     puts "eco_paths: no net $name for an arbiter output, which repair remapped into its loads"
     return NULL
@@ -249,7 +260,7 @@ proc arbiter_port_nets {netlist} {
     if {$direction eq "input"} {
       set nets [input_port_nets $name $buffers $loads]
     } else {
-      set nets [lmap net [list [output_port_net $name]] { if {$net eq "NULL"} continue; set net }]
+      set nets [lmap net [list [output_port_net $name $loads]] { if {$net eq "NULL"} continue; set net }]
     }
     list $port $direction $nets
   }
