@@ -478,7 +478,7 @@ the flow's settings (floorplan document, section 10).
        10.2).
      - The floorplan check's spare items (``spares/clusters``,
        ``spares/inputs``, ``spares/ties``) on the placed bases of commit
-       ca42f1a: 93 and 125 clusters fixed, every spare input on a tie of
+       927556d: 93 and 125 clusters fixed, every spare input on a tie of
        its cluster, largest tie fan-out 8. The same check refuses a copy
        with one spare input untied (``make ci-floorplan-check-bad``), as it
        did on copies of both bases. Planned: sign-off's fan-out and slew checks
@@ -496,7 +496,7 @@ the flow's settings (floorplan document, section 10).
      - CI's flow through global placement and stitching, with both modes'
        constraint checks and the layout check on the bases with spares
        (``make ci-flow``). On the detailed placement of the bases of
-       commit ca42f1a the same checks pass, with no unclocked register in
+       commit 927556d the same checks pass, with no unclocked register in
        either mode, all 4,654 and 5,962 scan flops in chains and every
        scan enable pin on ``scan_en``.
    * - DR-36
@@ -540,16 +540,16 @@ the flow's settings (floorplan document, section 10).
        unit and the regressor have no spare in the strip. The nearest lies
        across a bank row, whose wires pass only through the spine, so the
        farthest cells of the strip lie 520 um (the scalar unit's) and
-       556 um (the regressor's) from a cluster on their routed way.
+       624 um (the regressor's) from a cluster on their routed way.
      - serious
      - A cluster inside a fence joins its group as a member, and the count
        follows from each design's free row area at the 150 um pitch: 24
-       clusters in the strip's fences (8 in the regressor's, 16 in that of
+       clusters in the strip's fences (10 in the regressor's, 16 in that of
        the scalar unit and the sequencer) of 125 in all (floorplan
        document, sections 10.5 and 10.6).
      - The farthest-cell table of the floorplan document, section 10.7, from
-       ``make spare-reach`` on the placed bases of commit ca42f1a: 176 um
-       routed to the farthest cell of either fence, and 520 and 556 um with
+       ``make spare-reach`` on the placed bases of commit 927556d: 180 um
+       routed to the farthest cell of either fence, and 520 and 624 um with
        the fences' clusters left out. ``make spare-reach-bad`` shows the
        report refusing a layout without spares and a regions file with a
        line out of form.

@@ -825,7 +825,7 @@ leave them alone. The outline stays as frozen (sections 2 and 9.2), and the
 utilization at synthesis is that of the netlist without spares. The
 floorplan stage lists the clusters with their boxes and fences in
 ``2_floorplan.spares``. The figures of this section come from the placed
-base of commit ca42f1a, whose spares are those of the release, and were
+base of commit 927556d, whose spares are those of the release, and were
 read by ``make spare-reach`` for each design.
 
 10.1 Cluster
@@ -922,17 +922,23 @@ earlier cluster. The placement therefore keeps the rules below.
 
 The floorplan check's spare items cover the result on every placed layout.
 They require every spare to stand fixed, every spare input to hang on a tie
-of its own cluster and no tie cell to drive more than the fan-out limit
-(``spares/clusters``, ``spares/inputs`` and ``spares/ties``). On the placed
-bases of commit ca42f1a they pass with 93 and 125 clusters and a largest
-tie fan-out of 8.
+of its own cluster, no tie cell to drive more than the fan-out limit, and
+every spare that reaches into a fence to stand wholly inside it as a
+member of its group (``spares/clusters``, ``spares/inputs``,
+``spares/ties`` and ``spares/fences``). On the placed bases of commit
+927556d they pass with 93 and 125 clusters and a largest tie fan-out of 8.
+The last item refused the derivative's placement of commit ca42f1a, where
+two clusters (``spare_033`` and ``spare_048``) reached 28.8 um into the
+regressor's fence from the corridor without joining its group. A cluster
+is now placed only wholly inside or wholly outside each fence.
 
 10.6 Count and area
 -------------------
 
 The count follows from the free row area of each design, the row area
 outside macros, blockages and the ECO region, at the 150 um pitch. The
-figures are listed below, from the placed bases of commit ca42f1a. The standard-cell area is that of the placed
+figures are listed below, from the placed bases of commit 927556d. The
+standard-cell area is that of the placed
 base's standard cells other than the spares, with scan flops, repair and
 port buffers and tie cells. Leakage is the slow corner's, the corner of the
 project's power figures, from the kit's library, with every input low as
@@ -944,8 +950,8 @@ Figure                                        One lane        Derivative
 Clusters                                      93              125
 Cells (tie cells)                             1,488 (279)     2,000 (375)
 Spare area                                    13,330 um2      17,917 um2
-Standard-cell area without the spares         584,710 um2     781,939 um2
-Spares' share of the standard-cell area       2.28%           2.29%
+Standard-cell area without the spares         582,118 um2     784,107 um2
+Spares' share of the standard-cell area       2.29%           2.29%
 Spares' share of the core                     0.43%           0.47%
 Leakage, inputs low                           0.553 uW        0.743 uW
 Leakage, library mean                         0.719 uW        0.967 uW
@@ -961,15 +967,13 @@ The derivative's 125 clusters lie above the 80 to 110 that the plan
 expected. Its free row area is 0.25 mm2 larger than the one lane's, and the
 two fences of the strip hold 0.54 mm2 of it (191,463 um2 in the regressor's
 and 344,561 um2 in that of the scalar unit and the sequencer) with 24
-clusters as members of their groups, 8 and 16. At one cluster per 150 um
+clusters as members of their groups, 10 and 16. At one cluster per 150 um
 square the free area alone would give 84 clusters, and 73 at one lane. Both
 designs hold more, because a grid point over a bank takes the nearest free
 site within 50 um, which lies in the rows along the bank's edge. The
 derivative has six bank rows with narrow channels between them, so its
 lane channels hold a cluster per 14,361 um2, and its free area per cluster
-is 15,208 um2 against 17,778 um2 at one lane. Two more clusters stand at
-the strip's west end and reach 28.8 um into the regressor's fence from the
-corridor side, outside its group (``spare_033`` and ``spare_048``).
+is 15,208 um2 against 17,778 um2 at one lane.
 
 10.7 Reach
 ----------
@@ -979,24 +983,22 @@ nearest cluster. It is given along x and y, and routed, as a walk on a 4 um
 grid in which a wire crosses a macro horizontally on Metal5 but never
 vertically, so that a bank row is passed only in the spine or the corridor
 (section 3.2). The farthest cell of each region at one lane, on the placed
-base of commit ca42f1a, is listed below.
+base of commit 927556d, is listed below.
 
 =====================  ======  ========  ==============  ===========  ===========
 Region                 Cells   Clusters  Free area a     Farthest     Farthest
                                          cluster (um2)   x+y (um)     routed (um)
 =====================  ======  ========  ==============  ===========  ===========
-Lane channel           30,030  60        21,278          210          212
-Tap channel            4,560   10        22,003          228          224
-North band             416     12        3,812           91           92
+Lane channel           29,646  60        21,278          210          212
+Tap channel            4,387   10        22,003          226          224
+North band             428     12        3,812           94           96
 West column            45      1         8,307           107          108
-Corridor               1,644   10        10,442          129          128
-Spine                  3,786   11        18,459          296          292
-Whole core             36,737  93        17,778          296          292
+Corridor               1,676   10        10,442          132          132
+Spine                  4,006   11        18,459          307          308
+Whole core             36,244  93        17,778          307          308
 =====================  ======  ========  ==============  ===========  ===========
 
-The derivative's, on its placed base of commit ca42f1a, are listed below.
-Clusters are counted by their middle,
-so the regressor's fence counts the two that reach into it from the west.
+The derivative's, on its placed base of commit 927556d, are listed below.
 The last column gives the routed reach with the 24 clusters of the strip's
 fences left out, the reach that the strip would have without clusters
 inside its fences.
@@ -1005,25 +1007,25 @@ inside its fences.
 Region                 Cells   Clusters  Free area a     Farthest     Farthest     Routed, no
                                          cluster (um2)   x+y (um)     routed (um)  fence clusters
 =====================  ======  ========  ==============  ===========  ===========  ==============
-Lane 0 channel         11,708  28        14,361          151          152          152
-Lane 1 channel         12,125  28        14,361          157          156          156
-Regressor's fence      4,809   10        19,146          166          176          556
-Scalar unit's fence    14,610  16        21,535          167          176          520
-Tap channel            4,273   11        19,341          223          224          224
-North band             469     14        3,693           92           92           92
-West column            45      2         21,184          109          108          108
-Corridor               1,778   14        15,584          141          140          140
-Spine                  12,229  19        17,241          341          344          344
-Whole core             49,947  125       15,208          341          344          556
+Lane 0 channel         11,977  28        14,361          150          152          152
+Lane 1 channel         12,533  28        14,361          154          156          156
+Regressor's fence      4,687   10        19,146          164          180          624
+Scalar unit's fence    14,498  16        21,535          166          180          520
+Tap channel            4,315   11        19,341          222          224          224
+North band             462     14        3,693           89           92           92
+West column            51      2         21,184          109          108          108
+Corridor               1,890   14        15,584          147          144          192
+Spine                  15,090  19        17,241          300          296          324
+Whole core             50,563  125       15,208          300          296          624
 =====================  ======  ========  ==============  ===========  ===========  ==============
 
 Every cell of the lane channels and the strip lies within 212 um of a
 cluster on its routed way, in both designs. Without the clusters in its
 fences the strip's farthest cells would lie 520 um (the scalar unit's) and
-556 um (the regressor's) from one, since their way to the lane channels
+624 um (the regressor's) from one, since their way to the lane channels
 leads through the spine (design review DR-37). The tap channel's farthest
 cells stand beside the ECO region, which holds no cluster, at 224 um. The
 farthest cells of all are repair buffers in the spine's slot through tap
-row S, where the blockages keep the spares out, at 292 um at one lane and
-344 um in the derivative (``rebuffer8525``). A fix there would take a
-cluster at the slot's mouth.
+row S, where the blockages keep the spares out, at 308 um at one lane
+(``rebuffer6729``) and 296 um in the derivative (``rebuffer1141``). A fix
+there would take a cluster at the slot's mouth.
