@@ -273,19 +273,38 @@ class Instances:
         return f"{described} {pin}, net {self.net(metal1)}"
 
     def pin(self, inst, box):
-        """The labelled Metal1 of the cell that the gate's poly reaches by a
-        contact, in top coordinates, or None where there is none or several."""
+        """The labelled Metal1 of the cell that the gate's poly reaches by
+        contacts, in top coordinates, or None where there is none or several.
+        Inside a cell a gate's poly may reach its pin through an unlabelled
+        Metal1 strap and another poly (the reset gate at the far end of a
+        scan flop), so the search follows poly, contact and Metal1 until a
+        label is met."""
         cell = inst.cell
         gate = db.Region(box.transformed(inst.dcplx_trans.inverted()).to_itype(self.layout.dbu))
-        poly = self.region(cell, GATPOLY).merged().interacting(gate)
-        metal1 = self.region(cell, METAL1).merged().interacting(self.region(cell, CONT).interacting(poly))
+        polys = self.region(cell, GATPOLY).merged()
+        metals = self.region(cell, METAL1).merged()
+        contacts = self.region(cell, CONT)
         index = self.layer(METAL1_LABEL)
-        if metal1.is_empty() or index is None:
+        if index is None:
             return None, None
-        labels = {text.string for text in db.Texts(cell.begin_shapes_rec(index)).interacting(metal1).each()}
-        if len(labels) != 1:
-            return None, None
-        return labels.pop(), metal1.transformed(inst.cplx_trans)
+        texts = db.Texts(cell.begin_shapes_rec(index))
+        poly = polys.interacting(gate)
+        metal1 = db.Region()
+        for _ in range(8):
+            metal1 = metals.interacting(contacts.interacting(poly))
+            if metal1.is_empty():
+                return None, None
+            labels = {text.string for text in texts.interacting(metal1).each()}
+            if len(labels) > 1:
+                return None, None
+            if labels:
+                labelled = metal1.interacting(texts)
+                return labels.pop(), labelled.transformed(inst.cplx_trans)
+            grown = polys.interacting(contacts.interacting(metal1))
+            if grown.area() == poly.area():
+                return None, None
+            poly = grown
+        return None, None
 
     def net(self, metal1):
         """Net name of the routing on the pin: a Metal1 wire on it, or the
