@@ -165,10 +165,12 @@ set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # or above this metal ratio a diode beside its cell, in the fill of the
 # nearest row, within the given reach of the pin. The margin lies 20 under
 # the kit's limit of 200, and 10 under the 190 that the final layouts
-# are held to, for the wires that later routing changes near a gate.
+# are held to, for the wires that later routing changes near a gate. With
+# the spare clusters in the rows, gates among the SRAM pin registers found
+# no fill run for a diode within 10 um (run r48), so the reach is 20 um.
 set antenna_strict_margin    180
 set antenna_strict_rounds    3
-set antenna_diode_reach      10.0
+set antenna_diode_reach      20.0
 
 # ============================================================================
 # Final
