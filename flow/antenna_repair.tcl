@@ -126,6 +126,12 @@ proc strict_antenna_diodes {gates prefix} {
   set reach [expr {$antenna_diode_reach * $dbu}]
   set runs [strict_antenna_fill_runs]
   set fences [strip_fences]
+  set regions {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    set open [string match strip_* [$group getName]]
+    foreach box [[$group getRegion] getBoundaries] { lappend regions [list $open $box] }
+  }
   set touched {}
   set serial 0
 
@@ -155,7 +161,17 @@ proc strict_antenna_diodes {gates prefix} {
         set x [expr {min(max($pin_x - $width / 2, $left), $right - $width)}]
         set x [expr {$left + (($x - $left) / $step) * $step}]
         set distance [expr {hypot($x + $width / 2 - $pin_x, $y + [$master getHeight] / 2 - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index $x] }
+        # A diode stands wholly inside a strip fence or outside it, and never
+        # in another region (the arbiter's)
+        set barred 0
+        set top [expr {$y + [$master getHeight]}]
+        foreach entry $regions {
+          lassign $entry open box
+          if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $top <= [$box yMin] || $y >= [$box yMax]} continue
+          set inside [expr {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $top <= [$box yMax]}]
+          if {!$open || !$inside} { set barred 1 }
+        }
+        if {!$barred && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance $index $x] }
       }
       incr index
     }
