@@ -1,0 +1,680 @@
+# ----------------------------------------------------------------------------
+# metal.tcl    Metal-only revision on a revision's routed database
+# ----------------------------------------------------------------------------
+
+# The fix of eco/m1/: the tap store's acceptance is gated by the arbiter's
+# clear grant, previous_accept & ~clear_grant, on the acceptance itself and
+# on every load of it. It is made of spare cells alone: an inverter and an
+# AND2 of the nearest spare clusters, whose tied inputs are cut from their
+# tie nets and joined to the fix. Only the touched nets are routed again;
+# no cell is added, removed, moved or resized, fill and diodes included.
+#
+# Environment: FLOW_DIR (the stage's folder), METAL_START_DIR (the start
+# revision's folder with 12_final.odb), METAL_HIER_NETLIST (the synthesis
+# netlist that keeps the tap store's border, whose names the start
+# database carries), FLOW_SETTINGS, ROUTE_SETTINGS, ANTENNA_DECK and
+# PYTHON_EXE as for the antenna stage.
+
+source flow/route_open.tcl
+source flow/antenna_repair.tcl
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# The kept border: the store's acceptance port, and the arbiter's clear
+# grant beside it, each as instance path and port
+set metal_accept_path   u_tapstore
+set metal_accept_port   previous_accept
+set metal_clear_path    u_tapstore.u_arbiter
+set metal_clear_port    clear_grant
+
+# Spare cells: spare_NNN_<kind>_<k>, inputs tied low on spare_NNN_low_<k>
+set metal_spare_pattern {^spare_(\d+)_([a-z0-9]+)_(\d+)$}
+set metal_tie_pattern   {^spare_\d+_low_\d+$}
+set metal_inverter_kind inv
+set metal_and_kind      and2
+set metal_diode_kind    diode
+
+# New nets of the fix
+set metal_prefix        m1_
+
+# The strict deck's worst ratio on the new layout stays under this
+set metal_antenna_most  190.0
+
+set start_dir   $::env(METAL_START_DIR)
+set hier_netlist $::env(METAL_HIER_NETLIST)
+
+# ============================================================================
+# Start database
+# ============================================================================
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib [concat {*}[dict values [corner_libraries]]] { read_liberty $lib }
+read_db $start_dir/12_final.odb
+run_hook metal
+
+set ::clock_tree_built 1
+read_route_constraints
+add_sram_hold_margin
+source $rc_settings
+set_dont_use $dont_use_cells
+routing_layers
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc plain_net {name} { string trim [string map {\\ {}} $name] }
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc signal_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+proc find_net {name} { strict_antenna_find Net $name }
+proc find_inst {name} { strict_antenna_find Inst $name }
+
+# Start timing at sign-off's corners
+time_at_signoff_corners extraction
+report_scenes "of the start revision"
+set scenes_before {}
+foreach {scene mode corner} $route_scenes {
+  dict set scenes_before $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+# Cells of the start, to count what changes (none may)
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# ============================================================================
+# Port nets through the kept border
+# ============================================================================
+
+# Modules of the hierarchical netlist: ports, and instances with their
+# connections
+set stream [open $hier_netlist]
+set hier_text [read $stream]
+close $stream
+
+proc module_body {module} {
+  if {![regexp -indices "\nmodule [string map {$ \\$} $module]\\s*\\(" $::hier_text header]} {
+    error "metal: no module $module in $::hier_netlist"
+  }
+  set end [string first "\nendmodule" $::hier_text [lindex $header 0]]
+  string range $::hier_text [lindex $header 0] $end
+}
+proc module_ports {body} {
+  set ports {}
+  foreach {- direction name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\S+?)\s*;} $body] {
+    dict set ports [plain_net $name] $direction
+  }
+  return $ports
+}
+# The instance of a module body: its master and its connections, port to
+# expression
+proc module_instance {body name} {
+  set pattern "\n\\s*(\\S+)\\s+\\\\?[string map {. \\. [ \\[ ] \\]} $name]\\s+\\("
+  if {![regexp -indices $pattern $body start master]} { return {} }
+  set master [string range $body {*}$master]
+  set from [lindex $start 1]
+  set connections [string range $body $from [string first ";" $body $from]]
+  set pins {}
+  foreach {- port expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $connections] {
+    dict set pins $port [string trim $expression]
+  }
+  list $master $pins
+}
+
+# The flat name of the net on a port of the instance at a path: the
+# expression on the port, inside the module that holds the instance, taken
+# up through that module's own ports to the top where it is one
+proc port_flat_net {path port} {
+  set top [$::block getName]
+  set parts [split $path .]
+  # Module of each level, from the top down
+  set modules [list $top]
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    set found [module_instance [module_body [lindex $modules end]] [lindex $parts $i]]
+    if {![llength $found]} {
+      error "metal: no instance [lindex $parts $i] in module [lindex $modules end] of $::hier_netlist"
+    }
+    lappend modules [lindex $found 0]
+    lappend connections [lindex $found 1]
+  }
+  set level [expr {[llength $parts] - 1}]
+  set pins [lindex $connections $level]
+  if {![dict exists $pins $port]} { error "metal: $path connects no port $port in $::hier_netlist" }
+  set net [dict get $pins $port]
+  while {1} {
+    if {[string match "*\{*" $net] || [string match "*'*" $net] || $net eq ""} {
+      error "metal: $path.$port is on '$net', not on one net"
+    }
+    set net [plain_net $net]
+    set holder [lindex $modules $level]
+    if {$level == 0 || ![dict exists [module_ports [module_body $holder]] $net]} break
+    # A port of the holding module: its net outside
+    set outer [lindex $connections [expr {$level - 1}]]
+    if {![dict exists $outer $net]} { error "metal: [join [lrange $parts 0 [expr {$level - 1}]] .] leaves $net open" }
+    set net [dict get $outer $net]
+    incr level -1
+  }
+  if {$level == 0} { return $net }
+  return "[join [lrange $parts 0 [expr {$level - 1}]] .].$net"
+}
+
+# The net that a cell drives at the root of the buffers above a net
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "metal: no root above [$net getName]"
+}
+
+proc port_net {path port} {
+  set name [port_flat_net $path $port]
+  set net [find_net $name]
+  if {$net eq "NULL"} { error "metal: no net $name for $path.$port in the start database" }
+  set root [buffer_root $net]
+  if {[net_driver $root] eq "NULL"} { error "metal: nothing drives [$root getName] ($path.$port)" }
+  puts [format "Metal: %-30s net %s (named %s), driven by %s, %d loads" $path.$port [plain_net [$root getName]] \
+    $name [[[net_driver $root] getInst] getName] [llength [signal_loads $root]]]
+  return $root
+}
+
+set accept_net [port_net $metal_accept_path $metal_accept_port]
+set clear_net  [port_net $metal_clear_path $metal_clear_port]
+if {$accept_net eq $clear_net} { error "metal: the acceptance and the clear grant are one net" }
+set accept_loads [signal_loads $accept_net]
+if {![llength $accept_loads] || [llength [$accept_net getBTerms]]} {
+  error "metal: the acceptance [$accept_net getName] has [llength $accept_loads] cell loads and\
+    [llength [$accept_net getBTerms]] ports; cell loads alone are gated"
+}
+set accept_driver [[net_driver $accept_net] getInst]
+set clear_driver  [[net_driver $clear_net] getInst]
+set load_points [lmap iterm $accept_loads { center_of [$iterm getInst] }]
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A spare is free while every input sits on its cluster's tie nets and its
+# output drives nothing
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [signal_loads $net]]} { return 0 }
+      continue
+    }
+    if {$net eq "NULL" || ![regexp $::metal_tie_pattern [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+# Free spares by kind, each {cluster name instance}
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp $metal_spare_pattern [$inst getName] - cluster kind k]} continue
+  if {![spare_free $inst]} continue
+  dict lappend spares $kind [list $cluster [$inst getName] $inst]
+}
+foreach kind [list $metal_inverter_kind $metal_and_kind] {
+  if {![dict exists $spares $kind]} { error "metal: no free spare of kind $kind in the start database" }
+}
+puts "Metal: free spares: [join [lmap {kind list} $spares { string cat $kind " " [llength $list] }] {, }]"
+
+# Reach of a spare: to the acceptance's driver, to the clear grant's
+# driver, and to the loads on the mean
+proc load_reach {point} {
+  set sum 0.0
+  foreach load $::load_points { set sum [expr {$sum + [distance $point $load]}] }
+  expr {$sum / [llength $::load_points]}
+}
+proc reach_of {inst} {
+  set point [center_of $inst]
+  expr {[distance $point [center_of $::accept_driver]] + [distance $point [center_of $::clear_driver]]
+        + [load_reach $point]}
+}
+
+# The cluster with a free inverter and AND2 of least reach; where no
+# cluster has both, the nearest free one of each
+proc nearest_of {kind {cluster ""}} {
+  set best ""
+  foreach entry [dict get $::spares $kind] {
+    lassign $entry number name inst
+    if {$cluster ne "" && $number ne $cluster} continue
+    set reach [reach_of $inst]
+    if {$best eq "" || $reach < [lindex $best 0] || ($reach == [lindex $best 0] && $name < [lindex $best 1])} {
+      set best [list $reach $name $inst]
+    }
+  }
+  return $best
+}
+set best ""
+foreach cluster [lsort -unique [lmap entry [dict get $spares $metal_and_kind] { lindex $entry 0 }]] {
+  set and_pick [nearest_of $metal_and_kind $cluster]
+  set inv_pick [nearest_of $metal_inverter_kind $cluster]
+  if {$inv_pick eq ""} continue
+  set reach [expr {[lindex $and_pick 0] + [lindex $inv_pick 0]}]
+  if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $cluster $and_pick $inv_pick] }
+}
+if {$best ne ""} {
+  lassign $best - cluster and_pick inv_pick
+} else {
+  set and_pick [nearest_of $metal_and_kind]
+  set inv_pick [nearest_of $metal_inverter_kind]
+}
+set and_inst [lindex $and_pick 2]
+set inv_inst [lindex $inv_pick 2]
+foreach inst [list $inv_inst $and_inst] {
+  puts [format "Metal: spare %s (%s) at (%.1f, %.1f), %.1f um of reach" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap value [center_of $inst] { um $value }] [um [reach_of $inst]]]
+}
+
+# Pins of a spare: inputs in the master's order, and the one output
+proc spare_inputs {inst} {
+  lsort -command {apply {{a b} { string compare [[$a getMTerm] getName] [[$b getMTerm] getName] }}} \
+    [lmap iterm [$inst getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue; set iterm }]
+}
+proc spare_output {inst} {
+  set outputs [lmap iterm [$inst getITerms] { if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $outputs] != 1} { error "metal: [$inst getName] has [llength $outputs] outputs" }
+  lindex $outputs 0
+}
+set inv_inputs [spare_inputs $inv_inst]
+set and_inputs [spare_inputs $and_inst]
+if {[llength $inv_inputs] != 1 || [llength $and_inputs] != 2} {
+  error "metal: [$inv_inst getName] has [llength $inv_inputs] inputs and [$and_inst getName] [llength $and_inputs], 1 and 2 wanted"
+}
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+# The router follows every edit from here on
+global_route -start_incremental
+
+set touched {}
+set spares_used {}
+set cut_ties {}
+
+# Connects a pin to a net (NULL: leaves it open), marking both nets as
+# touched. Spares, ties and the border nets are kept from repair; the fix
+# joins and leaves them all the same.
+proc attach {iterm net} {
+  set inst [$iterm getInst]
+  set kept_inst [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    if {[regexp $::metal_tie_pattern [$old getName]]} {
+      lappend ::cut_ties "[$inst getName]/[[$iterm getMTerm] getName] from [$old getName]"
+    }
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+  }
+  if {$net ne "NULL"} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+    dict set ::touched [$net getName] 1
+  }
+  $inst setDoNotTouch $kept_inst
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} { error "metal: net $name exists already" }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+set clear_n_net [new_net ${metal_prefix}${metal_clear_port}_n]
+set gated_net   [new_net ${metal_prefix}${metal_accept_port}]
+
+# Every former load of the acceptance moves behind the gate first
+foreach iterm $accept_loads { attach $iterm $gated_net }
+attach [lindex $inv_inputs 0] $clear_net
+attach [spare_output $inv_inst] $clear_n_net
+attach [lindex $and_inputs 0] $accept_net
+attach [lindex $and_inputs 1] $clear_n_net
+attach [spare_output $and_inst] $gated_net
+lappend spares_used [$inv_inst getName] [$and_inst getName]
+
+puts "Metal: [llength $accept_loads] loads of [plain_net [$accept_net getName]] moved to [$gated_net getName]"
+puts "Metal: tie pins cut: [join $cut_ties {; }]"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Wires of every net before the route, to find those that the router
+# changed besides the touched ones
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return - }
+  list [$wire getLength] [$wire count]
+}
+set start_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set start_wires [$net getName] [wire_print $net]
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+# The router may move a sound wire to make way for a new one, so every
+# other net's wires are held as fixed while it routes, and take their own
+# wire type back after
+set held_types {}
+proc hold_wires {} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $::touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    if {![dict exists $::held_types $net]} { dict set ::held_types $net [$net getWireType] }
+    $net setWireType FIXED
+  }
+}
+proc release_wires {} {
+  dict for {net type} $::held_types { $net setWireType $type }
+  set ::held_types {}
+}
+
+set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $flow_dir/13_metal.drc -verbose 1]
+
+proc route_touched {} {
+  set names [lsort [dict keys $::touched]]
+  destroy_wires $names
+  hold_wires
+  global_route -end_incremental
+  detailed_route {*}$::route_options
+  release_wires
+  return $names
+}
+set rerouted [route_touched]
+
+# Antenna rules on the new wires: first the router's own check. A net that
+# breaks them takes the cluster's spare diode, reconnected from its tie;
+# the router's metal bridges (layer changes) settle what is left. No diode
+# is added.
+set diodes_used {}
+proc spare_diode {near} {
+  if {![dict exists $::spares $::metal_diode_kind]} { return NULL }
+  set best NULL
+  foreach entry [dict get $::spares $::metal_diode_kind] {
+    lassign $entry number name inst
+    if {$name in $::diodes_used || ![spare_free $inst]} continue
+    set reach [distance [center_of $inst] $near]
+    if {$best eq "NULL" || $reach < $best_reach} {
+      set best $inst
+      set best_reach $reach
+    }
+  }
+  return $best
+}
+# The diode nearest the gate input, given the pin's place
+proc give_diode {net_name point} {
+  set net [find_net $net_name]
+  if {$net eq "NULL"} { error "metal: no net $net_name for a diode" }
+  set diode [spare_diode $point]
+  if {$diode eq "NULL"} { return 0 }
+  global_route -start_incremental
+  attach [lindex [spare_inputs $diode] 0] $net
+  lappend ::diodes_used [$diode getName]
+  lappend ::spares_used [$diode getName]
+  puts [format "Metal: spare diode %s joins %s, %.1f um from the gate" [$diode getName] [$net getName] \
+    [um [distance [center_of $diode] $point]]]
+  return 1
+}
+
+proc antenna_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return {} }
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Net:?\s+(\S+)} $line - name]} { lappend nets [plain_net $name] }
+  }
+  close $stream
+  lsort -unique $nets
+}
+
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $flow_dir/13_metal.antenna]
+  puts "Antenna: round $round, $violations violations"
+  if {$violations == 0} break
+  set gave 0
+  foreach name [antenna_nets $flow_dir/13_metal.antenna] {
+    set net [find_net $name]
+    if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+      error "metal: the untouched net $name breaks the antenna rules"
+    }
+    set loads [signal_loads $net]
+    if {[llength $loads] && [give_diode $name [center_of [[lindex $loads 0] getInst]]]} { incr gave }
+  }
+  if {$gave} {
+    set rerouted [route_touched]
+  } else {
+    hold_wires
+    repair_antennas [lindex $antenna_diode 0] -jumper_only -ratio_margin $antenna_margin
+    detailed_route {*}$route_options
+    release_wires
+  }
+}
+set violations [check_antennas -report_file $flow_dir/13_metal.antenna]
+if {$violations} { error "metal: $violations antenna violations left after $antenna_rounds rounds" }
+
+# The project's strict deck on the new wires. A gate input at or above the
+# strict margin on a touched net takes a spare diode and the net is routed
+# again; elsewhere it fails, as the start passed the same deck.
+proc strict_search {round} {
+  set gates [strict_antenna_gates $::flow_dir/antenna 13_metal.$round]
+  set stream [open $::flow_dir/antenna/13_metal.$round.gates]
+  regexp -line {^# worst (\S+)} [read $stream] - worst
+  close $stream
+  list $worst $gates
+}
+set strict_worst -
+for {set round 1} {[info exists ::env(METAL_DEV_NO_STRICT)] == 0} {incr round} {
+  lassign [strict_search $round] strict_worst gates
+  puts "Metal: strict deck, search $round: worst ratio $strict_worst, [llength $gates] gate inputs at or above $antenna_strict_margin"
+  if {![llength $gates]} break
+  if {$round > $antenna_strict_rounds} break
+  set gave 0
+  foreach gate $gates {
+    lassign $gate ratio inst_name pin net_name
+    set net [find_net $net_name]
+    if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+      error "metal: the untouched net $net_name has a gate at ratio $ratio on the strict deck"
+    }
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    set box [$iterm getBBox]
+    if {[give_diode [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]} {
+      incr gave
+    }
+  }
+  if {!$gave} break
+  set rerouted [route_touched]
+  set violations [check_antennas -report_file $flow_dir/13_metal.antenna]
+  if {$violations} { error "metal: $violations antenna violations after the spare diodes" }
+}
+if {$strict_worst ne "-" && $strict_worst >= $metal_antenna_most} {
+  error "metal: the strict deck's worst ratio is $strict_worst, at or above $metal_antenna_most"
+}
+strict_antenna_drc $flow_dir/13_metal.drc
+global_connect
+
+# Nets whose wires changed, touched or not
+set rerouted [lsort [dict keys $touched]]
+set unasked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {$name in $rerouted} continue
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_print $net]} {
+    lappend unasked $name
+  }
+}
+puts "Metal: [llength $rerouted] nets routed again, [llength $unasked] more with changed wires"
+if {[llength $unasked]} {
+  error "metal: the router changed the wires of [llength $unasked] nets that the fix did not touch: [lrange $unasked 0 9]"
+}
+
+# ============================================================================
+# Cell count
+# ============================================================================
+
+set added {}
+set moved {}
+set resized {}
+set removed {}
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_cells $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y orient status
+  if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved $name }
+}
+dict for {name entry} $start_cells {
+  if {![dict exists $present $name]} { lappend removed $name }
+}
+puts "Metal: cells added [llength $added], moved [llength $moved], resized [llength $resized], removed [llength $removed]"
+if {[llength $added] + [llength $moved] + [llength $resized] + [llength $removed]} {
+  error "metal: a metal-only revision changes no cell, but [llength $added] were added, [llength $moved] moved,\
+    [llength $resized] resized and [llength $removed] removed"
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+time_at_signoff_corners extraction
+report_scenes "after the metal fix"
+
+proc sta_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} [plain_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+set fix_pins [list [sta_pin [spare_output $inv_inst]] [sta_pin [spare_output $and_inst]]]
+proc fix_worst {delay scene} {
+  set worst ""
+  foreach path [find_timing_paths -through $::fix_pins -path_delay $delay -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  expr {$worst eq "" ? "-" : $worst}
+}
+proc slack_text {value} {
+  if {$value eq "-"} { return - }
+  format %.3f $value
+}
+set scenes_after {}
+set fix_scenes {}
+set misses 0
+foreach {scene mode corner} $route_scenes {
+  set setup [fix_worst max $scene]
+  set hold  [fix_worst min $scene]
+  dict set scenes_after $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  dict set fix_scenes $scene [list $setup $hold]
+  puts [format "Metal: paths through the fix, %-11s setup %8s  hold %8s" $scene [slack_text $setup] [slack_text $hold]]
+  if {$mode eq "func" && ($setup eq "-" || $hold eq "-")} {
+    error "metal: no timed path through the fix in $scene"
+  }
+  if {($setup ne "-" && $setup < 0) || ($hold ne "-" && $hold < 0)} { incr misses }
+}
+if {$misses} { error "metal: the fix's paths miss in $misses scenes" }
+
+# ============================================================================
+# Outputs
+# ============================================================================
+
+save_stage 12_final
+write_verilog $flow_dir/12_final.v
+
+proc name_list {names} {
+  if {![llength $names]} { return "  none" }
+  join [lmap name [lsort $names] { string cat "  " [plain_net $name] }] \n
+}
+
+set stream [open $flow_dir/13_metal.record w]
+puts $stream "# generated by flow/metal.tcl: the metal-only fix on $start_dir/12_final.odb"
+puts $stream ""
+puts $stream "Fix: [plain_net [$gated_net getName]] = [plain_net [$accept_net getName]] & ~[plain_net [$clear_net getName]]"
+puts $stream "Acceptance: $metal_accept_path.$metal_accept_port on [plain_net [$accept_net getName]],\
+  driven by [plain_net [$accept_driver getName]], [llength $accept_loads] loads gated"
+puts $stream "Clear grant: $metal_clear_path.$metal_clear_port on [plain_net [$clear_net getName]],\
+  driven by [plain_net [$clear_driver getName]]"
+puts $stream ""
+puts $stream "Spare cells used: [llength $spares_used]"
+foreach name $spares_used {
+  set inst [$block findInst $name]
+  puts $stream [format "  %-24s %-18s (%.2f, %.2f)" $name [[$inst getMaster] getName] {*}[lmap value [$inst getLocation] { um $value }]]
+}
+puts $stream "Tie pins cut: [llength $cut_ties]"
+puts $stream [name_list $cut_ties]
+puts $stream ""
+puts $stream "Cells added: [llength $added]"
+puts $stream [name_list $added]
+puts $stream "Cells moved: [llength $moved]"
+puts $stream [name_list $moved]
+puts $stream "Cells resized: [llength $resized]"
+puts $stream [name_list $resized]
+puts $stream "Cells removed: [llength $removed]"
+puts $stream [name_list $removed]
+puts $stream ""
+puts $stream "Nets routed again: [llength $rerouted]"
+puts $stream [name_list $rerouted]
+puts $stream "Nets whose wires the router changed besides: [llength $unasked]"
+puts $stream [name_list $unasked]
+puts $stream ""
+puts $stream "Antenna violations: $violations"
+puts $stream "Strict antenna deck, worst ratio: $strict_worst (under $metal_antenna_most)"
+puts $stream "Spare diodes reconnected: [llength $diodes_used]"
+puts $stream [name_list $diodes_used]
+puts $stream ""
+puts $stream "Worst slack (ns) of each scene, start and metal revision, and of the paths through the fix:"
+puts $stream [format "%-11s %17s %17s %9s %9s" scene "setup start  m1" "hold start  m1" "fix setup" "fix hold"]
+foreach {scene mode corner} $route_scenes {
+  lassign [dict get $scenes_before $scene] setup_before hold_before
+  lassign [dict get $scenes_after $scene] setup_after hold_after
+  lassign [dict get $fix_scenes $scene] setup_fix hold_fix
+  puts $stream [format "%-11s %8s %8s %8s %8s %9s %9s" $scene [slack_text $setup_before] [slack_text $setup_after] \
+    [slack_text $hold_before] [slack_text $hold_after] [slack_text $setup_fix] [slack_text $hold_fix]]
+}
+close $stream
+puts "Metal: record written to $flow_dir/13_metal.record"
