@@ -191,9 +191,29 @@ proc buffer_root {net} {
   error "metal: no root above [$net getName]"
 }
 
+# The master of the instance at a path
+proc path_module {path} {
+  set module [$::block getName]
+  foreach part [split $path .] {
+    set module [lindex [module_instance [module_body $module] $part] 0]
+  }
+  return $module
+}
+
+# Where a later repair took out the synthesized buffers on an output port,
+# the net is found inside the instance through the buffers that drove it
 proc port_net {path port} {
   set name [port_flat_net $path $port]
   set net [find_net $name]
+  set body [module_body [path_module $path]]
+  set local $port
+  for {set depth 0} {$net eq "NULL" && $depth < 8} {incr depth} {
+    set pattern "sg13g2_buf_\\d+\\s+\\S+\\s*\\(\\s*\\.X\\([string map {[ \\[ ] \\] . \\. $ \\$} $local]\\),\\s*\\.A\\((\[^()\]*)\\)"
+    if {![regexp $pattern $body - input]} break
+    set local [plain_net $input]
+    set net [find_net $path.$local]
+    puts "Metal: no net $name in the start database; its synthesized buffer in $path reads $path.$local"
+  }
   if {$net eq "NULL"} { error "metal: no net $name for $path.$port in the start database" }
   set root [buffer_root $net]
   if {[net_driver $root] eq "NULL"} { error "metal: nothing drives [$root getName] ($path.$port)" }
