@@ -281,6 +281,7 @@ include tools/scan.mk
 # The ECO revision: sources patched into a copy, and its stage on the base's
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
+-include flow/metal.mk
 
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk
