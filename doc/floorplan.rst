@@ -662,6 +662,47 @@ reconvergence pessimism (run r33 against run r31 built again;
 ``runs/r35_release12.rst``, section 6). In release 1.2 the class stands at
 +1.705 ns (run r39).
 
+At one lane the chains aim 1.00 ns ahead of the mean of each SRAM's pin
+registers (``sram_clock_advance``), against 0.90 ns in the derivative. An
+SRAM data pin must hold 0.37 ns after its clock at the fast corner, and
+the advance shrinks there with the corner's delays and the derates. With
+0.90 ns, tap bank 1's clock came out 0.917 ns ahead at the slow corner, and
+at the fast one its write registers clocked at 1.035 ns (early) and the
+SRAM at 0.761 ns (late): 0.274 ns of lead and 0.139 ns from clock to output
+against 0.377 ns of hold with the uncertainty and the reconvergence credit,
+0.036 ns of slack under the 0.05 ns margin. The tree stage's timing, up to
+its hold repair (``scripts/hold_trace.tcl``), had 186 ends under the margin
+at the fast corner, on the placement of commit 7be7071, as listed below.
+
+==================================================  =====  ======  =======  ======  ======  ======
+Ends under the hold margin, fast corner             Ends   Launch  Capture  Data    Hold    Worst
+==================================================  =====  ======  =======  ======  ======  ======
+Tap banks 0 and 1, data pins (lead 0.92 ns)         72     1.030   0.756    0.141   0.371   +0.030
+Tap banks 2 and 3, data pins (lead 0.95, 0.97 ns)   4      1.023   0.740    0.137   0.374   +0.042
+Lane 0 gain bank, data pins (lead 0.88 ns)          22     1.077   0.826    0.150   0.358   +0.034
+Lane 0 backward bank, data pins (lead 0.96 ns)      2      1.074   0.789    0.135   0.381   +0.035
+Lane 0 registers from the scalar unit and           80     1.000   1.197    0.154   -0.078  +0.015
+regressor, data and scan pins
+==================================================  =====  ======  =======  ======  ======  ======
+
+Arrivals are in ns, means of each row's ends, the lead is the slow
+corner's in the same timing, and hold is the required time less the
+capture arrival. The banks that led by 0.95 ns or more had few or no ends
+under the margin. At 1.00 ns the stage leaves five data pins under it, of
+the backward bank, whose chain already hangs on the lane gate's output,
+and inserts 186 hold-repair cells on 121 ends in place of 382 on 181; the
+detailed route (``11_droute``) holds 209 in place of 403. The gain bank's
+chain moves up to the lane gate's output too, which puts the lane's
+registers 0.04 ns later at the slow corner, so the register hops into them
+from the scalar unit and the regressor grow from 80 to 116 ends, and the
+worst setup slack at the tree stage falls from +0.239 to +0.189 ns. At
+global route it is +0.469 ns against +0.473 ns, on the detailed route
++0.288 ns against +0.298 ns, and fast-corner hold there is +0.035 ns in
+both. The SRAM read registers' worst setup slack at the tree stage rises
+from +1.697 to +1.786 ns, and the clock report on the extracted detailed
+route reads the leads as 0.938 to 1.126 ns, against 0.862 to 1.068 ns at
+0.90 ns and its limit of 1.20 ns.
+
 9.11 Slot mouths
 ----------------
 
@@ -699,3 +740,75 @@ repair, as the flow now does, four variants of the changes left one to
 three tracks at the same corner. The corner stays at the edge of what the
 router fills, and the one track is listed open. The one-lane block takes
 neither change.
+
+9.12 Lane bounds
+----------------
+
+Placement had put registers of one lane in the other lane's channel: 43 of
+lane 1 in lane 0's channel and 66 of lane 0 in lane 1's on the layout of
+commit 7be7071, among them lane 1's data words at the west corner of the
+lane 0 north slot, whose nets took the corner's last tracks (record of run
+r45, section 1.1). Each lane is therefore held in a fence over its own
+channel, the stack's width between its two bank rows (``lane_groups``, the
+derivative only), as the strip's units are held in theirs (section 9.7).
+
+The fences hold whole lanes only because the synthesis keeps the lane's
+border (``peqt_lane``), so that every cell of a lane carries its path. The
+flat netlist names only the lane's registers and macros, 1,215 cells a lane,
+and the placer keeps every region free of the cells outside its group, so
+a fence on the registers alone would push the lane's gates out of the
+channel. The fences hold 9,789 and 9,797 cells at the floorplan, and 26
+spare clusters each. Cells that a step puts in a lane's fence join its
+group before legalizing, and the tree's buffers are pulled to their loads
+in it, as in the strip. Repair places the tie cells that it adds for the
+SRAM pins outside every fence: in the first run 1,633 of them stood in the
+slots and the strip's free east end, their wires crossed the rows, and the
+first global route left 299 edges at or over capacity, 119 tracks over in
+the spine. Each such tie now moves to the middle of its load pins inside
+the lane's fence and joins its group before each legalization of the
+detail and global-route stages (``pull_ties_into_lanes``).
+
+The runs to the first global route are listed below: the overflow in all
+and in ``lane_0_channel`` (tracks on edges), the worst setup slack at
+placement and after the global route's repair at the slow corner, and the
+worst turnaround slack on the global route's placement with estimated
+wires.
+
+=============================  ============  ==========  ==========  ==========  ===========
+Layout                         Overflow      Lane 0      Setup (ns)  Setup (ns)  Turnaround
+                               (all)         channel     placed      groute      (ns)
+=============================  ============  ==========  ==========  ==========  ===========
+Spare clusters, no bounds      8 on 8        7 on 7      +0.44       +0.212      +4.159
+Lane fences (7acd1db)          807 on 209    75 on 51    -0.87       +0.222      \-
+Lane fences, ties pulled in    1 on 1        0           -0.87       +0.230      +4.020
+(f49a88b)
+The same, keep-out also over   67 on 29      19 on 14    -0.17       +0.212      +4.573
+the slots' west 36 um
+(c3e92ec, reverted)
+=============================  ============  ==========  ==========  ==========  ===========
+
+With the bounds each lane channel holds its own lane's 1,210 registers
+alone, and the lane 0 corner is clear. The one edge left is vertical, at
+the gcell (1159.2, 734.4) um just inside the west edge of the lane 1 south
+slot, among the nets of lane 1's data words 0, 16 and 22 on their way down
+to the regressor: the lane's own traffic to the strip, at the mirror
+corner. The placed setup miss is inside lane 0's multiplier (operand to
+``product_real``), which the route stage's repair meets. A keep-out like
+those of section 9.11 over the west 36 um of the two slots to the strip, on
+the channel side, where lane 1's data-word selects and repair buffers stood
+packed at that edge, pushed their wires into the slots and left 67 tracks
+over on 29 edges, most at the lane 0 north slot, as the keep-out on both
+sides of the slot's edge had done in run r45; it was taken back.
+
+The lane fences were then taken back as well (the commit after the merge
+of f49a88b). They moved the last track from the lane 0 corner to its
+mirror at lane 1, so the lane's own traffic to the strip, not the other
+lane's registers, is what fills the corner; they cost 1.3 ns of placed
+setup slack that the route stage's repair had to win back, 0.14 ns of
+turnaround slack, and a kept lane border that every proof of the
+derivative would have to take. The released derivative therefore keeps
+the placement without lane bounds, whose first global route leaves one
+track over in ``lane_0_channel`` (the pending list's row), at the cause
+that section 9.11 gives: the regressor's inputs from both lanes' data
+words crossing the slot corner. The mouth's geometry inside the frozen
+outline, the other attempt at that cause, was not tried.
