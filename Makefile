@@ -289,10 +289,11 @@ include tools/scan.mk
 # The ECO revision: sources patched into a copy, and its stage on the base's
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
--include flow/metal.mk
 
-# The metal-only revisions base-m1 and eco-m1: sources and benches
+# The metal-only revisions base-m1 and eco-m1: sources and benches, and
+# their stage on the shipped revisions' routed databases
 include eco/m1.mk
+-include flow/metal.mk
 
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk
@@ -408,7 +409,7 @@ signoff_check = $(MAKE) --no-print-directory $(1) || { echo "signoff: $(1) faile
 
 .PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-base-checks signoff-eco-run signoff-eco-checks
 
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-base-m1 signoff-eco-m1
 
 signoff-base: signoff-base-run signoff-base-checks
 

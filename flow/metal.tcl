@@ -526,7 +526,7 @@ proc strict_search {round} {
   list $worst $gates
 }
 set strict_worst -
-for {set round 1} {[info exists ::env(METAL_DEV_NO_STRICT)] == 0} {incr round} {
+for {set round 1} {1} {incr round} {
   lassign [strict_search $round] strict_worst gates
   puts "Metal: strict deck, search $round: worst ratio $strict_worst, [llength $gates] gate inputs at or above $antenna_strict_margin"
   if {![llength $gates]} break
