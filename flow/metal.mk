@@ -72,7 +72,7 @@ $$(m1_outputs_$(1)) &: $(call m1_flow,$(1))/stamps/13_metal.sha
 $(call m1_final,$(1))/$(DESIGN).gds: $(call m1_flow,$(1))/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)
 	@mkdir -p $$(@D)
 	@echo "flow: $(1)-m1 gds"
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $$< $(route_gds_inputs) --out $$@.new.gds > $(call m1_final,$(1))/gds.log 2>&1 \
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $$< $$(route_gds_inputs) --out $$@.new.gds > $(call m1_final,$(1))/gds.log 2>&1 \
 	  || { tail -20 $(call m1_final,$(1))/gds.log; rm -f $$@.new.gds; exit 1; }
 	@mv $$@.new.gds $$@
 	@tail -1 $(call m1_final,$(1))/gds.log

@@ -8,12 +8,6 @@
 # AND2 of the nearest spare clusters, whose tied inputs are cut from their
 # tie nets and joined to the fix. Only the touched nets are routed again;
 # no cell is added, removed, moved or resized, fill and diodes included.
-#
-# Environment: FLOW_DIR (the stage's folder), METAL_START_DIR (the start
-# revision's folder with 12_final.odb), METAL_HIER_NETLIST (the synthesis
-# netlist that keeps the tap store's border, whose names the start
-# database carries), FLOW_SETTINGS, ROUTE_SETTINGS, ANTENNA_DECK and
-# PYTHON_EXE as for the antenna stage.
 
 source flow/route_open.tcl
 source flow/antenna_repair.tcl
@@ -520,12 +514,13 @@ if {$violations} { error "metal: $violations antenna violations left after $ante
 # again; elsewhere it fails, as the start passed the same deck.
 proc strict_search {round} {
   set gates [strict_antenna_gates $::flow_dir/antenna 13_metal.$round]
-  set stream [open $::flow_dir/antenna/13_metal.$round.gates]
-  regexp -line {^# worst (\S+)} [read $stream] - worst
+  set file $::flow_dir/antenna/13_metal.$round.gates
+  set stream [open $file]
+  set text [read $stream]
   close $stream
+  if {![regexp -line {^# worst ([0-9.]+),} $text - worst]} { error "metal: no worst ratio in $file" }
   list $worst $gates
 }
-set strict_worst -
 for {set round 1} {1} {incr round} {
   lassign [strict_search $round] strict_worst gates
   puts "Metal: strict deck, search $round: worst ratio $strict_worst, [llength $gates] gate inputs at or above $antenna_strict_margin"
@@ -549,7 +544,7 @@ for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $flow_dir/13_metal.antenna]
   if {$violations} { error "metal: $violations antenna violations after the spare diodes" }
 }
-if {$strict_worst ne "-" && $strict_worst >= $metal_antenna_most} {
+if {$strict_worst >= $metal_antenna_most} {
   error "metal: the strict deck's worst ratio is $strict_worst, at or above $metal_antenna_most"
 }
 strict_antenna_drc $flow_dir/13_metal.drc
