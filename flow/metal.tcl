@@ -302,6 +302,10 @@ if {$best ne ""} {
 }
 set and_inst [lindex $and_pick 2]
 set inv_inst [lindex $inv_pick 2]
+set fix_clusters [lsort -unique [lmap inst [list $inv_inst $and_inst] {
+  regexp $metal_spare_pattern [$inst getName] - number
+  set number
+}]]
 foreach inst [list $inv_inst $and_inst] {
   puts [format "Metal: spare %s (%s) at (%.1f, %.1f), %.1f um of reach" [$inst getName] [[$inst getMaster] getName] \
     {*}[lmap value [center_of $inst] { um $value }] [um [reach_of $inst]]]
@@ -440,16 +444,16 @@ proc route_touched {} {
 set rerouted [route_touched]
 
 # Antenna rules on the new wires: first the router's own check. A net that
-# breaks them takes the cluster's spare diode, reconnected from its tie;
-# the router's metal bridges (layer changes) settle what is left. No diode
-# is added.
+# breaks them takes the spare diode of the fix's own cluster, reconnected
+# from its tie; the router's metal bridges (layer changes) settle what is
+# left. No diode is added.
 set diodes_used {}
 proc spare_diode {near} {
   if {![dict exists $::spares $::metal_diode_kind]} { return NULL }
   set best NULL
   foreach entry [dict get $::spares $::metal_diode_kind] {
     lassign $entry number name inst
-    if {$name in $::diodes_used || ![spare_free $inst]} continue
+    if {$number ni $::fix_clusters || $name in $::diodes_used || ![spare_free $inst]} continue
     set reach [distance [center_of $inst] $near]
     if {$best eq "NULL" || $reach < $best_reach} {
       set best $inst
@@ -458,6 +462,7 @@ proc spare_diode {near} {
   }
   return $best
 }
+
 # The diode nearest the gate input, given the pin's place
 proc give_diode {net_name point} {
   set net [find_net $net_name]

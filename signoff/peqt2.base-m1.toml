@@ -37,8 +37,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The acceptance, the clear grant, the fix's two new nets, the spare
-# cluster's three tie nets and one more for a spare diode of another cluster
+# The acceptance, the clear grant, the fix's two new nets and the tie nets
+# of the spare inputs taken, four at most (inverter, AND2 and a diode)
 [[goal]]
 figure = "nets_rerouted"
 max    = 8
