@@ -77,6 +77,12 @@ proc net_driver {net} {
   }
   return NULL
 }
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "metal: [$inst getName] has no output"
+}
 proc signal_loads {net} {
   lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
 }
@@ -219,12 +225,56 @@ proc port_net {path port} {
 set accept_net [port_net $metal_accept_path $metal_accept_port]
 set clear_net  [port_net $metal_clear_path $metal_clear_port]
 if {$accept_net eq $clear_net} { error "metal: the acceptance and the clear grant are one net" }
-set accept_loads [signal_loads $accept_net]
-if {![llength $accept_loads] || [llength [$accept_net getBTerms]]} {
-  error "metal: the acceptance [$accept_net getName] has [llength $accept_loads] cell loads and\
-    [llength [$accept_net getBTerms]] ports; cell loads alone are gated"
-}
 set accept_driver [[net_driver $accept_net] getInst]
+
+# Copies of the acceptance
+#
+# Timing repair may clone the acceptance's driver (the same function on the
+# same input nets, any size) and hand it part of the loads: the derivative's
+# base has an inverter rebuffer2561 beside u_tapstore._2538_ that carries
+# the acceptance to the compounding unit. Their loads are gated as well. A
+# one-input driver's input is the acceptance's complement or copy; any
+# other load of it would escape the gate, and the stage stops there.
+proc cell_family {inst} { regsub {_\d+$} [[$inst getMaster] getName] {} }
+proc input_pins {inst} {
+  lmap iterm [$inst getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue; set iterm }
+}
+proc pin_nets {inst} {
+  lsort [lmap iterm [input_pins $inst] {
+    set net [$iterm getNet]
+    string cat [[$iterm getMTerm] getName] = [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }]
+}
+set accept_nets [list $accept_net]
+set accept_clones {}
+set escaped {}
+set driver_pins [pin_nets $accept_driver]
+foreach input [input_pins $accept_driver] {
+  if {[$input getNet] eq "NULL"} continue
+  foreach load [signal_loads [$input getNet]] {
+    set inst [$load getInst]
+    if {$inst eq $accept_driver || [$inst getName] in $accept_clones} continue
+    if {[cell_family $inst] eq [cell_family $accept_driver] && [pin_nets $inst] eq $driver_pins} {
+      set output [[net_driver_of $inst] getNet]
+      lappend accept_clones [$inst getName]
+      if {$output ne "NULL" && $output ni $accept_nets} { lappend accept_nets $output }
+    } elseif {[llength $driver_pins] == 1} {
+      lappend escaped "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+}
+if {[llength $escaped]} {
+  error "metal: the acceptance driver's input [[[lindex [input_pins $accept_driver] 0] getNet] getName] also feeds\
+    [join $escaped {, }], which the gate would not reach"
+}
+set accept_loads {}
+foreach net $accept_nets {
+  if {[llength [$net getBTerms]]} { error "metal: the acceptance's net [$net getName] reaches a port; cell loads alone are gated" }
+  lappend accept_loads {*}[signal_loads $net]
+}
+if {![llength $accept_loads]} { error "metal: the acceptance [$accept_net getName] has no cell loads" }
+puts "Metal: copies of the acceptance's driver: [expr {[llength $accept_clones] ? [join $accept_clones {, }] : {none}}],\
+  [llength $accept_loads] loads in all"
 set clear_driver  [[net_driver $clear_net] getInst]
 set load_points [lmap iterm $accept_loads { center_of [$iterm getInst] }]
 
@@ -657,6 +707,8 @@ puts $stream ""
 puts $stream "Fix: [plain_net [$gated_net getName]] = [plain_net [$accept_net getName]] & ~[plain_net [$clear_net getName]]"
 puts $stream "Acceptance: $metal_accept_path.$metal_accept_port on [plain_net [$accept_net getName]],\
   driven by [plain_net [$accept_driver getName]], [llength $accept_loads] loads gated"
+puts $stream "Copies of the acceptance's driver: [llength $accept_clones]"
+puts $stream [name_list [lmap name $accept_clones { string cat $name " driving " [plain_net [[[net_driver_of [$block findInst $name]] getNet] getName]] }]]
 puts $stream "Clear grant: $metal_clear_path.$metal_clear_port on [plain_net [$clear_net getName]],\
   driven by [plain_net [$clear_driver getName]]"
 puts $stream ""
