@@ -37,8 +37,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The acceptance, the clear grant, the fix's two new nets and the tie nets
-# of the spare inputs taken, four at most (inverter, AND2 and a diode)
+# The acceptance and any copy of it that repair made, the clear grant, the
+# fix's two new nets and the spare cluster's tie nets (three)
 [[goal]]
 figure = "nets_rerouted"
 max    = 8
