@@ -28,6 +28,7 @@ set metal_spare_pattern {^spare_(\d+)_([a-z0-9]+)_(\d+)$}
 set metal_tie_pattern   {^spare_\d+_low_\d+$}
 set metal_inverter_kind inv
 set metal_and_kind      and2
+set metal_or_kind       or2
 set metal_diode_kind    diode
 
 # New nets of the fix
@@ -225,56 +226,67 @@ proc port_net {path port} {
 set accept_net [port_net $metal_accept_path $metal_accept_port]
 set clear_net  [port_net $metal_clear_path $metal_clear_port]
 if {$accept_net eq $clear_net} { error "metal: the acceptance and the clear grant are one net" }
-set accept_driver [[net_driver $accept_net] getInst]
 
-# Copies of the acceptance
+# Root of the acceptance
 #
-# Timing repair may clone the acceptance's driver (the same function on the
-# same input nets, any size) and hand it part of the loads: the derivative's
-# base has an inverter rebuffer2561 beside u_tapstore._2538_ that carries
-# the acceptance to the compounding unit. Their loads are gated as well. A
-# one-input driver's input is the acceptance's complement or copy; any
-# other load of it would escape the gate, and the stage stops there.
+# Synthesis and repair use the acceptance and its complement alike: the
+# one-lane base's acceptance is an inverter of u_tapstore._0482_, which
+# also feeds two other cells, and the derivative's base had a copy of that
+# inverter carrying the acceptance to the compounding unit. The fix
+# therefore goes on the root of the inverters and buffers above the port's
+# net, and every load of the root moves behind it: an AND2 with the clear
+# grant inverted where the root is the acceptance, an OR2 with the clear
+# grant where it is the complement.
+set accept_root $accept_net
+set complement 0
+for {set depth 0} {1} {incr depth} {
+  set driver [net_driver $accept_root]
+  if {$driver eq "NULL"} { error "metal: nothing drives [$accept_root getName]" }
+  set cell [$driver getInst]
+  set master [[$cell getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+  if {$depth >= 16} { error "metal: no root above [$accept_net getName]" }
+  if {[string match sg13g2_inv_* $master]} { set complement [expr {!$complement}] }
+  set accept_root [[$cell findITerm A] getNet]
+}
+set accept_driver [[net_driver $accept_root] getInst]
+
+# Copies of the root's driver
+#
+# Timing repair may clone the root's driver (the same function on the same
+# inputs, any size, inputs through buffers alike) and hand it part of the
+# loads; a clone's loads move behind the same gate and its output is left
+# open
 proc cell_family {inst} { regsub {_\d+$} [[$inst getMaster] getName] {} }
-proc input_pins {inst} {
-  lmap iterm [$inst getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue; set iterm }
-}
-proc pin_nets {inst} {
-  lsort [lmap iterm [input_pins $inst] {
+proc input_roots {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    string cat [[$iterm getMTerm] getName] = [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  }]
-}
-set accept_nets [list $accept_net]
-set accept_clones {}
-set escaped {}
-set driver_pins [pin_nets $accept_driver]
-foreach input [input_pins $accept_driver] {
-  if {[$input getNet] eq "NULL"} continue
-  foreach load [signal_loads [$input getNet]] {
-    set inst [$load getInst]
-    if {$inst eq $accept_driver || [$inst getName] in $accept_clones} continue
-    if {[cell_family $inst] eq [cell_family $accept_driver] && [pin_nets $inst] eq $driver_pins} {
-      set output [[net_driver_of $inst] getNet]
-      lappend accept_clones [$inst getName]
-      if {$output ne "NULL" && $output ni $accept_nets} { lappend accept_nets $output }
-    } elseif {[llength $driver_pins] == 1} {
-      lappend escaped "[$inst getName]/[[$load getMTerm] getName]"
-    }
+    lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [[buffer_root $net] getName]}]"
   }
+  lsort $pins
 }
-if {[llength $escaped]} {
-  error "metal: the acceptance driver's input [[[lindex [input_pins $accept_driver] 0] getNet] getName] also feeds\
-    [join $escaped {, }], which the gate would not reach"
+set driver_inputs [input_roots $accept_driver]
+set accept_nets [list $accept_root]
+set accept_clones {}
+foreach inst [$block getInsts] {
+  if {$inst eq $accept_driver || [cell_family $inst] ne [cell_family $accept_driver]} continue
+  if {[input_roots $inst] ne $driver_inputs} continue
+  set output [[net_driver_of $inst] getNet]
+  if {$output eq "NULL"} continue
+  lappend accept_clones [$inst getName]
+  lappend accept_nets $output
 }
 set accept_loads {}
 foreach net $accept_nets {
-  if {[llength [$net getBTerms]]} { error "metal: the acceptance's net [$net getName] reaches a port; cell loads alone are gated" }
+  if {[llength [$net getBTerms]]} { error "metal: the acceptance's root [$net getName] reaches a port" }
   lappend accept_loads {*}[signal_loads $net]
 }
-if {![llength $accept_loads]} { error "metal: the acceptance [$accept_net getName] has no cell loads" }
-puts "Metal: copies of the acceptance's driver: [expr {[llength $accept_clones] ? [join $accept_clones {, }] : {none}}],\
-  [llength $accept_loads] loads in all"
+if {![llength $accept_loads]} { error "metal: the acceptance's root [$accept_root getName] has no cell loads" }
+puts "Metal: acceptance root [plain_net [$accept_root getName]], [expr {$complement ? {the complement} : {the acceptance}}],\
+  driven by [$accept_driver getName], copies [expr {[llength $accept_clones] ? [join $accept_clones {, }] : {none}}],\
+  [llength $accept_loads] loads"
 set clear_driver  [[net_driver $clear_net] getInst]
 set load_points [lmap iterm $accept_loads { center_of [$iterm getInst] }]
 
@@ -304,7 +316,8 @@ foreach inst [$block getInsts] {
   if {![spare_free $inst]} continue
   dict lappend spares $kind [list $cluster [$inst getName] $inst]
 }
-foreach kind [list $metal_inverter_kind $metal_and_kind] {
+set gate_kinds [expr {$complement ? [list $metal_or_kind] : [list $metal_inverter_kind $metal_and_kind]}]
+foreach kind $gate_kinds {
   if {![dict exists $spares $kind]} { error "metal: no free spare of kind $kind in the start database" }
 }
 puts "Metal: free spares: [join [lmap {kind list} $spares { string cat $kind " " [llength $list] }] {, }]"
@@ -337,26 +350,29 @@ proc nearest_of {kind {cluster ""}} {
   return $best
 }
 set best ""
-foreach cluster [lsort -unique [lmap entry [dict get $spares $metal_and_kind] { lindex $entry 0 }]] {
-  set and_pick [nearest_of $metal_and_kind $cluster]
-  set inv_pick [nearest_of $metal_inverter_kind $cluster]
-  if {$inv_pick eq ""} continue
-  set reach [expr {[lindex $and_pick 0] + [lindex $inv_pick 0]}]
-  if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $cluster $and_pick $inv_pick] }
+foreach cluster [lsort -unique [lmap entry [dict get $spares [lindex $gate_kinds end]] { lindex $entry 0 }]] {
+  set picks {}
+  set reach 0.0
+  foreach kind $gate_kinds {
+    set pick [nearest_of $kind $cluster]
+    if {$pick eq ""} break
+    lappend picks $pick
+    set reach [expr {$reach + [lindex $pick 0]}]
+  }
+  if {[llength $picks] != [llength $gate_kinds]} continue
+  if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $picks] }
 }
 if {$best ne ""} {
-  lassign $best - cluster and_pick inv_pick
+  set picks [lindex $best 1]
 } else {
-  set and_pick [nearest_of $metal_and_kind]
-  set inv_pick [nearest_of $metal_inverter_kind]
+  set picks [lmap kind $gate_kinds { nearest_of $kind }]
 }
-set and_inst [lindex $and_pick 2]
-set inv_inst [lindex $inv_pick 2]
-set fix_clusters [lsort -unique [lmap inst [list $inv_inst $and_inst] {
+set fix_insts [lmap pick $picks { lindex $pick 2 }]
+set fix_clusters [lsort -unique [lmap inst $fix_insts {
   regexp $metal_spare_pattern [$inst getName] - number
   set number
 }]]
-foreach inst [list $inv_inst $and_inst] {
+foreach inst $fix_insts {
   puts [format "Metal: spare %s (%s) at (%.1f, %.1f), %.1f um of reach" [$inst getName] [[$inst getMaster] getName] \
     {*}[lmap value [center_of $inst] { um $value }] [um [reach_of $inst]]]
 }
@@ -371,10 +387,11 @@ proc spare_output {inst} {
   if {[llength $outputs] != 1} { error "metal: [$inst getName] has [llength $outputs] outputs" }
   lindex $outputs 0
 }
-set inv_inputs [spare_inputs $inv_inst]
-set and_inputs [spare_inputs $and_inst]
-if {[llength $inv_inputs] != 1 || [llength $and_inputs] != 2} {
-  error "metal: [$inv_inst getName] has [llength $inv_inputs] inputs and [$and_inst getName] [llength $and_inputs], 1 and 2 wanted"
+foreach inst $fix_insts {
+  set wanted [expr {[string match *inv* [[$inst getMaster] getName]] ? 1 : 2}]
+  if {[llength [spare_inputs $inst]] != $wanted} {
+    error "metal: [$inst getName] has [llength [spare_inputs $inst]] inputs, $wanted wanted"
+  }
 }
 
 # ============================================================================
@@ -423,19 +440,30 @@ proc new_net {name} {
   return $net
 }
 
-set clear_n_net [new_net ${metal_prefix}${metal_clear_port}_n]
-set gated_net   [new_net ${metal_prefix}${metal_accept_port}]
+set gated_net [new_net ${metal_prefix}${metal_accept_port}]
 
-# Every former load of the acceptance moves behind the gate first
+# Every former load of the root moves behind the gate first
 foreach iterm $accept_loads { attach $iterm $gated_net }
-attach [lindex $inv_inputs 0] $clear_net
-attach [spare_output $inv_inst] $clear_n_net
-attach [lindex $and_inputs 0] $accept_net
-attach [lindex $and_inputs 1] $clear_n_net
-attach [spare_output $and_inst] $gated_net
-lappend spares_used [$inv_inst getName] [$and_inst getName]
+if {$complement} {
+  set or_inst [lindex $fix_insts 0]
+  set or_inputs [spare_inputs $or_inst]
+  attach [lindex $or_inputs 0] $accept_root
+  attach [lindex $or_inputs 1] $clear_net
+  attach [spare_output $or_inst] $gated_net
+  set fix_text "[plain_net [$gated_net getName]] = [plain_net [$accept_root getName]] | [plain_net [$clear_net getName]]"
+} else {
+  lassign $fix_insts inv_inst and_inst
+  set clear_n_net [new_net ${metal_prefix}${metal_clear_port}_n]
+  attach [lindex [spare_inputs $inv_inst] 0] $clear_net
+  attach [spare_output $inv_inst] $clear_n_net
+  attach [lindex [spare_inputs $and_inst] 0] $accept_root
+  attach [lindex [spare_inputs $and_inst] 1] $clear_n_net
+  attach [spare_output $and_inst] $gated_net
+  set fix_text "[plain_net [$gated_net getName]] = [plain_net [$accept_root getName]] & ~[plain_net [$clear_net getName]]"
+}
+lappend spares_used {*}[lmap inst $fix_insts { $inst getName }]
 
-puts "Metal: [llength $accept_loads] loads of [plain_net [$accept_net getName]] moved to [$gated_net getName]"
+puts "Metal: [llength $accept_loads] loads of [plain_net [$accept_root getName]] moved to [$gated_net getName]"
 puts "Metal: tie pins cut: [join $cut_ties {; }]"
 
 # ============================================================================
@@ -660,7 +688,7 @@ report_scenes "after the metal fix"
 proc sta_pin {iterm} {
   get_pins [string map {[ \\[ ] \\]} [plain_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
-set fix_pins [list [sta_pin [spare_output $inv_inst]] [sta_pin [spare_output $and_inst]]]
+set fix_pins [lmap inst $fix_insts { sta_pin [spare_output $inst] }]
 proc fix_worst {delay scene} {
   set worst ""
   foreach path [find_timing_paths -through $::fix_pins -path_delay $delay -scenes $scene -group_path_count 1] {
@@ -704,10 +732,11 @@ proc name_list {names} {
 set stream [open $flow_dir/13_metal.record w]
 puts $stream "# generated by flow/metal.tcl: the metal-only fix on $start_dir/12_final.odb"
 puts $stream ""
-puts $stream "Fix: [plain_net [$gated_net getName]] = [plain_net [$accept_net getName]] & ~[plain_net [$clear_net getName]]"
+puts $stream "Fix: $fix_text"
 puts $stream "Acceptance: $metal_accept_path.$metal_accept_port on [plain_net [$accept_net getName]],\
+  root [plain_net [$accept_root getName]] ([expr {$complement ? {complement} : {same polarity}}]),\
   driven by [plain_net [$accept_driver getName]], [llength $accept_loads] loads gated"
-puts $stream "Copies of the acceptance's driver: [llength $accept_clones]"
+puts $stream "Copies of the root's driver: [llength $accept_clones]"
 puts $stream [name_list [lmap name $accept_clones { string cat $name " driving " [plain_net [[[net_driver_of [$block findInst $name]] getNet] getName]] }]]
 puts $stream "Clear grant: $metal_clear_path.$metal_clear_port on [plain_net [$clear_net getName]],\
   driven by [plain_net [$clear_driver getName]]"
