@@ -3,7 +3,7 @@
 # eco_cut.py    Register input cones taken from another netlist
 # ----------------------------------------------------------------------------
 """Usage: eco_cut.py --netlist V --top T --registers REGEX.. --lib LIB.. --out V
-                     (--donor V | --flip NAME)
+                     (--donor V | --flip NAME | --uninvert REGEX)
 
 With --donor, each register of the netlist whose name (without the suffix
 that synthesis adds, such as $_DFF_PP0_) matches one of the patterns takes
@@ -16,6 +16,9 @@ must keep the registers' names. Copied cells and nets take the prefix of
 
 With --flip, the first XOR or XNOR met breadth first in the input cone of
 the named register becomes its complement, and nothing else changes.
+
+With --uninvert, the one AND2 whose name matches the pattern and which
+reads an inverter's output takes that inverter's input in its place.
 """
 
 import argparse
@@ -223,25 +226,51 @@ def flip(netlist, name, pin, out):
     sys.exit(f"eco_cut: no XOR or XNOR in the input cone of {name}")
 
 
+def uninvert(netlist, pattern, out):
+    found = []
+    for cell in netlist.cells:
+        if not re.match(r"sg13g2_and2_", cell["kind"]) or not pattern.fullmatch(cell["name"]):
+            continue
+        for pin, net in cell["pins"].items():
+            source = netlist.driver.get(net)
+            if pin not in netlist.outputs[cell["kind"]] and source \
+                    and re.match(r"sg13g2_inv_", netlist.cells[source[0]]["kind"]):
+                found.append((cell, pin, netlist.cells[source[0]]))
+    if len(found) != 1:
+        sys.exit(f"eco_cut: {len(found)} AND2 gates matching {pattern.pattern} read an inverter, one needed")
+    cell, pin, inverter = found[0]
+    target = escaped(inverter["pins"]["A"])
+    match = cell["match"]
+    body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({target})", match.group(0))
+    if count != 1:
+        sys.exit(f"eco_cut: pin {pin} of {cell['name']} not found once")
+    netlist.write(out, [(match.start(), match.end(), body)])
+    print(f"eco_cut: {cell['name']} ({cell['kind']}) reads {inverter['pins']['A']} on {pin} in place of"
+          f" {inverter['name']}'s output {cell['pins'][pin]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--donor")
     parser.add_argument("--flip")
+    parser.add_argument("--uninvert")
     parser.add_argument("--registers", nargs="+", default=[])
     parser.add_argument("--pin", default="D")
     parser.add_argument("--prefix", default="cut.")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    if bool(args.donor) == bool(args.flip):
-        sys.exit("eco_cut: give either --donor or --flip")
+    if [bool(args.donor), bool(args.flip), bool(args.uninvert)].count(True) != 1:
+        sys.exit("eco_cut: give one of --donor, --flip and --uninvert")
 
     outputs = output_pins(args.lib)
     netlist = Netlist(args.netlist, args.top, outputs)
     if args.flip:
         flip(netlist, args.flip, args.pin, args.out)
+    elif args.uninvert:
+        uninvert(netlist, re.compile(args.uninvert), args.out)
     else:
         if not args.registers:
             sys.exit("eco_cut: --donor needs --registers")

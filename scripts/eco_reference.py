@@ -2,12 +2,13 @@
 # ----------------------------------------------------------------------------
 # eco_reference.py    Base netlist with an RTL module in place of cells
 # ----------------------------------------------------------------------------
-"""Usage: eco_reference.py --netlist V --ports FILE --path P --module M [--rtl SV] --lib LIB.. --out V
+"""Usage: eco_reference.py --netlist V (--ports FILE --path P --module M [--rtl SV]).. --lib LIB.. --out V
 
-Takes out the cells of a flat netlist whose names start with the path, and
+Takes out the cells of a flat netlist whose names start with a path, and
 puts in one instance of the module under that path, each port on the net
 that the ports file gives ("port net" a line, bits as port[3], "-" for an
-output left open). A cell
+output left open). Several kept modules are taken in the order given, each
+with its own ports file, path, module and RTL file. A cell
 under the path that makes a net which other cells read stays, with its
 cone under the path up to the port nets. The Liberty files give the output
 pins of the cells, and the module's RTL file which ports are outputs.
@@ -28,6 +29,8 @@ from collections import OrderedDict
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);[ \t]*$", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+SCAN_DATA = "SCD"
+INVERTER = "sg13g2_inv_1"
 
 
 def plain(name):
@@ -48,7 +51,8 @@ def nets_of(connections, pins=None):
 def output_pins(paths):
     outputs = {}
     cell = re.compile(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)")
-    pin = re.compile(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*\"?(\w+)")
+    # Macros declare their data ports as buses
+    pin = re.compile(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*\"?(\w+)")
     for path in paths:
         with open(path) as stream:
             text = stream.read()
@@ -94,26 +98,33 @@ def reference(text, ports, path, module, outputs, module_ports_out):
         sys.exit("eco_reference: no module in the netlist")
 
     # Cells under the path, and those outside it with the nets they make
-    # and read
+    # and read. A scan flop's scan data is no read here: with scan enable
+    # held low it shows nowhere, and where its net goes the pin is tied low.
     inside = []
     outside = []
+    scan_reads = {}
     for match in INSTANCE.finditer(text, 0, top_end):
         name = plain(match.group(2))
+        pins = set(pin for pin, _ in CONNECTION.findall(match.group(3)))
+        scan_reads[match.start()] = nets_of(match.group(3), {SCAN_DATA})
         if name.startswith(path + "."):
             if match.group(1) not in outputs:
                 sys.exit(f"eco_reference: no Liberty cell {match.group(1)} for {name}")
             driven = nets_of(match.group(3), outputs[match.group(1)])
-            inside.append((match, driven, nets_of(match.group(3)) - driven))
+            inside.append((match, driven, nets_of(match.group(3), pins - {SCAN_DATA}) - driven))
         else:
             driven = nets_of(match.group(3), outputs.get(match.group(1), set()))
-            outside.append((match, driven, nets_of(match.group(3)) - driven))
+            outside.append((match, driven, nets_of(match.group(3), pins - {SCAN_DATA}) - driven))
     if not inside:
         sys.exit(f"eco_reference: no cell under {path}")
 
     # Output port nets that a cell outside the path makes: that cell goes,
     # with the cells outside the path whose nets only going cells read
-    port_nets = set(net for net in ports.values() if net != "-")
-    output_nets = set(net for port, net in ports.items()
+    # A port given as ~net is the complement of that net, which an inverter
+    # from the port drives in the reference
+    complements = {net[1:]: port for port, net in ports.items() if net.startswith("~")}
+    port_nets = set(net.lstrip("~") for net in ports.values() if net != "-")
+    output_nets = set(net.lstrip("~") for port, net in ports.items()
                       if net != "-" and (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out)
     inside_made = set(net for _, driven, _ in inside for net in driven)
     outside_driver = {net: index for index, (_, driven, _) in enumerate(outside) for net in driven}
@@ -138,10 +149,43 @@ def reference(text, ports, path, module, outputs, module_ports_out):
                        and made_net not in inside_read for made_net in made):
                     taken.add(source)
                     changed = True
+
+    # Buffers and inverters that the layout's repair put between cells of
+    # the path carry no path. A cell outside the path that reads only nets
+    # of the path, its input ports and such cells, and whose nets only
+    # cells of the path and such cells read, goes with the path.
+    inside_readers = set(net for _, _, reads in inside for net in reads)
+    absorbed = set()
+    changed = True
+    while changed:
+        changed = False
+        for index, (_, driven, reads) in enumerate(outside):
+            if index in taken or index in absorbed or not driven or driven & port_nets:
+                continue
+            if not all(net in inside_made or net in port_nets
+                       or (net in outside_driver and outside_driver[net] in absorbed) for net in reads):
+                continue
+            if all(readers.get(net, set()) <= absorbed and (net in inside_readers or readers.get(net))
+                   for net in driven):
+                absorbed.add(index)
+                changed = True
+
     kept_nets = set()
     for index, (_, driven, reads) in enumerate(outside):
-        if index not in taken:
+        if index not in taken and index not in absorbed:
             kept_nets |= driven | reads
+    inside = inside + [outside[index] for index in sorted(absorbed)]
+
+    # Repair may also move the loads of an output port to the input of the
+    # inverter that drives the port. That input is the port's complement.
+    port_of = {net: port for port, net in ports.items() if net.lstrip("~") in output_nets}
+    for match, driven, reads in inside:
+        if re.match(r"sg13g2_inv_", match.group(1)) and len(driven) == 1 and len(reads) == 1:
+            made, = driven
+            source, = reads
+            if made in port_of and source in kept_nets and source not in port_nets:
+                complements[source] = port_of[made]
+                port_nets.add(source)
 
     # Repair may have other cells read a net inside the path. The cells
     # that make such a net, and their cone inside the path, stay. The cone
@@ -158,12 +202,27 @@ def reference(text, ports, path, module, outputs, module_ports_out):
 
     removed = [match for index, (match, _, _) in enumerate(inside) if index not in staying]
     removed += [outside[index][0] for index in taken]
-    removed.sort(key=lambda match: match.start())
+    edits = [(match.start(), match.end() + 1, "") for match in removed]
+    made_left = set(net for index, (_, driven, _) in enumerate(outside)
+                    if index not in taken and index not in absorbed for net in driven)
+    made_left |= set(net for index in staying for net in inside[index][1])
+    gone = set(net for _, driven, _ in inside for net in driven) - made_left - port_nets
+    gone_starts = set(match.start() for match in removed)
+    tied = 0
+    for match, _, _ in [entry for index, entry in enumerate(inside) if index in staying] \
+            + [entry for index, entry in enumerate(outside) if index not in taken and index not in absorbed]:
+        if match.start() in gone_starts or not scan_reads[match.start()] & gone:
+            continue
+        body = re.sub(r"\." + SCAN_DATA + r"\([^()]*\)", f".{SCAN_DATA}(1'b0)", match.group(0))
+        edits.append((match.start(), match.end(), body))
+        tied += 1
+    edits.sort()
     pieces = []
     last = 0
-    for match in removed:
-        pieces.append(text[last:match.start()])
-        last = match.end() + 1
+    for start, end, replacement in edits:
+        pieces.append(text[last:start])
+        pieces.append(replacement)
+        last = end
 
     missing = sorted(net for net in port_nets if net not in kept_nets and net not in driver
                      and all(net not in reads for _, _, reads in inside))
@@ -173,15 +232,25 @@ def reference(text, ports, path, module, outputs, module_ports_out):
     # Bits of one port go together, most significant first
     grouped = OrderedDict()
 
-    def reference_name(net):
-        return net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) else "\\" + net + " "
+    # A bit of a declared vector, such as a bus port of the top, is a select
+    vectors = set(re.findall(r"^[ \t]*(?:input|output|inout|wire)[ \t]*\[\d+:\d+\][ \t]*(\w+)", text[:top_end], re.M))
 
-    # An open output gets a wire of its own
+    def reference_name(net):
+        bit = BIT.match(net)
+        if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) or (bit and bit.group(1) in vectors):
+            return net
+        return "\\" + net + " "
+
+    # An open output gets a wire of its own, as does a port given as a
+    # complement
     opened = []
     for port in ports:
-        if ports[port] == "-":
+        if ports[port] == "-" or ports[port].startswith("~"):
             ports[port] = f"{path}.open_{port.replace('[', '_').rstrip(']')}"
             opened.append(ports[port])
+    inverters = "".join(
+        f"  {INVERTER} \\{path}.complement_{index}  (.A({reference_name(ports[port])}), .Y({reference_name(net)}));\n"
+        for index, (net, port) in enumerate(sorted(complements.items())))
     for port, net in ports.items():
         bit = BIT.match(port)
         if bit:
@@ -199,32 +268,41 @@ def reference(text, ports, path, module, outputs, module_ports_out):
         else:
             connections.append(f"    .{port}({reference_name(nets)})")
     wires = "".join(f"  wire {reference_name(net)};\n" for net in opened)
-    instance = wires + f"  {module} \\{path}  (\n" + ",\n".join(connections) + "\n  );\n"
+    instance = wires + f"  {module} \\{path}  (\n" + ",\n".join(connections) + "\n  );\n" + inverters
 
     pieces.append(text[last:top_end])
-    return "".join(pieces) + instance + text[top_end:], len(removed) - len(taken), len(staying), len(taken)
+    return ("".join(pieces) + instance + text[top_end:], len(removed) - len(taken), len(staying), len(taken),
+            len(absorbed), tied, len(complements))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--ports", required=True)
-    parser.add_argument("--path", required=True)
-    parser.add_argument("--module", required=True)
-    parser.add_argument("--rtl")
+    parser.add_argument("--ports", action="append", required=True)
+    parser.add_argument("--path", action="append", required=True)
+    parser.add_argument("--module", action="append", required=True)
+    parser.add_argument("--rtl", action="append")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    rtls = args.rtl or []
+    if not len(args.ports) == len(args.path) == len(args.module) or len(rtls) not in (0, len(args.path)):
+        sys.exit("eco_reference: each kept module needs its --ports, --path, --module (and --rtl, if any)")
+
     with open(args.netlist) as stream:
         text = stream.read()
-    ports = read_ports(args.ports)
-    result, count, staying, taken = reference(text, ports, args.path, args.module, output_pins(args.lib),
-                                              module_outputs(args.rtl) if args.rtl else set())
+    outputs = output_pins(args.lib)
+    for index, (ports_file, path, module) in enumerate(zip(args.ports, args.path, args.module)):
+        ports = read_ports(ports_file)
+        text, count, staying, taken, absorbed, tied, inverted = reference(
+            text, ports, path, module, outputs, module_outputs(rtls[index]) if rtls else set())
+        print(f"eco_reference: {count} cells under {path} replaced by {module} on {len(ports)} port bits,"
+              f" {staying} kept for other cells, {taken} outside the path taken with output ports they made,"
+              f" {absorbed} between its cells taken with them, {inverted} port complements driven by inverters,"
+              f" {tied} scan data pins tied low")
     with open(args.out, "w") as stream:
-        stream.write(result)
-    print(f"eco_reference: {count} cells under {args.path} replaced by {args.module} on {len(ports)} port bits,"
-          f" {staying} kept for other cells, {taken} outside the path taken with output ports they made")
+        stream.write(text)
 
 
 if __name__ == "__main__":

@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------------
 # eco_sources.py    ECO sources against the base, module by module
 # ----------------------------------------------------------------------------
-"""Usage: eco_sources.py --base DESIGN.json --eco DESIGN.json --module M
+"""Usage: eco_sources.py --base DESIGN.json --eco DESIGN.json --module M..
 
-Passes when the ECO's RTL differs from the base's in module M alone, apart
-from connections of M's new ports added to M's instances. Paths in each
+Passes when a revision's RTL differs from the base's in the modules given
+alone, apart from connections of their new ports added to their instances. Paths in each
 design file count from that file's folder, or from --base-root and
 --eco-root where a design file lies below its project's root.
 """
@@ -42,13 +42,14 @@ def ports(text):
     return set(PORT.findall(header))
 
 
-def instance_lines(text, module):
-    """Line numbers of each instance of the module, from its name to ');'"""
+def instance_lines(text, modules):
+    """Line numbers of each instance of the modules, from its name to ');'"""
     lines = text.splitlines()
     inside = set()
     start = None
+    names = "|".join(modules)
     for number, line in enumerate(lines):
-        if start is None and re.match(rf"^\s*{module}\s+(#\s*\(.*\)\s*)?\\?[\w.\[\]]+\s*\(", line):
+        if start is None and re.match(rf"^\s*(?:{names})\s+(#\s*\(.*\)\s*)?\\?[\w.\[\]]+\s*\(", line):
             start = number
         if start is not None:
             inside.add(number)
@@ -61,7 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
-    parser.add_argument("--module", required=True)
+    parser.add_argument("--module", action="append", required=True)
     parser.add_argument("--base-root")
     parser.add_argument("--eco-root")
     args = parser.parse_args()
@@ -71,15 +72,18 @@ def main():
     faults = []
     if base_files != eco_files:
         faults.append(f"the file lists differ: {sorted(set(base_files) ^ set(eco_files))}")
-    if args.module not in base or args.module not in eco:
-        sys.exit(f"eco_sources: module {args.module} is missing from a design")
+    for module in args.module:
+        if module not in base or module not in eco:
+            sys.exit(f"eco_sources: module {module} is missing from a design")
     for name in sorted(set(base) ^ set(eco)):
         faults.append(f"module {name} is in one design only")
 
-    new_ports = ports(eco[args.module]) - ports(base[args.module])
-    changed = [args.module] if base[args.module] != eco[args.module] else []
+    new_ports = set()
+    for module in args.module:
+        new_ports |= ports(eco[module]) - ports(base[module])
+    changed = [module for module in args.module if base[module] != eco[module]]
     for name in sorted(set(base) & set(eco)):
-        if name == args.module or base[name] == eco[name]:
+        if name in args.module or base[name] == eco[name]:
             continue
         allowed = instance_lines(eco[name], args.module)
         eco_lines = eco[name].splitlines()
@@ -93,7 +97,8 @@ def main():
                     or not CONNECTION.match(eco_lines[number])
                     or CONNECTION.match(eco_lines[number]).group(1) not in new_ports
                     for number in added):
-                faults.append(f"module {name} changes outside the connections of {args.module}'s new ports")
+                faults.append(f"module {name} changes outside the connections of new ports of"
+                              f" {', '.join(args.module)}")
                 break
         else:
             changed.append(f"{name} (connections of {', '.join(sorted(new_ports))})")
