@@ -35,3 +35,17 @@ set eco_displacement     40
 # Row blockages of the ECO region come back around the new cells where
 # the gap is at least this wide, in um; narrower gaps are filled
 set eco_block_least      5.0
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+# Kept modules whose cells each revision's proof replaces by gates of its
+# RTL in the base's stitched netlist, as path and module. The tap store
+# holds the arbiter, so the metal revisions take the ECO's arbiter with it.
+set eco_kept_modules          {{u_tapstore.u_arbiter peqt_tap_arbiter}}
+set m1_kept_modules           {{u_tapstore peqt_tapstore}}
+
+# Modules in which each metal revision's sources may differ from the base's
+set m1_source_modules_base_m1 {peqt_tapstore}
+set m1_source_modules_eco_m1  {peqt_tapstore peqt_tap_arbiter}
