@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_equivalence.mk    ECO layout netlist against the ECO RTL with eqcheck
+# eco_equivalence.mk    Revision netlists against their RTL with eqcheck
 # ----------------------------------------------------------------------------
 
 ECO_FLOW_DIR    ?= $(ECO_DIR)/flow
@@ -9,127 +9,176 @@ ECO_EQUIV_DIR   ?= $(ECO_DIR)/equiv
 ECO_EQUIV_WALL  ?= 2400
 ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)/settings_eco.tcl)
 
-# The ECO's routed netlist is proved equal to the ECO RTL in three steps,
+# A revision's routed netlist is proved equal to its RTL in three steps,
 # each a refinement, so that together they prove the whole: the routed
-# netlist against the base's stitched netlist with the ECO arbiter put in
-# (gate for gate outside the arbiter), that netlist against the same with
-# the ECO synthesis' input cones for the registers below (cone for cone),
-# and the latter against the ECO RTL with the ECO synthesis' stages as
-# hints. Without the second step the stages describe other multipliers
-# than the netlist's, and the product registers are left to a search that
-# ran out of its share of time under load.
+# netlist against the base's stitched netlist with the revision's kept
+# modules put in (gate for gate outside them), that netlist against the
+# same with the revision synthesis' input cones for the registers below
+# (cone for cone), and the latter against the revision's RTL with that
+# synthesis' stages as hints. Without the second step the stages describe
+# other multipliers than the netlist's, and the product registers are
+# left to a search that ran out of its share of time under load.
 ECO_CUT_REGISTERS ?= u_trainer\.g_lane\[[0-9]+\]\.u_lane\.product_(real|imag)\[[0-9]+\]
 
 ECO_BASE_STAGES   ?= $(ECO_BASE_DIR)/1_synth.stages
 eco_base_stitched := $(EQUIV_DIR)/in/netlist.v
+
+# The metal-only revisions: base-m1 (base RTL and the fix) and eco-m1 (ECO
+# RTL and the fix). The patched sources, the metal stage's netlist and the
+# proof's own synthesis of those sources lie in the folder of the revision
+# that the metal change starts from.
+M1_REVISION   ?= base-m1
+M1_DIR        ?= $(if $(filter peqt,$(DESIGN)),build/m1,$(BUILD_DIR)/m1)
+m1_start      := $(patsubst %-m1,%,$(M1_REVISION))
+M1_SOURCE     ?= $(M1_DIR)/$(m1_start)/source
+M1_FLOW_DIR   ?= $(M1_DIR)/$(m1_start)/flow
+M1_NETLIST    ?= $(M1_FLOW_DIR)/12_final.v
+M1_SYNTH_DIR  ?= $(M1_DIR)/$(m1_start)/synth
+M1_EQUIV_DIR  ?= $(M1_DIR)/$(m1_start)/equiv
 
 eco_base_stages = sed "s|^hints: .*|hints: ['in/base_stages']|"
 eco_eco_stages  = cat
 
 eco_setting = $(shell ECO_SETTINGS=$(ECO_SETTINGS) tclsh <<< 'source $$env(ECO_SETTINGS); puts [set $(1)]')
 
+# Kept modules of a list in the settings, as path:module words
+eco_kept = $(shell ECO_SETTINGS=$(ECO_SETTINGS) tclsh <<< \
+  'source $$env(ECO_SETTINGS); puts [join [lmap entry [set $(1)] { join $$entry : }]]')
+kept_path   = $(word 1,$(subst :, ,$(1)))
+kept_module = $(word 2,$(subst :, ,$(1)))
+
+eco_libs = $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib))
+
+# Files of the design file $(1), below the root $(2)
+eco_files = $$(python3 -c 'import json, sys; \
+  print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' $(1) $(2))
+
 # The reference netlist $(1) (its log and findings take the name) of the
 # netlists $(2), with the flow's slow libraries and without the scan ports
-eco_reference = $(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) \
-  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
+eco_reference = $(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) $(eco_libs) \
   $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-  --findings $(@D)/$(1).findings -o $@ $(2) > $(ECO_EQUIV_DIR)/$(1).log 2>&1 \
-  || { tail -20 $(ECO_EQUIV_DIR)/$(1).log; exit 1; }
+  --findings $(@D)/$(1).findings -o $@ $(2) > $(@D)/../$(1).log 2>&1 \
+  || { tail -20 $(@D)/../$(1).log; exit 1; }
+
+# The RTL reference $(1) of the design file $(2) below the root $(3)
+eco_rtl_reference = $(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
+  $(eco_libs) $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+  --findings $(@D)/$(1).findings -o $@ $(call eco_files,$(2),$(3)) > $(@D)/../$(1).log 2>&1 \
+  || { tail -20 $(@D)/../$(1).log; exit 1; }
 
 # ============================================================================
-# Designs
+# Designs of a revision
 # ============================================================================
 
-$(ECO_EQUIV_DIR)/in/netlist_func.v: $(ECO_FLOW_DIR)/12_final.v tools/remove_ports.py
-	@mkdir -p $(@D)
-	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
+# $(1) is the revision's prefix (ECO or M1), $(2) its list of kept
+# modules in the settings. The base's stitched netlist is the start of
+# every revision's proof, with the revision's kept modules, gates that
+# synthesis makes of its RTL, on the nets of their ports there.
+define eco_designs
 
-# The ECO RTL, as the base's proof takes the base RTL
-$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SOURCE)/$(DESIGN_FILE) tools/eco_equivalence.mk $(FLOW_SETTINGS)
-	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-	  --findings $(@D)/ref.findings -o $@ $$($(eco_rtl_files)) > $(ECO_EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
+$(1)_KEPT := $$(call eco_kept,$(2))
 
-# The base's routed netlist with the ECO RTL's arbiter in place of the
-# arbiter's cells, on the nets of the ECO's ports
-$(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13_eco.ports scripts/eco_reference.py \
-    $(ECO_SOURCE)/$(DESIGN_FILE)
-	@mkdir -p $(@D)
-	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_FLOW_DIR)/13_eco.ports \
-	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
-	  --rtl $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  --out $@.new && mv $@.new $@
+$$($(1)_EQUIV_DIR)/in/netlist_func.v: $$($(1)_NETLIST) tools/remove_ports.py
+	@mkdir -p $$(@D)
+	@python3 tools/remove_ports.py $$< $$@ $$(EQUIV_REMOVED)
 
-$(ECO_EQUIV_DIR)/in/arbiter_ref.v: $(ECO_EQUIV_DIR)/arbiter/golden.v $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS)
-	@mkdir -p $(@D)
-	@$(call eco_reference,arbiter_ref,$< $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv)
+$$($(1)_EQUIV_DIR)/in/ref.v: $$($(1)_SOURCE)/$$(DESIGN_FILE) tools/eco_equivalence.mk $$(FLOW_SETTINGS)
+	@mkdir -p $$(@D)
+	@$$(call eco_rtl_reference,ref,$$<,$$($(1)_SOURCE))
 
-$(ECO_EQUIV_DIR)/in/stages/ladder.txt: $(ECO_FLOW_DIR)/1_synth.v
-	@rm -rf $(@D)
-	@mkdir -p $(ECO_EQUIV_DIR)/in
-	@cp -r $(ECO_FLOW_DIR)/1_synth.stages $(@D)
+$$($(1)_EQUIV_DIR)/in/stages/ladder.txt: $$($(1)_SYNTH_DIR)/1_synth.v
+	@rm -rf $$(@D)
+	@mkdir -p $$($(1)_EQUIV_DIR)/in
+	@cp -r $$($(1)_SYNTH_DIR)/1_synth.stages $$(@D)
 
-$(ECO_EQUIV_DIR)/in/base_stages/ladder.txt: $(ECO_BASE_STAGES)/ladder.txt
-	@rm -rf $(@D)
-	@mkdir -p $(ECO_EQUIV_DIR)/in
-	@cp -r $(ECO_BASE_STAGES) $(@D)
+$$($(1)_EQUIV_DIR)/in/base_stages/ladder.txt: $$(ECO_BASE_STAGES)/ladder.txt
+	@rm -rf $$(@D)
+	@mkdir -p $$($(1)_EQUIV_DIR)/in
+	@cp -r $$(ECO_BASE_STAGES) $$(@D)
 
-# The base's stitched netlist with the ECO arbiter's own gates in place of
-# the arbiter's cells, on the nets of its ports there
-$(ECO_EQUIV_DIR)/stitched/ports: $(eco_base_stitched) $(ECO_BASE_DIR)/1_synth.hier.v \
-    scripts/eco_port_nets.tcl scripts/eco_paths.tcl $(ECO_SETTINGS)
-	@mkdir -p $(@D)
-	@ECO_SETTINGS=$(ECO_SETTINGS) tclsh scripts/eco_port_nets.tcl $(ECO_BASE_DIR)/1_synth.hier.v $< $@.new
-	@mv $@.new $@
+$$(foreach kept,$$($(1)_KEPT),$$($(1)_EQUIV_DIR)/stitched/$$(call kept_module,$$(kept)).ports): \
+    $$($(1)_EQUIV_DIR)/stitched/%.ports: $$(eco_base_stitched) $$(ECO_BASE_DIR)/1_synth.hier.v \
+    scripts/eco_port_nets.tcl scripts/eco_paths.tcl $$(ECO_SETTINGS)
+	@mkdir -p $$(@D)
+	@ECO_SETTINGS=$$(ECO_SETTINGS) FLOW_SETTINGS=$$(FLOW_SETTINGS) tclsh scripts/eco_port_nets.tcl \
+	  $$(ECO_BASE_DIR)/1_synth.hier.v $$< $$@.new \
+	  $$(call kept_path,$$(filter %:$$*,$$($(1)_KEPT))) $$*
+	@mv $$@.new $$@
 
-$(ECO_EQUIV_DIR)/stitched/arbiter.v: $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS) $(ECO_SETTINGS)
-	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) --top $(call eco_setting,eco_arbiter_module) --lib $(call equiv_setting,slow_cell_lib) \
-	  --lef $(call equiv_setting,tech_lef) --same-polarity --threads $(EQUIV_THREADS) -o $@ \
-	  $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv > $(@D)/arbiter.log 2>&1 \
-	  || { tail -20 $(@D)/arbiter.log; exit 1; }
+$$(foreach kept,$$($(1)_KEPT),$$($(1)_EQUIV_DIR)/stitched/$$(call kept_module,$$(kept)).v): \
+    $$($(1)_EQUIV_DIR)/stitched/%.v: $$($(1)_SOURCE)/$$(DESIGN_FILE) $$(FLOW_SETTINGS) $$(ECO_SETTINGS)
+	@mkdir -p $$(@D)
+	@$$(FLOW_SYNTH_TOOL) --top $$* $$(eco_libs) --lef $$(call equiv_setting,tech_lef) --same-polarity \
+	  --threads $$(EQUIV_THREADS) -o $$@ $$(call eco_files,$$<,$$($(1)_SOURCE)) > $$(@D)/$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/$$*.log; exit 1; }
 
-$(ECO_EQUIV_DIR)/stitched/netlist.v: $(eco_base_stitched) $(ECO_EQUIV_DIR)/stitched/ports \
-    $(ECO_EQUIV_DIR)/stitched/arbiter.v scripts/eco_reference.py $(ECO_SOURCE)/$(DESIGN_FILE)
-	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_EQUIV_DIR)/stitched/ports \
-	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
-	  --rtl $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  --out $(@D)/top.v
-	@cat $(@D)/top.v $(ECO_EQUIV_DIR)/stitched/arbiter.v > $@
+$$($(1)_EQUIV_DIR)/stitched/netlist.v: $$(eco_base_stitched) scripts/eco_reference.py $$($(1)_SOURCE)/$$(DESIGN_FILE) \
+    $$(foreach kept,$$($(1)_KEPT),$$(addprefix $$($(1)_EQUIV_DIR)/stitched/$$(call kept_module,$$(kept)),.ports .v))
+	@python3 scripts/eco_reference.py --netlist $$< $$(eco_libs) --out $$(@D)/top.v \
+	  $$(foreach kept,$$($(1)_KEPT),--path $$(call kept_path,$$(kept)) --module $$(call kept_module,$$(kept)) \
+	    --ports $$(@D)/$$(call kept_module,$$(kept)).ports --rtl $$($(1)_SOURCE)/rtl/$$(call kept_module,$$(kept)).sv)
+	@cat $$(@D)/top.v $$(foreach kept,$$($(1)_KEPT),$$(@D)/$$(call kept_module,$$(kept)).v) > $$@
 
-$(ECO_EQUIV_DIR)/in/stitched_func.v: $(ECO_EQUIV_DIR)/stitched/netlist.v tools/remove_ports.py
-	@mkdir -p $(@D)
-	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
+$$($(1)_EQUIV_DIR)/in/stitched_func.v: $$($(1)_EQUIV_DIR)/stitched/netlist.v tools/remove_ports.py
+	@mkdir -p $$(@D)
+	@python3 tools/remove_ports.py $$< $$@ $$(EQUIV_REMOVED)
 
-$(ECO_EQUIV_DIR)/in/stitched_ref.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(FLOW_SETTINGS)
-	@mkdir -p $(@D)
-	@$(call eco_reference,stitched_ref,$<)
+$$($(1)_EQUIV_DIR)/in/stitched_ref.v: $$($(1)_EQUIV_DIR)/stitched/netlist.v $$(FLOW_SETTINGS)
+	@mkdir -p $$(@D)
+	@$$(call eco_reference,stitched_ref,$$<)
 
-# The same netlist with the input cones of the lanes' product registers
-# taken from the ECO synthesis, which the ECO stages describe
-$(ECO_EQUIV_DIR)/stitched/cut.v: $(ECO_EQUIV_DIR)/stitched/netlist.v $(ECO_FLOW_DIR)/1_synth.v scripts/eco_cut.py \
+$$($(1)_EQUIV_DIR)/stitched/cut.v: $$($(1)_EQUIV_DIR)/stitched/netlist.v $$($(1)_SYNTH_DIR)/1_synth.v scripts/eco_cut.py \
     tools/eco_equivalence.mk
-	@python3 scripts/eco_cut.py --netlist $< --top $(call equiv_setting,design_top) --donor $(ECO_FLOW_DIR)/1_synth.v \
-	  --registers '$(ECO_CUT_REGISTERS)' \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  --out $@.new && mv $@.new $@
+	@python3 scripts/eco_cut.py --netlist $$< --top $$(call equiv_setting,design_top) --donor $$($(1)_SYNTH_DIR)/1_synth.v \
+	  --registers '$$(ECO_CUT_REGISTERS)' $$(eco_libs) --out $$@.new && mv $$@.new $$@
 
-$(ECO_EQUIV_DIR)/in/cut_func.v: $(ECO_EQUIV_DIR)/stitched/cut.v tools/remove_ports.py
-	@mkdir -p $(@D)
-	@python3 tools/remove_ports.py $< $@ $(EQUIV_REMOVED)
+$$($(1)_EQUIV_DIR)/in/cut_func.v: $$($(1)_EQUIV_DIR)/stitched/cut.v tools/remove_ports.py
+	@mkdir -p $$(@D)
+	@python3 tools/remove_ports.py $$< $$@ $$(EQUIV_REMOVED)
 
-$(ECO_EQUIV_DIR)/in/cut_ref.v: $(ECO_EQUIV_DIR)/stitched/cut.v $(FLOW_SETTINGS)
-	@mkdir -p $(@D)
-	@$(call eco_reference,cut_ref,$<)
+$$($(1)_EQUIV_DIR)/in/cut_ref.v: $$($(1)_EQUIV_DIR)/stitched/cut.v $$(FLOW_SETTINGS)
+	@mkdir -p $$(@D)
+	@$$(call eco_reference,cut_ref,$$<)
+
+# An XOR or XNOR in the input cone of a product register becomes its
+# complement
+$$($(1)_EQUIV_DIR)/bad/cones_func.v: $$($(1)_EQUIV_DIR)/in/stitched_func.v scripts/eco_cut.py
+	@mkdir -p $$(@D)
+	@python3 scripts/eco_cut.py --netlist $$< --top $$(call equiv_setting,design_top) --flip '$$(eco_cones_bad_register)' \
+	  $$(eco_libs) --out $$@.new > $$(@D)/cones.gate && mv $$@.new $$@ || { cat $$(@D)/cones.gate; rm -f $$@.new; exit 1; }
+
+# Sources that also change a second module
+$$($(1)_EQUIV_DIR)/bad_source/$$(DESIGN_FILE): $$($(1)_SOURCE)/$$(DESIGN_FILE)
+	@rm -rf $$($(1)_EQUIV_DIR)/bad_source
+	@mkdir -p $$($(1)_EQUIV_DIR)
+	@cp -r $$($(1)_SOURCE) $$($(1)_EQUIV_DIR)/bad_source
+	@sed -i '$$(eco_bad_module_edit)' $$($(1)_EQUIV_DIR)/bad_source/$$(eco_bad_module_file)
+	@if cmp -s $$($(1)_SOURCE)/$$(eco_bad_module_file) $$($(1)_EQUIV_DIR)/bad_source/$$(eco_bad_module_file); then \
+	  echo "equivalence: no line of $$(eco_bad_module_file) found to change"; rm -f $$@; exit 1; \
+	fi
+
+$$($(1)_EQUIV_DIR)/in/bad_ref.v: $$($(1)_EQUIV_DIR)/bad_source/$$(DESIGN_FILE) $$(FLOW_SETTINGS)
+	@mkdir -p $$(@D)
+	@$$(call eco_rtl_reference,bad_ref,$$<,$$($(1)_EQUIV_DIR)/bad_source)
+
+$(1)_routed_inputs   := $$(addprefix $$($(1)_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
+                        tools/equivalence_job.tcl $$(DESIGN_FILE)
+$(1)_cones_inputs    := $$(addprefix $$($(1)_EQUIV_DIR)/in/,cut_ref.v base_stages/ladder.txt) \
+                        tools/equivalence_job.tcl $$(DESIGN_FILE)
+$(1)_stitched_inputs := $$(addprefix $$($(1)_EQUIV_DIR)/in/,ref.v cut_func.v stages/ladder.txt) \
+                        tools/equivalence_job.tcl $$(DESIGN_FILE)
+
+endef
 
 # ============================================================================
 # Bad inputs
 # ============================================================================
+
+# An XOR or XNOR of this register's input cone is complemented, and the
+# result port passes result_ready no longer
+eco_cones_bad_register := u_trainer.g_lane[0].u_lane.product_real[20]
+eco_bad_module_file    := rtl/peqt_result_port.sv
+eco_bad_module_edit    := s/assign space = ~result_valid | result_ready;/assign space = ~result_valid;/
 
 # The OR that adds the forced read to a bank's tap select becomes an AND
 eco_bad_gate := u_tapstore.u_arbiter.eco_select_tap_0
@@ -168,48 +217,49 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FL
 	           > "$(@D)/outside.gate" }' $< > $@ \
 	  || { echo "equivalence: no NOR outside the arbiter drives $$net"; rm -f $@; exit 1; }
 
-# An XOR or XNOR in the input cone of a product register becomes its
-# complement
-eco_cones_bad_register := u_trainer.g_lane[0].u_lane.product_real[20]
+# The metal fix's AND takes clear_grant itself in place of the spare
+# inverter's output, so that reads wait only while no clear is granted
+m1_fix_gate := spare_[0-9]+_and2_[0-9]+
 
-$(ECO_EQUIV_DIR)/bad/cones_func.v: $(ECO_EQUIV_DIR)/in/stitched_func.v scripts/eco_cut.py
+$(M1_EQUIV_DIR)/bad/netlist_func.v: $(M1_EQUIV_DIR)/in/netlist_func.v scripts/eco_cut.py
 	@mkdir -p $(@D)
-	@python3 scripts/eco_cut.py --netlist $< --top $(call equiv_setting,design_top) --flip '$(eco_cones_bad_register)' \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  --out $@.new > $(@D)/cones.gate && mv $@.new $@ || { cat $(@D)/cones.gate; rm -f $@.new; exit 1; }
+	@python3 scripts/eco_cut.py --netlist $< --top $(call equiv_setting,design_top) --uninvert '$(m1_fix_gate)' \
+	  $(eco_libs) --out $@.new > $(@D)/polarity.gate && mv $@.new $@ || { cat $(@D)/polarity.gate; rm -f $@.new; exit 1; }
 
-# ECO sources that also change a second module: the result port passes
-# result_ready no longer
-eco_bad_module_file := rtl/peqt_result_port.sv
-eco_bad_module_edit := s/assign space = ~result_valid | result_ready;/assign space = ~result_valid;/
-eco_bad_root        := $(ECO_EQUIV_DIR)/bad_source
+# ============================================================================
+# Revisions
+# ============================================================================
 
-$(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE): $(ECO_SOURCE)/$(DESIGN_FILE)
-	@rm -rf $(eco_bad_root)
-	@cp -r $(ECO_SOURCE) $(eco_bad_root)
-	@sed -i '$(eco_bad_module_edit)' $(eco_bad_root)/$(eco_bad_module_file)
-	@if cmp -s $(ECO_SOURCE)/$(eco_bad_module_file) $(eco_bad_root)/$(eco_bad_module_file); then \
-	  echo "equivalence: no line of $(eco_bad_module_file) found to change"; rm -f $@; exit 1; \
-	fi
+ECO_SYNTH_DIR  = $(ECO_FLOW_DIR)
+ECO_NETLIST    = $(ECO_FLOW_DIR)/12_final.v
 
-$(ECO_EQUIV_DIR)/in/bad_ref.v: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) $(FLOW_SETTINGS)
+$(eval $(call eco_designs,ECO,eco_kept_modules))
+$(eval $(call eco_designs,M1,m1_kept_modules))
+
+# The arbiter proof's reference: the base's routed netlist with the ECO
+# RTL's arbiter in place of the arbiter's cells, on the nets of the ECO's
+# ports
+$(ECO_EQUIV_DIR)/arbiter/golden.v: $(ECO_BASE_DIR)/12_final.v $(ECO_FLOW_DIR)/13_eco.ports scripts/eco_reference.py \
+    $(ECO_SOURCE)/$(DESIGN_FILE)
 	@mkdir -p $(@D)
-	@$(FLOW_SYNTH_TOOL) ref --top $(call equiv_setting,design_top) -G LANES=$(call equiv_setting,lanes) \
-	  $(foreach lib,$(call equiv_setting,slow_cell_lib) $(call equiv_setting,slow_macro_libs),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) --threads $(EQUIV_THREADS) \
-	  --findings $(@D)/bad_ref.findings -o $@ \
-	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
-	     $< $(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_ref.log 2>&1 \
-	  || { tail -20 $(ECO_EQUIV_DIR)/bad_ref.log; exit 1; }
+	@python3 scripts/eco_reference.py --netlist $< --ports $(ECO_FLOW_DIR)/13_eco.ports \
+	  --path $(call eco_setting,eco_arbiter_path) --module $(call eco_setting,eco_arbiter_module) \
+	  --rtl $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv $(eco_libs) --out $@.new && mv $@.new $@
+
+$(ECO_EQUIV_DIR)/in/arbiter_ref.v: $(ECO_EQUIV_DIR)/arbiter/golden.v $(ECO_SOURCE)/$(DESIGN_FILE) $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@$(call eco_reference,arbiter_ref,$< $(ECO_SOURCE)/rtl/$(call eco_setting,eco_arbiter_module).sv)
 
 eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/ladder.txt) \
                        tools/equivalence_job.tcl $(DESIGN_FILE)
-eco_routed_inputs   := $(addprefix $(ECO_EQUIV_DIR)/in/,stitched_ref.v base_stages/ladder.txt) \
-                       tools/equivalence_job.tcl $(DESIGN_FILE)
-eco_cones_inputs    := $(addprefix $(ECO_EQUIV_DIR)/in/,cut_ref.v base_stages/ladder.txt) \
-                       tools/equivalence_job.tcl $(DESIGN_FILE)
-eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v cut_func.v stages/ladder.txt) \
-                       tools/equivalence_job.tcl $(DESIGN_FILE)
+
+# The proof's own synthesis of the metal revision's sources, whose stages
+# and product cones the cones and stitched steps take
+$(M1_SYNTH_DIR)/1_synth.v: $(M1_SOURCE)/$(DESIGN_FILE)
+	@$(MAKE) --no-print-directory FLOW_DIR=$(M1_SYNTH_DIR) FLOW_THREADS=4 \
+	  FLOW_RTL="$(call eco_files,$(M1_SOURCE)/$(DESIGN_FILE),$(M1_SOURCE))" synth
+
+m1-proof-synth: $(M1_SYNTH_DIR)/1_synth.v
 
 # ============================================================================
 # Proofs
@@ -217,7 +267,7 @@ eco_stitched_inputs := $(addprefix $(ECO_EQUIV_DIR)/in/,ref.v cut_func.v stages/
 
 # $(1) job, $(2) reference, $(3) netlist, $(4) hints, $(5) what the proof
 # shows. Only exit 0 passes, as 2 (no answer) can hide a real difference.
-eco_equiv_pass = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(eco_$(4)) > $(ECO_EQUIV_DIR)/$(1).yaml; \
+eco_equiv_pass = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(eco_$(4)) > $(EQUIV_DIR)/$(1).yaml; \
   $(call equiv_run,$(1)); \
   if [ $$status -ne 0 ]; then \
     tail -15 $(1).out; echo "equivalence: failed with exit $$status after $$seconds s of $(EQUIV_WALL)"; exit 1; \
@@ -228,7 +278,7 @@ eco_equiv_pass = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(e
 # $(1) job, $(2) reference, $(3) netlist, $(4) hints, $(5) the bad input.
 # The proof must end in exit 1, a difference found.
 eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(eco_$(4)) \
-    > $(ECO_EQUIV_DIR)/$(1).yaml; \
+    > $(EQUIV_DIR)/$(1).yaml; \
   $(call equiv_run,$(1)); \
   echo "equivalence: $(5)"; \
   grep -m1 'Verdict:' $(1).out | sed 's/.*Verdict: //'; \
@@ -237,64 +287,77 @@ eco_equiv_fail = set -o pipefail; $(equiv_job) in/$(2) $(3) in/stages $(1) | $(e
   if [ $$status -ne 1 ]; then tail -15 $(1).out; echo "equivalence: no answer on $(5) (exit $$status)"; exit 1; fi; \
   echo "equivalence: the difference is found, as it must be ($$seconds s)"
 
+# $(1) the revision's source root, $(2) its modules that may differ from
+# the base's
 eco_sources_check = python3 scripts/eco_sources.py --base $(DESIGN_FILE) --base-root . \
-  --eco $(1)/$(DESIGN_FILE) --eco-root $(1) --module $(call eco_setting,eco_arbiter_module)
+  --eco $(1)/$(DESIGN_FILE) --eco-root $(1) $(foreach module,$(2),--module $(module))
+
+# $(1) the revision's source root, $(2) its modules, $(3) the log. The
+# check must refuse the sources for the result port.
+eco_sources_refuse = if $(call eco_sources_check,$(1),$(2)) > $(3); then \
+    cat $(3); echo "eco_sources: sources that change $(eco_bad_module_file) too passed"; exit 1; \
+  fi; \
+  grep '^FAIL' $(3); \
+  grep -q '^FAIL module $(basename $(notdir $(eco_bad_module_file))) ' $(3) \
+    || { echo "eco_sources: the changed sources failed for another reason"; exit 1; }; \
+  echo "eco_sources: sources that change $(eco_bad_module_file) too are refused, as they must be"
+
+eco_source_modules = $(foreach kept,$(ECO_KEPT),$(call kept_module,$(kept)))
+m1_source_modules  = $(call eco_setting,m1_source_modules_$(subst -,_,$(M1_REVISION)))
 
 .PHONY: eco-equivalence eco-equivalence-bad eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched \
   eco-sources eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-cones-bad \
-  eco-equivalence-stitched-bad eco-sources-bad \
-  eco-equivalence-arbiter eco-equivalence-arbiter-bad
+  eco-equivalence-stitched-bad eco-sources-bad eco-equivalence-arbiter eco-equivalence-arbiter-bad \
+  m1-proof-synth m1-equivalence m1-equivalence-bad m1-equivalence-routed m1-equivalence-cones \
+  m1-equivalence-stitched m1-sources m1-equivalence-routed-bad m1-equivalence-cones-bad \
+  m1-equivalence-stitched-bad m1-sources-bad
 
-# The base's job and run, in the ECO's folder
+# The base's job and run, in the revision's folder
 eco_proofs := eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched eco-equivalence-routed-bad \
   eco-equivalence-outside-bad eco-equivalence-cones-bad eco-equivalence-stitched-bad eco-equivalence-arbiter \
   eco-equivalence-arbiter-bad
+m1_proofs  := m1-equivalence-routed m1-equivalence-cones m1-equivalence-stitched m1-equivalence-routed-bad \
+  m1-equivalence-cones-bad m1-equivalence-stitched-bad
 $(eco_proofs): EQUIV_DIR = $(ECO_EQUIV_DIR)
-$(eco_proofs): EQUIV_WALL = $(ECO_EQUIV_WALL)
+$(m1_proofs): EQUIV_DIR = $(M1_EQUIV_DIR)
+$(eco_proofs) $(m1_proofs): EQUIV_WALL = $(ECO_EQUIV_WALL)
 
-# The ECO's routed netlist against the ECO RTL, as the three proofs and the
-# source check below
+# The ECO revision
 eco-equivalence: eco-equivalence-routed eco-equivalence-cones eco-equivalence-stitched eco-sources
 
 eco-equivalence-bad: eco-equivalence-routed-bad eco-equivalence-outside-bad eco-equivalence-cones-bad \
   eco-equivalence-stitched-bad eco-sources-bad
 
-eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_routed_inputs)
+eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_routed_inputs)
 	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the base's stitched netlist with the ECO arbiter)
 
-eco-equivalence-cones: $(ECO_EQUIV_DIR)/in/stitched_func.v $(eco_cones_inputs)
+eco-equivalence-cones: $(ECO_EQUIV_DIR)/in/stitched_func.v $(ECO_cones_inputs)
 	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals it with the ECO synthesis' product cones)
 
-eco-equivalence-stitched: $(eco_stitched_inputs)
+eco-equivalence-stitched: $(ECO_stitched_inputs)
 	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the ECO arbiter and product cones equals the ECO RTL)
 
 # The ECO sources differ from the base's in the arbiter alone, which the
 # stitched netlist takes from the ECO
 eco-sources: $(ECO_SOURCE)/$(DESIGN_FILE) scripts/eco_sources.py
-	@$(call eco_sources_check,$(ECO_SOURCE))
+	@$(call eco_sources_check,$(ECO_SOURCE),$(eco_source_modules))
 
-eco-equivalence-routed-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_routed_inputs)
+eco-equivalence-routed-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(ECO_routed_inputs)
 	@$(call eco_equiv_fail,routed_bad,stitched_ref.v,bad/netlist_func.v,base_stages,a routed netlist with $(eco_bad_gate) made an AND)
 
-eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(eco_routed_inputs)
+eco-equivalence-outside-bad: $(ECO_EQUIV_DIR)/bad/outside_func.v $(ECO_routed_inputs)
 	@cat $(ECO_EQUIV_DIR)/bad/outside.gate
 	@$(call eco_equiv_fail,outside_bad,stitched_ref.v,bad/outside_func.v,base_stages,a routed netlist with a gate outside the arbiter changed)
 
-eco-equivalence-cones-bad: $(ECO_EQUIV_DIR)/bad/cones_func.v $(eco_cones_inputs)
+eco-equivalence-cones-bad: $(ECO_EQUIV_DIR)/bad/cones_func.v $(ECO_cones_inputs)
 	@cat $(ECO_EQUIV_DIR)/bad/cones.gate
 	@$(call eco_equiv_fail,cones_bad,cut_ref.v,bad/cones_func.v,base_stages,a stitched netlist with a gate of a product cone changed)
 
-eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(eco_stitched_inputs)
+eco-equivalence-stitched-bad: $(ECO_EQUIV_DIR)/in/bad_ref.v $(ECO_stitched_inputs)
 	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/cut_func.v,eco_stages,ECO sources that change $(eco_bad_module_file) too)
 
 eco-sources-bad: $(ECO_EQUIV_DIR)/bad_source/$(DESIGN_FILE) scripts/eco_sources.py
-	@if $(call eco_sources_check,$(eco_bad_root)) > $(ECO_EQUIV_DIR)/bad_source.log; then \
-	  cat $(ECO_EQUIV_DIR)/bad_source.log; echo "eco_sources: sources that change $(eco_bad_module_file) too passed"; exit 1; \
-	fi
-	@grep '^FAIL' $(ECO_EQUIV_DIR)/bad_source.log
-	@grep -q '^FAIL module $(basename $(notdir $(eco_bad_module_file))) ' $(ECO_EQUIV_DIR)/bad_source.log \
-	  || { echo "eco_sources: the changed sources failed for another reason"; exit 1; }
-	@echo "eco_sources: sources that change $(eco_bad_module_file) too are refused, as they must be"
+	@$(call eco_sources_refuse,$(ECO_EQUIV_DIR)/bad_source,$(eco_source_modules),$(ECO_EQUIV_DIR)/bad_source.log)
 
 # The ECO's routed netlist against the base's routed netlist with the ECO
 # RTL's arbiter, which shows that the layout changed the arbiter alone
@@ -303,3 +366,34 @@ eco-equivalence-arbiter: $(ECO_EQUIV_DIR)/in/netlist_func.v $(eco_arbiter_inputs
 
 eco-equivalence-arbiter-bad: $(ECO_EQUIV_DIR)/bad/netlist_func.v $(eco_arbiter_inputs)
 	@$(call eco_equiv_fail,arbiter_bad,arbiter_ref.v,bad/netlist_func.v,eco_stages,a routed netlist with $(eco_bad_gate) made an AND)
+
+# The metal revision M1_REVISION
+m1-equivalence: m1-equivalence-routed m1-equivalence-cones m1-equivalence-stitched m1-sources
+
+m1-equivalence-bad: m1-equivalence-routed-bad m1-equivalence-cones-bad m1-equivalence-stitched-bad m1-sources-bad
+
+m1-equivalence-routed: $(M1_EQUIV_DIR)/in/netlist_func.v $(M1_routed_inputs)
+	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the $(M1_REVISION) routed netlist equals the base's stitched netlist with the patched tap store)
+
+m1-equivalence-cones: $(M1_EQUIV_DIR)/in/stitched_func.v $(M1_cones_inputs)
+	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the patched tap store equals it with the $(M1_REVISION) synthesis' product cones)
+
+m1-equivalence-stitched: $(M1_stitched_inputs)
+	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the patched tap store and product cones equals the $(M1_REVISION) RTL)
+
+m1-sources: $(M1_SOURCE)/$(DESIGN_FILE) scripts/eco_sources.py
+	@$(call eco_sources_check,$(M1_SOURCE),$(m1_source_modules))
+
+m1-equivalence-routed-bad: $(M1_EQUIV_DIR)/bad/netlist_func.v $(M1_routed_inputs)
+	@cat $(M1_EQUIV_DIR)/bad/polarity.gate
+	@$(call eco_equiv_fail,routed_bad,stitched_ref.v,bad/netlist_func.v,base_stages,a $(M1_REVISION) routed netlist whose fix takes clear_grant uninverted)
+
+m1-equivalence-cones-bad: $(M1_EQUIV_DIR)/bad/cones_func.v $(M1_cones_inputs)
+	@cat $(M1_EQUIV_DIR)/bad/cones.gate
+	@$(call eco_equiv_fail,cones_bad,cut_ref.v,bad/cones_func.v,base_stages,a stitched netlist with a gate of a product cone changed)
+
+m1-equivalence-stitched-bad: $(M1_EQUIV_DIR)/in/bad_ref.v $(M1_stitched_inputs)
+	@$(call eco_equiv_fail,stitched_bad,bad_ref.v,in/cut_func.v,eco_stages,$(M1_REVISION) sources that change $(eco_bad_module_file) too)
+
+m1-sources-bad: $(M1_EQUIV_DIR)/bad_source/$(DESIGN_FILE) scripts/eco_sources.py
+	@$(call eco_sources_refuse,$(M1_EQUIV_DIR)/bad_source,$(m1_source_modules),$(M1_EQUIV_DIR)/bad_source.log)
