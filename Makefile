@@ -50,9 +50,9 @@ flow_inputs_1_synth     := $(FLOW_RTL) $(FLOW_SDC_FUNC) tools/synth.tcl tools/fl
 flow_inputs_2_floorplan := $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl $(FLOW_COMMON)
 flow_inputs_3_pdn       := $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.regions flow/pdn.tcl $(FLOW_COMMON)
 flow_inputs_4_scan      := $(FLOW_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
-flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_5_gplace    := $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/1_synth.hier.v scripts/eco_paths.tcl flow/gplace.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 flow_inputs_6_stitch    := $(FLOW_DIR)/5_gplace.odb flow/stitch.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
-flow_inputs_7_repair    := $(FLOW_DIR)/6_stitch.odb flow/repair.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
+flow_inputs_7_repair    := $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/1_synth.hier.v scripts/eco_paths.tcl flow/repair.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 flow_inputs_8_detail    := $(FLOW_DIR)/7_repair.odb flow/detail.tcl $(FLOW_SDC_FUNC) $(FLOW_COMMON)
 
 # Sections of the settings file that each stage reads
@@ -220,8 +220,8 @@ ci-flow: $(FLOW_DIR)/6_stitch.def
 	@$(call flow_check_layout,$<,stitched,$(FLOW_CHECK_DIR)/ci-layout.log)
 
 # Floorplan and scan targets on the placed design, then the same check on a
-# copy with one bank flipped and on one with the spine narrowed, which it
-# must refuse
+# copy with one bank flipped, on one with the spine narrowed and on one with
+# a spare input untied, which it must refuse
 ci-floorplan-check: $(FLOW_DIR)/8_detail.def
 	@mkdir -p $(FLOW_CHECK_DIR)
 	@$(call flow_check_layout,$<,detailed,$(FLOW_CHECK_DIR)/layout.log)
@@ -247,6 +247,14 @@ ci-floorplan-check-bad: $(FLOW_DIR)/8_detail.def
 	@grep -q '^FAIL channel/spine' $(FLOW_CHECK_DIR)/narrowed.log \
 	  || { echo "ci: the narrowed spine failed for another reason"; exit 1; }
 	@echo "ci: the narrowed spine is refused, as it must be"
+	@sed 's/ ( spare_000_nand2_0 A )//' $< > $(FLOW_CHECK_DIR)/untied.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/untied.def; then echo "ci: no spare input found to untie"; exit 1; fi
+	@if $(call flow_check_layout,$(FLOW_CHECK_DIR)/untied.def,detailed,$(FLOW_CHECK_DIR)/untied.log); then \
+	  echo "ci: the check passed a layout with a spare input untied"; exit 1; \
+	fi
+	@grep -q '^FAIL spares/inputs: .* 1 unconnected' $(FLOW_CHECK_DIR)/untied.log \
+	  || { echo "ci: the untied spare input failed for another reason"; exit 1; }
+	@echo "ci: the untied spare input is refused, as it must be"
 
 # The constraint check on a copy of the functional SDC with one port
 # misspelt, which it must refuse
@@ -260,6 +268,55 @@ ci-constraints-check-bad: $(FLOW_DIR)/6_stitch.def
 	@grep -q '^FAIL sdc/unmatched: get_ports .*burst_tags' $(FLOW_CHECK_DIR)/misspelt.log \
 	  || { echo "ci: the misspelt SDC failed for another reason"; exit 1; }
 	@echo "ci: the misspelt port is refused, as it must be"
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Area, leakage at the slow corner and reach of the spares by region, on
+# the placed layout of SPARE_DIR
+SPARE_DIR ?= $(FLOW_DIR)
+
+spare_inputs := $(SPARE_DIR)/8_detail.def $(SPARE_DIR)/2_floorplan.spares $(SPARE_DIR)/2_floorplan.regions
+
+# Report the spares: $(1) DEF, $(2) regions
+spare_reach = python3 scripts/spare_reach.py --design $(DESIGN) --def $(1) \
+  --spares $(SPARE_DIR)/2_floorplan.spares --regions $(2) \
+  --lib $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts $$slow_cell_lib') \
+  --lef $$(FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh <<< 'source $$env(FLOW_SETTINGS); puts "$$cell_lef $$macro_lefs"')
+
+.PHONY: spare-reach spare-reach-bad
+
+spare-reach: $(SPARE_DIR)/8_detail.reach.rst
+
+$(SPARE_DIR)/8_detail.reach.rst: $(spare_inputs) scripts/spare_reach.py $(FLOW_SETTINGS)
+	@$(call spare_reach,$<,$(SPARE_DIR)/2_floorplan.regions) > $@
+	@cat $@
+
+# The report on a copy of the layout without its spares and on a regions
+# file with a line out of form, both of which it must refuse
+spare-reach-bad: $(spare_inputs) scripts/spare_reach.py
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@awk 'NR == FNR { if (/^COMPONENTS /) in_list = 1; if (/^END COMPONENTS/) in_list = 0; \
+	       if (in_list && /^ *- spare_[0-9]+_/) spares++; next } \
+	     /^COMPONENTS / { in_list = 1; $$2 -= spares } /^END COMPONENTS/ { in_list = 0 } \
+	     !(in_list && /^ *- spare_[0-9]+_/)' $< $< > $(FLOW_CHECK_DIR)/no_spares.def
+	@if cmp -s $< $(FLOW_CHECK_DIR)/no_spares.def; then echo "spares: no spare found to take out"; exit 1; fi
+	@if $(call spare_reach,$(FLOW_CHECK_DIR)/no_spares.def,$(SPARE_DIR)/2_floorplan.regions) \
+	  > $(FLOW_CHECK_DIR)/no_spares.log 2>&1; then \
+	  echo "spares: the report took a layout without spares"; exit 1; \
+	fi
+	@grep -q '^spare_reach: .*: no spare cells$$' $(FLOW_CHECK_DIR)/no_spares.log \
+	  || { echo "spares: the layout without spares failed for another reason"; cat $(FLOW_CHECK_DIR)/no_spares.log; exit 1; }
+	@echo "spares: the layout without spares is refused, as it must be"
+	@sed '0,/^[a-z_0-9]* *[0-9.]* /s//&x /' $(SPARE_DIR)/2_floorplan.regions > $(FLOW_CHECK_DIR)/garbled.regions
+	@if cmp -s $(SPARE_DIR)/2_floorplan.regions $(FLOW_CHECK_DIR)/garbled.regions; then echo "spares: no region line found to garble"; exit 1; fi
+	@if $(call spare_reach,$<,$(FLOW_CHECK_DIR)/garbled.regions) > $(FLOW_CHECK_DIR)/garbled.log 2>&1; then \
+	  echo "spares: the report took a regions line out of form"; exit 1; \
+	fi
+	@grep -q '^spare_reach: .*: line not read: ' $(FLOW_CHECK_DIR)/garbled.log \
+	  || { echo "spares: the garbled regions failed for another reason"; cat $(FLOW_CHECK_DIR)/garbled.log; exit 1; }
+	@echo "spares: the regions line out of form is refused, as it must be"
 
 # ============================================================================
 # Clock tree, routing and layout
@@ -281,6 +338,9 @@ include tools/scan.mk
 # The ECO revision: sources patched into a copy, and its stage on the base's
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
+
+# The metal-only revisions base-m1 and eco-m1: sources and benches
+include eco/m1.mk
 
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk

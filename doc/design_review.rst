@@ -225,7 +225,11 @@ was worked through in the same way. The cases below were found. Each was
 checked against the RTL of both revisions by reading it, and DR-19 to DR-21,
 DR-23 and DR-27 also in short simulations of the block or of the tap store
 outside the bench. The RTL is frozen, so every fix is in the documents, and a
-row says so where the RTL has a fault.
+row says so where the RTL has a fault. DR-33 to DR-37 concern release 1.3.
+DR-33 and DR-36 concern its metal-only revisions, whose fix of DR-36 is a
+patch applied to copies of the RTL, and ``rtl/`` stays frozen. DR-34, DR-35
+and DR-37 concern the spare cells of the base layouts, whose fixes are in
+the flow's settings (floorplan document, section 10).
 
 .. list-table:: Tap bank access
    :header-rows: 1
@@ -280,7 +284,9 @@ row says so where the RTL has a fault.
        first word is granted in the cycle in which compounding's read is
        accepted. Compounding then reads word 0 cleared and words 1 to 11 old.
        The interface document states the interlock, this case and its outcome
-       (sections 6 and 7.6), and the firmware rule of DR-19 avoids it.
+       (sections 6 and 7.6), and the firmware rule of DR-19 avoids it. The
+       metal-only revisions of release 1.3, base-m1 and eco-m1, close the
+       case in the RTL (DR-36).
      - Base tap store unit bench, the clear test's compounding read after a
        clear under way (clear first). Tap bank access unit bench, case
        ``clear_then_previous``, on both revisions (clear first, same cycle and
@@ -440,3 +446,110 @@ row says so where the RTL has a fault.
        in the derivative (+0.101 ns), both run r32. The derivative's lane 0
        gain and equalizer bank clocks lead by 0.905 and 0.820 ns (clock
        report, run r32).
+   * - DR-33
+     - Metal-only revisions (base-m1, eco-m1): their fix (DR-36) changes the
+       tap store's acceptance of compounding's read, ``previous_accept``,
+       outside the tap arbiter. The routed netlist kept the arbiter's border
+       alone, so the tap store's logic was flattened and its nets renamed.
+       The ECO proof puts one module's RTL in place of the cells under one
+       path and passes sources that differ in that module alone, so it could
+       neither splice the tap store's change nor accept its sources.
+     - serious
+     - The bases keep the tap store's border as well as the arbiter's
+       (``keep_modules`` in the flow settings), so that ``previous_accept``
+       and ``clear_grant`` are nets of the routed netlist. The proof's
+       reference step (the base netlist with RTL modules in place of their
+       cells) and its source step (the revision's sources differ in the
+       named modules alone) take a list of kept modules.
+     - Planned: the composed proof of base-m1 and eco-m1 in both designs,
+       each step within a quarter of its budget, and its refusal of the
+       gate of wrong polarity (``make m1-equivalence`` and
+       ``m1-equivalence-bad``).
+   * - DR-34
+     - Spare cells: a cluster with a single tie cell hangs all 24 of its
+       inputs (23 gate inputs and the diode) on one net, three times the
+       fan-out limit of 8 that the constraints set (``set_max_fanout``) and
+       sign-off's electrical check applies. Every cluster, 93 at one lane
+       and 125 in the derivative, would fail it.
+     - serious
+     - A tie cell takes at most eight inputs (``spare_tie_fanout``). Each
+       cluster has three tie cells, ``spare_NNN_tie_0`` to ``_2`` on the
+       nets ``spare_NNN_low_0`` to ``_2`` (floorplan document, section
+       10.2).
+     - The floorplan check's spare items (``spares/clusters``,
+       ``spares/inputs``, ``spares/ties``) on the placed bases of commit
+       927556d: 93 and 125 clusters fixed, every spare input on a tie of
+       its cluster, largest tie fan-out 8. The same check refuses a copy
+       with one spare input untied (``make ci-floorplan-check-bad``), as it
+       did on copies of both bases. Planned: sign-off's fan-out and slew checks
+       on the rebuilt bases.
+   * - DR-35
+     - Spare cells: a spare flop in each cluster needs its clock tied. The
+       constraint check then finds an unclocked register in every cluster,
+       and the layout check finds a scan flop outside every chain whose
+       scan enable does not hang on ``scan_en``, so its scan coverage and
+       scan enable items fail.
+     - serious
+     - No flop in the first set. A spare flop of a later set takes its
+       clock from a leaf of the tree with spare fan-out and is stitched
+       into a chain (floorplan document, section 10.3).
+     - CI's flow through global placement and stitching, with both modes'
+       constraint checks and the layout check on the bases with spares
+       (``make ci-flow``). On the detailed placement of the bases of
+       commit 927556d the same checks pass, with no unclocked register in
+       either mode, all 4,654 and 5,962 scan flops in chains and every
+       scan enable pin on ``scan_en``.
+   * - DR-36
+     - Metal-only revisions (base-m1, eco-m1): the fix of DR-21's last case,
+       a clear whose first word is granted in the cycle in which
+       compounding's read is accepted, put as ``~clear_grant`` on the net of
+       ``previous_request``. Compounding's request register holds itself
+       through its own output until the read is accepted, so a gate on its
+       net drops the request at the first clear grant that meets it, and
+       compounding, left in its request state, never reads: the burst
+       hangs. A gate of the wrong polarity (``& clear_grant``) accepts
+       compounding only beside a clear's grant, and hangs every read
+       without one.
+     - serious
+     - The gate is on the acceptance itself, ``previous_accept`` gains
+       ``& ~clear_grant`` beside ``clear_word == 0``, so every load of it
+       (the tap store's read register and compounding's request register)
+       sees the same wait, and ``previous_request`` is not touched
+       (``eco/m1/rtl.patch``, specification section 12.4). The read waits
+       for the whole clear, at most 12 cycles, and reads 12 unit words if
+       the clear was of its slot. ``clear_grant`` comes from registered
+       inputs only, so no loop forms. A read that meets another bank's
+       first clear grant waits 12 cycles, where the base and ECO revisions
+       give at most 11 (interface document, sections 6 and 7.6).
+     - The composed proof of the metal revisions. Tap bank access unit
+       bench, metal revisions' copy (``eco/m1/bench.patch``) on base-m1 and
+       eco-m1 (``make m1-units``): case ``clear_then_previous`` with 12 unit
+       words at *d* = 0, the other bank's first-grant cycle (12 cycles) and
+       the preemption trial; new case ``grant_meets_compounding``, a clear's
+       first grant meeting compounding's request for the same slot, the
+       same bank and another bank, with the read finished and its result
+       written back, sent on the result port and read back, each wait
+       bounded at 40 cycles so that a hang fails. Both cases fail on the
+       unpatched RTL of each revision and pass on the patched one
+       (``make m1-bench-unfixed``). The gate of wrong polarity fails
+       ``grant_meets_compounding`` with the hang message
+       (``make m1-bench-bad``). The top-level bench passes unchanged on both
+       metal copies of both designs (``make m1-bench-top``).
+   * - DR-37
+     - Derivative: with no cluster inside the strip's fences, the scalar
+       unit and the regressor have no spare in the strip. The nearest lies
+       across a bank row, whose wires pass only through the spine, so the
+       farthest cells of the strip lie 520 um (the scalar unit's) and
+       624 um (the regressor's) from a cluster on their routed way.
+     - serious
+     - A cluster inside a fence joins its group as a member, and the count
+       follows from each design's free row area at the 150 um pitch: 24
+       clusters in the strip's fences (10 in the regressor's, 16 in that of
+       the scalar unit and the sequencer) of 125 in all (floorplan
+       document, sections 10.5 and 10.6).
+     - The farthest-cell table of the floorplan document, section 10.7, from
+       ``make spare-reach`` on the placed bases of commit 927556d: 180 um
+       routed to the farthest cell of either fence, and 520 and 624 um with
+       the fences' clusters left out. ``make spare-reach-bad`` shows the
+       report refusing a layout without spares and a regions file with a
+       line out of form.

@@ -662,6 +662,47 @@ reconvergence pessimism (run r33 against run r31 built again;
 ``runs/r35_release12.rst``, section 6). In release 1.2 the class stands at
 +1.705 ns (run r39).
 
+At one lane the chains aim 1.00 ns ahead of the mean of each SRAM's pin
+registers (``sram_clock_advance``), against 0.90 ns in the derivative. An
+SRAM data pin must hold 0.37 ns after its clock at the fast corner, and
+the advance shrinks there with the corner's delays and the derates. With
+0.90 ns, tap bank 1's clock came out 0.917 ns ahead at the slow corner, and
+at the fast one its write registers clocked at 1.035 ns (early) and the
+SRAM at 0.761 ns (late): 0.274 ns of lead and 0.139 ns from clock to output
+against 0.377 ns of hold with the uncertainty and the reconvergence credit,
+0.036 ns of slack under the 0.05 ns margin. The tree stage's timing, up to
+its hold repair (``scripts/hold_trace.tcl``), had 186 ends under the margin
+at the fast corner, on the placement of commit 7be7071, as listed below.
+
+==================================================  =====  ======  =======  ======  ======  ======
+Ends under the hold margin, fast corner             Ends   Launch  Capture  Data    Hold    Worst
+==================================================  =====  ======  =======  ======  ======  ======
+Tap banks 0 and 1, data pins (lead 0.92 ns)         72     1.030   0.756    0.141   0.371   +0.030
+Tap banks 2 and 3, data pins (lead 0.95, 0.97 ns)   4      1.023   0.740    0.137   0.374   +0.042
+Lane 0 gain bank, data pins (lead 0.88 ns)          22     1.077   0.826    0.150   0.358   +0.034
+Lane 0 backward bank, data pins (lead 0.96 ns)      2      1.074   0.789    0.135   0.381   +0.035
+Lane 0 registers from the scalar unit and           80     1.000   1.197    0.154   -0.078  +0.015
+regressor, data and scan pins
+==================================================  =====  ======  =======  ======  ======  ======
+
+Arrivals are in ns, means of each row's ends, the lead is the slow
+corner's in the same timing, and hold is the required time less the
+capture arrival. The banks that led by 0.95 ns or more had few or no ends
+under the margin. At 1.00 ns the stage leaves five data pins under it, of
+the backward bank, whose chain already hangs on the lane gate's output,
+and inserts 186 hold-repair cells on 121 ends in place of 382 on 181; the
+detailed route (``11_droute``) holds 209 in place of 403. The gain bank's
+chain moves up to the lane gate's output too, which puts the lane's
+registers 0.04 ns later at the slow corner, so the register hops into them
+from the scalar unit and the regressor grow from 80 to 116 ends, and the
+worst setup slack at the tree stage falls from +0.239 to +0.189 ns. At
+global route it is +0.469 ns against +0.473 ns, on the detailed route
++0.288 ns against +0.298 ns, and fast-corner hold there is +0.035 ns in
+both. The SRAM read registers' worst setup slack at the tree stage rises
+from +1.697 to +1.786 ns, and the clock report on the extracted detailed
+route reads the leads as 0.938 to 1.126 ns, against 0.862 to 1.068 ns at
+0.90 ns and its limit of 1.20 ns.
+
 9.11 Slot mouths
 ----------------
 
@@ -699,3 +740,292 @@ repair, as the flow now does, four variants of the changes left one to
 three tracks at the same corner. The corner stays at the edge of what the
 router fills, and the one track is listed open. The one-lane block takes
 neither change.
+
+9.12 Lane bounds
+----------------
+
+Placement had put registers of one lane in the other lane's channel: 43 of
+lane 1 in lane 0's channel and 66 of lane 0 in lane 1's on the layout of
+commit 7be7071, among them lane 1's data words at the west corner of the
+lane 0 north slot, whose nets took the corner's last tracks (record of run
+r45, section 1.1). Each lane is therefore held in a fence over its own
+channel, the stack's width between its two bank rows (``lane_groups``, the
+derivative only), as the strip's units are held in theirs (section 9.7).
+
+The fences hold whole lanes only because the synthesis keeps the lane's
+border (``peqt_lane``), so that every cell of a lane carries its path. The
+flat netlist names only the lane's registers and macros, 1,215 cells a lane,
+and the placer keeps every region free of the cells outside its group, so
+a fence on the registers alone would push the lane's gates out of the
+channel. The fences hold 9,789 and 9,797 cells at the floorplan, and 26
+spare clusters each. Cells that a step puts in a lane's fence join its
+group before legalizing, and the tree's buffers are pulled to their loads
+in it, as in the strip. Repair places the tie cells that it adds for the
+SRAM pins outside every fence: in the first run 1,633 of them stood in the
+slots and the strip's free east end, their wires crossed the rows, and the
+first global route left 299 edges at or over capacity, 119 tracks over in
+the spine. Each such tie now moves to the middle of its load pins inside
+the lane's fence and joins its group before each legalization of the
+detail and global-route stages (``pull_ties_into_lanes``).
+
+The runs to the first global route are listed below: the overflow in all
+and in ``lane_0_channel`` (tracks on edges), the worst setup slack at
+placement and after the global route's repair at the slow corner, and the
+worst turnaround slack on the global route's placement with estimated
+wires.
+
+=============================  ============  ==========  ==========  ==========  ===========
+Layout                         Overflow      Lane 0      Setup (ns)  Setup (ns)  Turnaround
+                               (all)         channel     placed      groute      (ns)
+=============================  ============  ==========  ==========  ==========  ===========
+Spare clusters, no bounds      8 on 8        7 on 7      +0.44       +0.212      +4.159
+Lane fences (7acd1db)          807 on 209    75 on 51    -0.87       +0.222      \-
+Lane fences, ties pulled in    1 on 1        0           -0.87       +0.230      +4.020
+(f49a88b)
+The same, keep-out also over   67 on 29      19 on 14    -0.17       +0.212      +4.573
+the slots' west 36 um
+(c3e92ec, reverted)
+=============================  ============  ==========  ==========  ==========  ===========
+
+With the bounds each lane channel holds its own lane's 1,210 registers
+alone, and the lane 0 corner is clear. The one edge left is vertical, at
+the gcell (1159.2, 734.4) um just inside the west edge of the lane 1 south
+slot, among the nets of lane 1's data words 0, 16 and 22 on their way down
+to the regressor: the lane's own traffic to the strip, at the mirror
+corner. The placed setup miss is inside lane 0's multiplier (operand to
+``product_real``), which the route stage's repair meets. A keep-out like
+those of section 9.11 over the west 36 um of the two slots to the strip, on
+the channel side, where lane 1's data-word selects and repair buffers stood
+packed at that edge, pushed their wires into the slots and left 67 tracks
+over on 29 edges, most at the lane 0 north slot, as the keep-out on both
+sides of the slot's edge had done in run r45; it was taken back.
+
+The lane fences were then taken back as well (the commit after the merge
+of f49a88b). They moved the last track from the lane 0 corner to its
+mirror at lane 1, so the lane's own traffic to the strip, not the other
+lane's registers, is what fills the corner; they cost 1.3 ns of placed
+setup slack that the route stage's repair had to win back, 0.14 ns of
+turnaround slack, and a kept lane border that every proof of the
+derivative would have to take. The released derivative therefore keeps
+the placement without lane bounds, whose first global route leaves one
+track over in ``lane_0_channel`` (the pending list's row), at the cause
+that section 9.11 gives: the regressor's inputs from both lanes' data
+words crossing the slot corner. The mouth's geometry inside the frozen
+outline, the other attempt at that cause, was not tried.
+
+10 Spare cells
+==============
+
+Release 1.3 places clusters of spare cells into both base layouts, so that
+a later metal-only revision can take up small logic changes. The clusters
+are placed by the floorplan stage after the keep-outs, fences and the ECO
+region, and before global placement. They stand fixed, marked do-not-touch
+with their tie nets, so that repair, the clock tree and the placement ECO
+leave them alone. The outline stays as frozen (sections 2 and 9.2), and the
+utilization at synthesis is that of the netlist without spares. The
+floorplan stage lists the clusters with their boxes and fences in
+``2_floorplan.spares``. The figures of this section come from the placed
+base of commit 927556d, whose spares are those of the release, and were
+read by ``make spare-reach`` for each design.
+
+10.1 Cluster
+------------
+
+Each cluster is one run of 16 cells in a single row, 37.92 um long and
+143.34 um2 in area. Its cells and the reason for each are listed below.
+
+================  ==================  =====  =========================================================
+Cell              Master              Count  Use
+================  ==================  =====  =========================================================
+NAND2             sg13g2_nand2_1      2      Gating of a net by another, inverted
+NOR2              sg13g2_nor2_1       2      Merging of two nets, inverted
+AND2              sg13g2_and2_2       2      Gating without an inversion, at drive 2 for an enable
+                                             that fans out
+OR2               sg13g2_or2_1        2      Merging without an inversion
+Inverter          sg13g2_inv_2        2      Inversion of a net, a polarity fix or a small buffer
+MUX2              sg13g2_mux2_1       1      Selection between two nets
+XOR2              sg13g2_xor2_1       1      Parity, compare or a conditional inversion
+Antenna diode     sg13g2_antennanp    1      Antenna repair on a net that a metal change lengthens
+Tie low           sg13g2_tielo        3      Ties of the inputs above, eight to a tie cell
+================  ==================  =====  =========================================================
+
+The logic cells come in pairs, so that one fix can take two gates of a
+kind or two fixes can share a cluster. With the inverters, the NAND2 and
+NOR2 give any function of two nets.
+
+10.2 Ties
+---------
+
+Every input of a spare is tied low, so that no input floats and every gate
+rests in a known state. One tie cell takes at most eight inputs
+(``spare_tie_fanout``), the fan-out limit of the constraints
+(``set_max_fanout 8``) that sign-off's electrical check also applies. A
+cluster has 23 gate inputs and the diode's pin, 24 loads on three tie cells
+``spare_NNN_tie_0`` to ``_2``, whose nets are ``spare_NNN_low_0`` to
+``_2``. A single tie cell for the whole cluster broke the limit (design
+review DR-34). A fix cuts the inputs it uses off their tie net, and the tie
+cell keeps the rest.
+
+10.3 No flop
+------------
+
+The first set has no flop. A spare flop needs its clock tied, and a register
+with a tied clock is an unclocked register for the constraint checks. It is
+also a register outside every scan chain, with its scan enable off the
+``scan_en`` tree, so the layout check's scan coverage and scan enable items
+fail on it (design review DR-35). A spare flop of a later set would have its
+clock from a leaf of the tree with spare fan-out and would be stitched into
+a chain, as the ECO region's room is planned (specification, section 12.2).
+
+10.4 Fixes the spares can take
+------------------------------
+
+The fixes that a cluster can take, and those that it cannot, are listed
+below.
+
+==============================================================  ===================
+Fix                                                             Spares
+==============================================================  ===================
+Gating or inversion of a net whose detour to a cluster and      Yes
+back fits in the path's slack
+A mux of two nets                                               Yes
+A parity bit or a compare, with the XOR2                        Yes
+Antenna repair of a net, with the cluster's diode               Yes
+A new state bit                                                 No, it needs a flop
+A change inside an SRAM                                         No
+A change of a clock or a reset                                  No
+A change needing a flop, or more gates than one or two          No
+clusters hold
+A change on a path without the slack for the detour             No
+==============================================================  ===================
+
+10.5 Pitch and placement
+------------------------
+
+The clusters stand on a grid of 150 um (``spare_pitch``), the pitch at which
+no point of the open rows lies more than 150 um along x and y from a grid
+point. A fix's detour to the nearest cluster and back then stays within
+about 300 um, the wire length beyond which the timing plan ends a wire in a
+flop (specification, section 10). Each grid point takes the nearest free
+site within a third of the pitch. A site is free when the run of 16 cells
+lies on a row and meets no macro, blockage, box of the ECO region or
+earlier cluster. The placement therefore keeps the rules below.
+
+- A cluster inside a fence of the strip joins the fence's group, as the
+  flow's other cells in it do (section 9.7).
+- No cluster stands in the ECO region, whose boxes keep their room for the
+  placement ECO. One cluster stands beside it, in the row above the
+  arbiter's box at its middle (``spare_092`` at one lane, ``spare_124`` in
+  the derivative).
+- No cluster stands in a slot-mouth keep-out of the derivative (section
+  9.11), in a blocked row of the ECO region or in a macro's halo.
+
+The floorplan check's spare items cover the result on every placed layout.
+They require every spare to stand fixed, every spare input to hang on a tie
+of its own cluster, no tie cell to drive more than the fan-out limit, and
+every spare that reaches into a fence to stand wholly inside it as a
+member of its group (``spares/clusters``, ``spares/inputs``,
+``spares/ties`` and ``spares/fences``). On the placed bases of commit
+927556d they pass with 93 and 125 clusters and a largest tie fan-out of 8.
+The last item refused the derivative's placement of commit ca42f1a, where
+two clusters (``spare_033`` and ``spare_048``) reached 28.8 um into the
+regressor's fence from the corridor without joining its group. A cluster
+is now placed only wholly inside or wholly outside each fence.
+
+10.6 Count and area
+-------------------
+
+The count follows from the free row area of each design, the row area
+outside macros, blockages and the ECO region, at the 150 um pitch. The
+figures are listed below, from the placed bases of commit 927556d. The
+standard-cell area is that of the placed
+base's standard cells other than the spares, with scan flops, repair and
+port buffers and tie cells. Leakage is the slow corner's, the corner of the
+project's power figures, from the kit's library, with every input low as
+tied and as the library's mean over the input states.
+
+============================================  ==============  ==============
+Figure                                        One lane        Derivative
+============================================  ==============  ==============
+Clusters                                      93              125
+Cells (tie cells)                             1,488 (279)     2,000 (375)
+Spare area                                    13,330 um2      17,917 um2
+Standard-cell area without the spares         582,118 um2     784,107 um2
+Spares' share of the standard-cell area       2.29%           2.29%
+Spares' share of the core                     0.43%           0.47%
+Leakage, inputs low                           0.553 uW        0.743 uW
+Leakage, library mean                         0.719 uW        0.967 uW
+Free row area                                 1,653,334 um2   1,900,965 um2
+Free row area a cluster                       17,778 um2      15,208 um2
+============================================  ==============  ==============
+
+The spares take 2.3% of the standard-cell area in both designs, and their
+leakage lies under 1 uW, against a block power of tens of milliwatts at the
+same corner.
+
+The derivative's 125 clusters lie above the 80 to 110 that the plan
+expected. Its free row area is 0.25 mm2 larger than the one lane's, and the
+two fences of the strip hold 0.54 mm2 of it (191,463 um2 in the regressor's
+and 344,561 um2 in that of the scalar unit and the sequencer) with 24
+clusters as members of their groups, 10 and 16. At one cluster per 150 um
+square the free area alone would give 84 clusters, and 73 at one lane. Both
+designs hold more, because a grid point over a bank takes the nearest free
+site within 50 um, which lies in the rows along the bank's edge. The
+derivative has six bank rows with narrow channels between them, so its
+lane channels hold a cluster per 14,361 um2, and its free area per cluster
+is 15,208 um2 against 17,778 um2 at one lane.
+
+10.7 Reach
+----------
+
+The reach of a cell is its distance from its middle to the middle of the
+nearest cluster. It is given along x and y, and routed, as a walk on a 4 um
+grid in which a wire crosses a macro horizontally on Metal5 but never
+vertically, so that a bank row is passed only in the spine or the corridor
+(section 3.2). The farthest cell of each region at one lane, on the placed
+base of commit 927556d, is listed below.
+
+=====================  ======  ========  ==============  ===========  ===========
+Region                 Cells   Clusters  Free area a     Farthest     Farthest
+                                         cluster (um2)   x+y (um)     routed (um)
+=====================  ======  ========  ==============  ===========  ===========
+Lane channel           29,646  60        21,278          210          212
+Tap channel            4,387   10        22,003          226          224
+North band             428     12        3,812           94           96
+West column            45      1         8,307           107          108
+Corridor               1,676   10        10,442          132          132
+Spine                  4,006   11        18,459          307          308
+Whole core             36,244  93        17,778          307          308
+=====================  ======  ========  ==============  ===========  ===========
+
+The derivative's, on its placed base of commit 927556d, are listed below.
+The last column gives the routed reach with the 24 clusters of the strip's
+fences left out, the reach that the strip would have without clusters
+inside its fences.
+
+=====================  ======  ========  ==============  ===========  ===========  ==============
+Region                 Cells   Clusters  Free area a     Farthest     Farthest     Routed, no
+                                         cluster (um2)   x+y (um)     routed (um)  fence clusters
+=====================  ======  ========  ==============  ===========  ===========  ==============
+Lane 0 channel         11,977  28        14,361          150          152          152
+Lane 1 channel         12,533  28        14,361          154          156          156
+Regressor's fence      4,687   10        19,146          164          180          624
+Scalar unit's fence    14,498  16        21,535          166          180          520
+Tap channel            4,315   11        19,341          222          224          224
+North band             462     14        3,693           89           92           92
+West column            51      2         21,184          109          108          108
+Corridor               1,890   14        15,584          147          144          192
+Spine                  15,090  19        17,241          300          296          324
+Whole core             50,563  125       15,208          300          296          624
+=====================  ======  ========  ==============  ===========  ===========  ==============
+
+Every cell of the lane channels and the strip lies within 212 um of a
+cluster on its routed way, in both designs. Without the clusters in its
+fences the strip's farthest cells would lie 520 um (the scalar unit's) and
+624 um (the regressor's) from one, since their way to the lane channels
+leads through the spine (design review DR-37). The tap channel's farthest
+cells stand beside the ECO region, which holds no cluster, at 224 um. The
+farthest cells of all are repair buffers in the spine's slot through tap
+row S, where the blockages keep the spares out, at 308 um at one lane
+(``rebuffer6729``) and 296 um in the derivative (``rebuffer1141``). A fix
+there would take a cluster at the slot's mouth.
