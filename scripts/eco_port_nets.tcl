@@ -141,29 +141,28 @@ foreach level [lrange $chain 0 end-1] {
 # Port nets
 # ============================================================================
 
-# A net that a later stage took out with its synthesized buffer is found
-# through that buffer's input
-# A plain name must not match the end of a longer name, such as a net of
-# the same number inside a module (u_scalar._20916_)
+# A net that a later stage took out with the buffer or inverter that drove
+# it in synthesis is found through that cell's input, as its complement
+# after an odd number of inverters. A plain name must not match the end of
+# a longer name, such as a net of the same number inside a module
+# (u_scalar._20916_).
 proc has_net {text net} {
   set name [string map {[ \\[ ] \\] . \\. $ \\$} $net]
   regexp [format {\\%s |(?:^|[^\w.$\\])%s(?:[^\w$]|$)} $name $name] $text
 }
-proc flat_net {text net buffers} {
-  for {set depth 0} {![has_net $text $net] && $depth < 8 && [dict exists $buffers $net]} {incr depth} {
-    set net [dict get $buffers $net]
+proc flat_net {text synth net} {
+  set inverted 0
+  for {set depth 0} {![has_net $text $net] && $depth < 8} {incr depth} {
+    set name [string map {[ \\[ ] \\] . \\. $ \\$} $net]
+    set pattern "sg13g2_(buf|inv)_\\d+\\s+\\S+\\s*\\(\\s*\\.\[XY\]\\((?:\\\\$name |$name)\\),\\s*\\.A\\((\[^()\]*)\\)"
+    if {![regexp $pattern $synth - kind source]} break
+    if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+    set net [plain_net $source]
   }
-  if {![has_net $text $net]} { error "eco_port_nets: no net $net in the flat netlist" }
-  return $net
+  if {![has_net $text $net]} { return "" }
+  return [expr {$inverted ? "~$net" : $net}]
 }
 
-set buffers {}
-foreach level $level_nets body_module [concat [list $design_top] [lmap entry [lrange $chain 0 end-1] { lindex $entry 1 }]] {
-  foreach {- output input} [regexp -all -inline \
-      {sg13g2_buf_\d+\s+\S+\s*\(\s*\.X\(([^()]*)\),\s*\.A\(([^()]*)\)\s*\);} [module_body $hier $body_module]] {
-    dict set buffers [flat_of $level [plain_net $output]] [flat_of $level [plain_net $input]]
-  }
-}
 set level [lindex $level_nets end]
 
 set lines {}
@@ -171,22 +170,17 @@ set connected {}
 foreach entry [instance_ports $hier $module [module_body $hier $parent] [lindex $chain end 2]] {
   lassign $entry port direction net
   set net [flat_of $level $net]
-  if {$direction eq "input"} { set net [flat_net $text $net $buffers] }
-  if {![has_net $text $net]} {
-    # An output whose inverter a later stage took out, moving its loads to
-    # the inverter's input, is that input's complement. One whose loads
-    # went to an equal net elsewhere is left open.
+  set found [flat_net $text $synth $net]
+  if {$found eq ""} {
+    # An output whose loads placement's repair moved to an equal net
+    # elsewhere is left open
     if {$direction ne "output"} { error "eco_port_nets: no net $net for $port in the flat netlist" }
-    set name [string map {[ \\[ ] \\] . \\. $ \\$} $net]
-    if {[regexp "sg13g2_inv_\\d+\\s+\\S+\\s*\\(\\s*\\.Y\\(\\\\$name \\),\\s*\\.A\\((\[^()\]*)\\)" \
-          $synth - source] && [has_net $text [plain_net $source]]} {
-      puts "eco_port_nets: no net $net for $port in the flat netlist, the complement of [plain_net $source]"
-      set net ~[plain_net $source]
-    } else {
-      puts "eco_port_nets: no net $net for $port in the flat netlist, left open"
-      set net -
-    }
+    puts "eco_port_nets: no net $net for $port in the flat netlist, left open"
+    set found -
+  } elseif {$found ne $net} {
+    puts "eco_port_nets: no net $net for $port in the flat netlist, [string map {~ {the complement of }} $found] in its place"
   }
+  set net $found
   lappend lines "$port $net"
   lappend connected [regsub {\[\d+\]$} $port {}]
 }

@@ -120,12 +120,16 @@ def reference(text, ports, path, module, outputs, module_ports_out):
 
     # Output port nets that a cell outside the path makes: that cell goes,
     # with the cells outside the path whose nets only going cells read
-    # A port given as ~net is the complement of that net, which an inverter
-    # from the port drives in the reference
-    complements = {net[1:]: port for port, net in ports.items() if net.startswith("~")}
+    # A port given as ~net is the complement of that net: an output drives
+    # the net through an inverter in the reference, and an input reads it
+    # through one
+    def is_output(port):
+        return (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out
+
+    complements = {net[1:]: port for port, net in ports.items() if net.startswith("~") and is_output(port)}
+    inverted_inputs = {port: net[1:] for port, net in ports.items() if net.startswith("~") and not is_output(port)}
     port_nets = set(net.lstrip("~") for net in ports.values() if net != "-")
-    output_nets = set(net.lstrip("~") for port, net in ports.items()
-                      if net != "-" and (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out)
+    output_nets = set(net.lstrip("~") for port, net in ports.items() if net != "-" and is_output(port))
     inside_made = set(net for _, driven, _ in inside for net in driven)
     outside_driver = {net: index for index, (_, driven, _) in enumerate(outside) for net in driven}
     inside_read = set(net for _, _, reads in inside for net in reads)
@@ -248,9 +252,11 @@ def reference(text, ports, path, module, outputs, module_ports_out):
         if ports[port] == "-" or ports[port].startswith("~"):
             ports[port] = f"{path}.open_{port.replace('[', '_').rstrip(']')}"
             opened.append(ports[port])
+    pairs = [(ports[port], net) for net, port in sorted(complements.items())]
+    pairs += [(net, ports[port]) for port, net in sorted(inverted_inputs.items())]
     inverters = "".join(
-        f"  {INVERTER} \\{path}.complement_{index}  (.A({reference_name(ports[port])}), .Y({reference_name(net)}));\n"
-        for index, (net, port) in enumerate(sorted(complements.items())))
+        f"  {INVERTER} \\{path}.complement_{index}  (.A({reference_name(source)}), .Y({reference_name(made)}));\n"
+        for index, (source, made) in enumerate(pairs))
     for port, net in ports.items():
         bit = BIT.match(port)
         if bit:
@@ -272,7 +278,7 @@ def reference(text, ports, path, module, outputs, module_ports_out):
 
     pieces.append(text[last:top_end])
     return ("".join(pieces) + instance + text[top_end:], len(removed) - len(taken), len(staying), len(taken),
-            len(absorbed), tied, len(complements))
+            len(absorbed), tied, len(pairs))
 
 
 def main():
