@@ -254,10 +254,13 @@ eco_arbiter_inputs  := $(addprefix $(ECO_EQUIV_DIR)/in/,arbiter_ref.v stages/lad
                        tools/equivalence_job.tcl $(DESIGN_FILE)
 
 # The proof's own synthesis of the metal revision's sources, whose stages
-# and product cones the cones and stitched steps take
+# and product cones the cones and stitched steps take. The make that runs
+# it has that folder for its flow and takes the flow's own rule.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(M1_SYNTH_DIR)))
 $(M1_SYNTH_DIR)/1_synth.v: $(M1_SOURCE)/$(DESIGN_FILE)
 	@$(MAKE) --no-print-directory FLOW_DIR=$(M1_SYNTH_DIR) FLOW_THREADS=4 \
 	  FLOW_RTL="$(call eco_files,$(M1_SOURCE)/$(DESIGN_FILE),$(M1_SOURCE))" synth
+endif
 
 m1-proof-synth: $(M1_SYNTH_DIR)/1_synth.v
 
