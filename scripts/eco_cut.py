@@ -18,7 +18,8 @@ With --flip, the first XOR or XNOR met breadth first in the input cone of
 the named register becomes its complement, and nothing else changes.
 
 With --uninvert, the one AND2 whose name matches the pattern and which
-reads an inverter's output takes that inverter's input in its place.
+reads the output of an inverter named alike (the pattern with inv for
+and2) takes that inverter's input in its place.
 """
 
 import argparse
@@ -227,6 +228,7 @@ def flip(netlist, name, pin, out):
 
 
 def uninvert(netlist, pattern, out):
+    inverters = re.compile(pattern.pattern.replace("and2", "inv"))
     found = []
     for cell in netlist.cells:
         if not re.match(r"sg13g2_and2_", cell["kind"]) or not pattern.fullmatch(cell["name"]):
@@ -234,10 +236,12 @@ def uninvert(netlist, pattern, out):
         for pin, net in cell["pins"].items():
             source = netlist.driver.get(net)
             if pin not in netlist.outputs[cell["kind"]] and source \
-                    and re.match(r"sg13g2_inv_", netlist.cells[source[0]]["kind"]):
+                    and re.match(r"sg13g2_inv_", netlist.cells[source[0]]["kind"]) \
+                    and inverters.fullmatch(netlist.cells[source[0]]["name"]):
                 found.append((cell, pin, netlist.cells[source[0]]))
     if len(found) != 1:
-        sys.exit(f"eco_cut: {len(found)} AND2 gates matching {pattern.pattern} read an inverter, one needed")
+        sys.exit(f"eco_cut: {len(found)} AND2 inputs matching {pattern.pattern} read an inverter"
+                 f" matching {inverters.pattern}, one needed")
     cell, pin, inverter = found[0]
     target = escaped(inverter["pins"]["A"])
     match = cell["match"]

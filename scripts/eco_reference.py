@@ -228,7 +228,7 @@ def reference(text, ports, path, module, outputs, module_ports_out):
         pieces.append(replacement)
         last = end
 
-    missing = sorted(net for net in port_nets if net not in kept_nets and net not in driver
+    missing = sorted(net for net in port_nets if net not in kept_nets and net not in driver and net not in outside_driver
                      and all(net not in reads for _, _, reads in inside))
     if missing:
         sys.exit(f"eco_reference: port nets not in the netlist: {' '.join(missing[:8])}")
