@@ -155,24 +155,27 @@ def reference(text, ports, path, module, outputs, module_ports_out):
                     changed = True
 
     # Buffers and inverters that the layout's repair put between cells of
-    # the path carry no path. A cell outside the path that reads only nets
-    # of the path, its input ports and such cells, and whose nets only
-    # cells of the path and such cells read, goes with the path.
+    # the path carry no path. The combinational cells outside the path that
+    # read only nets of the path, its ports and one another, and whose nets
+    # only cells of the path and one another read, go with the path. Chains
+    # of such cells are found by taking all and dropping those that break
+    # the rule until none does.
     inside_readers = set(net for _, _, reads in inside for net in reads)
-    absorbed = set()
+    absorbed = set(index for index, (match, driven, _) in enumerate(outside)
+                   if index not in taken and driven and not driven & port_nets
+                   and not re.search(r"df|dl|lgcp|^RM_", match.group(1)))
     changed = True
     while changed:
         changed = False
-        for index, (_, driven, reads) in enumerate(outside):
-            if index in taken or index in absorbed or not driven or driven & port_nets:
+        for index in sorted(absorbed):
+            _, driven, reads = outside[index]
+            if all(net in inside_made or net in port_nets
+                   or (net in outside_driver and outside_driver[net] in absorbed) for net in reads) \
+                    and all(readers.get(net, set()) <= absorbed and (net in inside_readers or readers.get(net))
+                            for net in driven):
                 continue
-            if not all(net in inside_made or net in port_nets
-                       or (net in outside_driver and outside_driver[net] in absorbed) for net in reads):
-                continue
-            if all(readers.get(net, set()) <= absorbed and (net in inside_readers or readers.get(net))
-                   for net in driven):
-                absorbed.add(index)
-                changed = True
+            absorbed.discard(index)
+            changed = True
 
     kept_nets = set()
     for index, (_, driven, reads) in enumerate(outside):
