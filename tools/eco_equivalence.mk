@@ -108,7 +108,7 @@ $$(foreach kept,$$($(1)_KEPT),$$($(1)_EQUIV_DIR)/stitched/$$(call kept_module,$$
 $$(foreach kept,$$($(1)_KEPT),$$($(1)_EQUIV_DIR)/stitched/$$(call kept_module,$$(kept)).v): \
     $$($(1)_EQUIV_DIR)/stitched/%.v: $$($(1)_SOURCE)/$$(DESIGN_FILE) $$(FLOW_SETTINGS) $$(ECO_SETTINGS)
 	@mkdir -p $$(@D)
-	@$$(FLOW_SYNTH_TOOL) --top $$* $$(eco_libs) --lef $$(call equiv_setting,tech_lef) --same-polarity \
+	@$$(FLOW_SYNTH_TOOL) --top $$* $$(eco_libs) --lef $$(call equiv_setting,tech_lef) --same-polarity --registers keep \
 	  --threads $$(EQUIV_THREADS) -o $$@ $$(call eco_files,$$<,$$($(1)_SOURCE)) > $$(@D)/$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/$$*.log; exit 1; }
 
