@@ -24,10 +24,11 @@ ECO_BASE_STAGES   ?= $(ECO_BASE_DIR)/1_synth.stages
 eco_base_stitched := $(EQUIV_DIR)/in/netlist.v
 
 # The metal-only revisions: base-m1 (base RTL and the fix) and eco-m1 (ECO
-# RTL and the fix). The patched sources, the metal stage's netlist and the
+# RTL and the fix), named also as the metal stage names them (REVISION=base
+# or eco). The patched sources, the metal stage's netlist and the
 # proof's own synthesis of those sources lie in the folder of the revision
 # that the metal change starts from.
-M1_REVISION   ?= base-m1
+M1_REVISION   ?= $(if $(REVISION),$(REVISION)-m1,base-m1)
 M1_DIR        ?= $(if $(filter peqt,$(DESIGN)),build/m1,$(BUILD_DIR)/m1)
 m1_start      := $(patsubst %-m1,%,$(M1_REVISION))
 M1_SOURCE     ?= $(M1_DIR)/$(m1_start)/source
