@@ -19,7 +19,9 @@ the named register becomes its complement, and nothing else changes.
 
 With --uninvert, the one AND2 whose name matches the pattern and which
 reads the output of an inverter named alike (the pattern with inv for
-and2) takes that inverter's input in its place.
+and2) takes that inverter's input in its place. Where the fix is an OR2
+(the acceptance's complement or the clear grant), its clear grant input
+B is read through a new inverter.
 """
 
 import argparse
@@ -239,6 +241,8 @@ def uninvert(netlist, pattern, out):
                     and re.match(r"sg13g2_inv_", netlist.cells[source[0]]["kind"]) \
                     and inverters.fullmatch(netlist.cells[source[0]]["name"]):
                 found.append((cell, pin, netlist.cells[source[0]]))
+    if not found:
+        return invert_or(netlist, pattern, out)
     if len(found) != 1:
         sys.exit(f"eco_cut: {len(found)} AND2 inputs matching {pattern.pattern} read an inverter"
                  f" matching {inverters.pattern}, one needed")
@@ -251,6 +255,24 @@ def uninvert(netlist, pattern, out):
     netlist.write(out, [(match.start(), match.end(), body)])
     print(f"eco_cut: {cell['name']} ({cell['kind']}) reads {inverter['pins']['A']} on {pin} in place of"
           f" {inverter['name']}'s output {cell['pins'][pin]}")
+
+
+def invert_or(netlist, pattern, out):
+    """The OR2 form of the fix (complement | clear_grant) with its B input,
+    the clear grant, inverted through a new inverter."""
+    found = [cell for cell in netlist.cells
+             if re.match(r"sg13g2_or2_", cell["kind"]) and pattern.fullmatch(cell["name"])
+             and netlist.driver.get(cell["pins"].get("B"))]
+    if len(found) != 1:
+        sys.exit(f"eco_cut: {len(found)} AND2 gates after an inverter or OR2 gates matching {pattern.pattern}, one needed")
+    cell = found[0]
+    match = cell["match"]
+    body, count = re.subn(r"\.B\([^()]*\)", ".B(bad_clear_n)", match.group(0))
+    if count != 1:
+        sys.exit(f"eco_cut: pin B of {cell['name']} not found once")
+    inverter = f"wire bad_clear_n;\n  sg13g2_inv_1 bad_clear_inverter (.A({escaped(cell['pins']['B'])}), .Y(bad_clear_n));\n  "
+    netlist.write(out, [(match.start(), match.end(), inverter + body)])
+    print(f"eco_cut: {cell['name']} ({cell['kind']}) reads {cell['pins']['B']} inverted on B")
 
 
 def main():
