@@ -219,8 +219,9 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FL
 	  || { echo "equivalence: no NOR outside the arbiter drives $$net"; rm -f $@; exit 1; }
 
 # The metal fix's AND takes clear_grant itself in place of the spare
-# inverter's output, so that reads wait only while no clear is granted
-m1_fix_gate := spare_[0-9]+_and2_[0-9]+
+# inverter's output, or its OR2 takes clear_grant through a new inverter,
+# so that reads wait only while no clear is granted
+m1_fix_gate := spare_[0-9]+_(and2|or2)_[0-9]+
 
 $(M1_EQUIV_DIR)/bad/netlist_func.v: $(M1_EQUIV_DIR)/in/netlist_func.v scripts/eco_cut.py
 	@mkdir -p $(@D)
