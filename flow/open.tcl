@@ -47,7 +47,7 @@ proc free_scan_enable {} {
 # taken out the inverter that drives one of the derivative's arbiter inputs
 # (run r45), and global placement's buffering the one-lane arbiter's
 # inverter on select_tap[0] (run r48).
-proc keep_borders {stage} {
+proc keep_borders {stage {limit 1}} {
   set block [ord::get_db_block]
   set border_nets 0
   foreach net [$block getNets] {
@@ -58,7 +58,7 @@ proc keep_borders {stage} {
       if {[regexp -- $::eco_arbiter [string map {\\ {}} [[$iterm getInst] getName]]]} { incr inside } else { incr outside }
     }
     if {$inside && $outside} {
-      $net setDoNotTouch 1
+      keep_net $net $limit
       incr border_nets
     }
   }
@@ -73,11 +73,28 @@ proc keep_borders {stage} {
       if {$bit ne $port && ![string match "$port\\\[*" $bit]} continue
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "$stage: no net $name on $path.$bit" }
-      $net setDoNotTouch 1
+      keep_net $net $limit
       lappend port_nets $name
     }
   }
-  puts "[string totitle $stage]: $border_nets nets at the tap arbiter's border kept, and [join $port_nets { }] on the kept ports"
+  puts "[string totitle $stage]: $border_nets nets at the tap arbiter's border, and [join $port_nets { }] on the kept ports;\
+    [llength $::borders_left] left to repair for their fan-out: [join [lmap net $::borders_left { $net getName }] { }]"
+}
+
+# A kept net with more loads than border_fanout is left open until repair
+# has buffered it: the scan stitch adds a load to a register's output, and
+# a kept net cannot be buffered to the fan-out limit of 8 (one lane
+# u_core_regs.operand_slot[0], nine loads in run r48)
+set borders_left {}
+proc keep_net {net limit} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+  if {$limit && $loads > $::border_fanout} {
+    $net setDoNotTouch 0
+    lappend ::borders_left $net
+  } else {
+    $net setDoNotTouch 1
+  }
 }
 
 # Fences hold the units of the scalar strip, and legalizing pushes every

@@ -301,6 +301,9 @@ set pin_register_gap  1.0
 # fix's gate (instance path, module, port)
 set kept_ports        {u_tapstore peqt_tapstore previous_accept}
 
+# Loads of a kept net beyond which placement leaves it to repair's buffers
+set border_fanout     7
+
 # ============================================================================
 # Repair
 # ============================================================================
