@@ -73,7 +73,7 @@ proc keep_borders {stage {limit 1}} {
       if {$bit ne $port && ![string match "$port\\\[*" $bit]} continue
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "$stage: no net $name on $path.$bit" }
-      keep_net $net $limit
+      keep_net $net 0
       lappend port_nets $name
     }
   }
@@ -81,7 +81,7 @@ proc keep_borders {stage {limit 1}} {
     [llength $::borders_left] left to repair for their fan-out: [join [lmap net $::borders_left { $net getName }] { }]"
 }
 
-# A kept net with more loads than border_fanout is left open until repair
+# A border net with more loads than border_fanout is left open until repair
 # has buffered it: the scan stitch adds a load to a register's output, and
 # a kept net cannot be buffered to the fan-out limit of 8 (one lane
 # u_core_regs.operand_slot[0], nine loads in run r48)
