@@ -258,11 +258,14 @@ def uninvert(netlist, pattern, out):
 
 
 def invert_or(netlist, pattern, out):
-    """The OR2 form of the fix (complement | clear_grant) with its B input,
-    the clear grant, inverted through a new inverter."""
+    """The OR2 form of the fix (complement | clear_grant), the one spare
+    OR2 whose output is read, with its B input, the clear grant, inverted
+    through a new inverter."""
+    read = {net for cell in netlist.cells for pin, net in cell["pins"].items()
+            if pin not in netlist.outputs[cell["kind"]]}
     found = [cell for cell in netlist.cells
              if re.match(r"sg13g2_or2_", cell["kind"]) and pattern.fullmatch(cell["name"])
-             and netlist.driver.get(cell["pins"].get("B"))]
+             and cell["pins"].get("X") in read]
     if len(found) != 1:
         sys.exit(f"eco_cut: {len(found)} AND2 gates after an inverter or OR2 gates matching {pattern.pattern}, one needed")
     cell = found[0]
