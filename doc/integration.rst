@@ -567,3 +567,60 @@ the base views of run r32 the check passed every item, with 247 pins in
 the abstract and in each model, 24 supply straps a net on TopMetal1 and
 56,630 nets in each corner's parasitics, and it refused each broken copy
 for its own reason.
+
+11 Metal-only revisions
+=======================
+
+Each shipped revision has a metal-only revision made on its routed layout:
+``base-m1`` on the base and ``eco-m1`` on the ECO revision, in both designs.
+They carry one fix, by the rule of the specification, section 12.4. A
+compounding read of the previous taps is not accepted in the cycle in which
+a slot clear's first word is granted, so that a read that meets a clear
+waits for the whole clear. The firmware rule of the interface document,
+section 7.6 (Slot clear), that the base and ECO revisions rely on is then
+not needed, and a read that meets another bank's first clear grant waits
+12 cycles where those revisions give 11.
+
+The fix is made of spare cells alone. The metal stage takes the root of
+the inverters and buffers above the tap store's acceptance and puts the
+gate there: an OR2 of the complement and the arbiter's clear grant, or an
+inverter and an AND2 where the root is the acceptance itself. The spare
+inputs used leave their cluster's tie cells, and only the nets that the
+fix touches are routed again. No cell is added, removed, moved or resized,
+so the base layers of the start revision stay as they are and only the
+metal and via masks are made again. The spare clusters, the fixes that
+they can take and those that they cannot are given in the floorplan
+document, section 10.
+
+==========================  ===============================================================================
+Item                        Metal-only revision against its start revision
+==========================  ===============================================================================
+Ports and pins              None
+Outline, placement          None. Sign-off's frozen check compares the base layers, the placement, the
+                            clock tree, the ports, the pins and the outline with the start revision's
+Constraints, port budgets   None
+Registers, scan             None. The chains and their lengths are the start revision's, so the chip's
+                            test program is unchanged
+Logic                       Two spare cells joined to the tap store's acceptance, the rest of the
+                            spares tied as before
+Masks                       The metal and via layers of the table below
+Views                       All views are written again from the metal revision's routed layout
+==========================  ===============================================================================
+
+The one-lane metal revisions made in run r48 on the base of commit d0d5db2
+changed the layers below, which are their mask sets (``m1.record`` in each
+revision's folder under ``build/m1/``). The derivative's are not yet made,
+and none of them is signed off.
+
+==============  ==================================================================  ===========
+Revision        Mask set                                                            Nets routed
+==============  ==================================================================  ===========
+peqt base-m1    Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5      4
+peqt eco-m1     Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4                    4
+==============  ==================================================================  ===========
+
+The views of a metal revision are those of section 9, written from its own
+routed layout. Its abstract keeps the start revision's pins and outline,
+and its timing models and parasitics differ only on the touched nets. No
+make target writes them yet.
+

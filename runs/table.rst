@@ -86,6 +86,8 @@ r46    one lane          whole sign-off  0.307 / 4.127    0.000      0.028      
 r46    ECO revision      whole sign-off  0.307 / 4.128    0.000      0.028      \-        0      599,701
 r46    two lanes         whole sign-off  0.070 / 4.153    0.000      0.033      1         0      801,664
 r46    two-lane ECO      whole sign-off  0.071 / 4.153    0.000      0.033      \-        0      802,215
+r48    one lane, spares  routed          0.276 / 3.212    0.000      0.033      0         0      \-
+r48    2 lanes, spares   routed          0.223 / 3.841    0.000      -0.006     2         0      \-
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -178,3 +180,8 @@ revisions in the working checkout, and run r47 the release run from a clean
 checkout on the same layouts; their slack and area are sign-off's, and the
 derivative's overflow is its first route's one track in lane_0_channel.
 
+Run r48 is the release 1.3 work on layouts with spare clusters, built from
+commit d0d5db2 (``runs/r48_release13_work.rst``). Its slack is that of the
+antenna stage's extracted wires (``11_antenna.timing``), its overflow that
+of the first global route's region check, its DRC count the router's; its
+area was not measured, since no sign-off ran on these layouts.
