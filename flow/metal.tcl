@@ -244,7 +244,7 @@ for {set depth 0} {1} {incr depth} {
   if {$driver eq "NULL"} { error "metal: nothing drives [$accept_root getName]" }
   set cell [$driver getInst]
   set master [[$cell getMaster] getName]
-  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+  if {![is_buffer $cell] && ![string match sg13g2_inv_* $master]} break
   if {$depth >= 16} { error "metal: no root above [$accept_net getName]" }
   if {[string match sg13g2_inv_* $master]} { set complement [expr {!$complement}] }
   set accept_root [[$cell findITerm A] getNet]

@@ -49,6 +49,7 @@ proc free_scan_enable {} {
 # inverter on select_tap[0] (run r48).
 proc keep_borders {stage {limit 1}} {
   set block [ord::get_db_block]
+  set ::borders_left {}
   set border_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -85,7 +86,6 @@ proc keep_borders {stage {limit 1}} {
 # has buffered it: the scan stitch adds a load to a register's output, and
 # a kept net cannot be buffered to the fan-out limit of 8 (one lane
 # u_core_regs.operand_slot[0], nine loads in run r48)
-set borders_left {}
 proc keep_net {net limit} {
   set loads 0
   foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }

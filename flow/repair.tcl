@@ -201,7 +201,6 @@ if {[info exists reset_tree_drivers]} {
 # ============================================================================
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set borders_left {}
 keep_borders "repair, buffered" 0
 repair_timing -setup -setup_margin $setup_margin
 
