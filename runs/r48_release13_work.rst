@@ -255,6 +255,13 @@ and the items below stand open, each with its reason.
   yet been signed off. Power, standard-cell area and hold-repair cells
   against release 1.2.1 were therefore not measured, nor the slack given
   up by path class.
+  The first sign-off's electrical group ended as below (one lane, then
+  the derivative), with every other group that ran passing::
+
+    FAIL  electrical   13 of 19 items passed, 243 s
+      fail fanout/func/slow_1p08V_125C: 6 pins over; worst u_core_regs.operand_slot[0]$_DFF_PP0_/Q 9 (at most 8), u_tapstore.previous_active$_DFFE_PN0P_/Q 9 (at most 8)
+      fail fanout/shift/fast_1p32V_m40C: 4 pins over; worst u_tapstore.previous_active$_DFFE_PN0P_/Q 9 (at most 8), u_trainer.u_compound.writeback_valid$_DFFE_PP0P_/Q 9 (at most 8)
+
 - The derivative's first global route leaves two to three tracks at the
   lane 0 slot corner (section 3), more than release 1.2.1's one.
 - The metal stage ran on the one-lane base and the derivative's base, but
