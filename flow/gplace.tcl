@@ -7,7 +7,12 @@ source flow/open.tcl
 open_stage 4_scan
 free_scan_enable
 run_hook gplace
-keep_borders placement
+# Every border net stays whole through placement, whose timing-driven
+# passes resize and remove cells: left open there, the derivative's
+# u_tapstore._0477_ (init_busy, eight loads) lost its driving inverter and
+# the ECO stage found no net for the arbiter's input (run r48). Repair
+# opens the nets that need buffering for their fan-out.
+keep_borders placement 0
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

@@ -154,6 +154,16 @@ proc signal_loads {net} {
   lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
 }
 
+# The net that a chain of buffers copies
+proc buffer_root_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $net getName
+}
+
 proc find_net {name} {
   [ord::get_db_block] findNet $name
 }
@@ -229,9 +239,14 @@ proc input_port_nets {name buffers loads} {
       lappend found [[$iterm getNet] getName]
     }
     set found [lsort -unique $found]
-    if {[llength $found] == 1} {
-      puts "eco_paths: no net $name for an arbiter input; the arbiter cells that read it read [lindex $found 0]"
-      set net [find_net [lindex $found 0]]
+    # Where repair buffered the net, the arbiter cells read several of its
+    # copies: each is followed back through the buffers to the net they copy
+    set roots [lsort -unique [lmap found_name $found { buffer_root_net [find_net $found_name] }]]
+    if {[llength $roots] == 1} {
+      puts "eco_paths: no net $name for an arbiter input; the arbiter cells that read it read [join $found {, }], copies of [lindex $roots 0]"
+      set net [find_net [lindex $roots 0]]
+    } else {
+      puts "eco_paths: no net $name for an arbiter input; the arbiter cells that read it read [join $found {, }], from [llength $roots] nets"
     }
   }
   if {$net eq "NULL"} { error "eco_paths: no net $name for an arbiter input" }
