@@ -37,6 +37,9 @@ set metal_prefix        m1_
 # The strict deck's worst ratio on the new layout stays under this
 set metal_antenna_most  190.0
 
+# Rounds that route held nets in a DRC marker again with the fix's nets
+set metal_drc_rounds    2
+
 set start_dir   $::env(METAL_START_DIR)
 set hier_netlist $::env(METAL_HIER_NETLIST)
 
@@ -520,6 +523,35 @@ proc route_touched {} {
   return $names
 }
 set rerouted [route_touched]
+
+# With every other wire held, the router can leave a marker between a new
+# wire and a held one (derivative, Metal1 spacing at the fix's OR2, run
+# r48). The held nets named in a marker are routed again with the fix's.
+proc marker_nets {drc_file} {
+  if {![file exists $drc_file]} { error "metal: the router wrote no DRC report $drc_file" }
+  set stream [open $drc_file]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type} $text]
+  if {$markers == 0 && [string trim $text] ne ""} { error "metal: unreadable DRC report $drc_file" }
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [find_net $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] 1
+  }
+  list $markers [dict keys $nets]
+}
+for {set round 1} {$round <= $metal_drc_rounds} {incr round} {
+  lassign [marker_nets $flow_dir/13_metal.drc] markers nets
+  if {!$markers} break
+  set held [lmap name $nets { if {[dict exists $touched $name]} continue; set name }]
+  puts "Metal: $markers DRC markers after routing, round $round; held nets in them: [join [lmap name $held { plain_net $name }] {, }]"
+  if {![llength $held]} break
+  global_route -start_incremental
+  foreach name $held { dict set touched $name 1 }
+  set rerouted [route_touched]
+}
 
 # Antenna rules on the new wires: first the router's own check. A net that
 # breaks them takes the spare diode of the fix's own cluster, reconnected
