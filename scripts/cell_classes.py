@@ -65,7 +65,7 @@ CLASSES = [
     'synthesized logic', 'scan flops', 'clock gates', 'clock tree buffers and inverters',
     'SRAM clock chains', 'hold-back delay cells', 'cells resized or rebuilt by repair', 'hold-repair cells',
     'placement and fan-out buffers', 'design-rule buffers', 'port buffers', 'reset tree buffers',
-    'tie cells', 'antenna diodes', 'ECO cells',
+    'tie cells', 'antenna diodes', 'ECO cells', 'spare cells',
 ]
 
 
@@ -74,6 +74,8 @@ def classify(name, master, synth):
         return 'macros'
     if master.startswith(('sg13g2_fill', 'sg13g2_decap')):
         return 'fill'
+    if re.match(r'spare_\d+_', name):
+        return 'spare cells'
     if master.startswith('sg13g2_antenna'):
         return 'antenna diodes'
     if name.startswith('hold'):
@@ -191,6 +193,10 @@ def main():
     sums = [sum(watts[k][i] for k in CLASSES) for i in range(4)]
     rows.append(['standard cells', f'{sum(count[k] for k in CLASSES):,}', f'{cell_area:,.0f}', '100.0%']
                 + power_columns(power, sums))
+    others = [k for k in CLASSES if k != 'spare cells']
+    rows.append(['standard cells without spares', f'{sum(count[k] for k in others):,}',
+                 f'{sum(area[k] for k in others):,.0f}', f'{100 * sum(area[k] for k in others) / cell_area:.1f}%']
+                + power_columns(power, [sum(watts[k][i] for k in others) for i in range(4)]))
     for kind in ('macros', 'fill'):
         rows.append([kind, f'{count[kind]:,}', f'{area[kind]:,.0f}', ''] + power_columns(power, watts[kind]))
     out += table(header, rows)
