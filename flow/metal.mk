@@ -10,6 +10,10 @@
 # database), so both read the base's hierarchical netlist.
 M1_THREADS        ?= 4
 
+# Attempts of the stage, each leaving out the spares at which the last
+# left a DRC marker
+M1_ATTEMPTS       ?= 3
+
 M1_START_base     ?= $(FLOW_DIR)
 M1_START_eco      ?= $(ECO_FLOW_DIR)
 M1_START_GDS_base ?= $(FLOW_FINAL_DIR)/$(DESIGN).gds
@@ -61,12 +65,19 @@ $$(m1_outputs_$(1)): FLOW_THREADS = $(M1_THREADS)
 # it again from the start database
 $$(m1_outputs_$(1)) &: $(call m1_flow,$(1))/stamps/13_metal.sha
 	@echo "flow: 13_metal ($(1)-m1)"
-	@rm -f $$(m1_outputs_$(1))
-	@FLOW_DIR=$(call m1_flow,$(1)) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(M1_THREADS) \
+	@rm -f $$(m1_outputs_$(1)) $(call m1_flow,$(1))/13_metal.skip $(call m1_flow,$(1))/13_metal.*.log
+	@for attempt in $$$$(seq 1 $(M1_ATTEMPTS)); do \
+	  log=$(call m1_flow,$(1))/13_metal.log; \
+	  FLOW_DIR=$(call m1_flow,$(1)) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(M1_THREADS) \
 	  ROUTE_SETTINGS=$(ROUTE_SETTINGS) FLOW_HOOK=$(ROUTE_HOOK) METAL_START_DIR=$(M1_START_$(1)) \
 	  METAL_HIER_NETLIST=$(M1_HIER_NETLIST) ANTENNA_DECK=$(ROUTE_ANTENNA_DECK) PYTHON_EXE=$(PYTHON_EXE) \
-	  $$(flow_pnr_command) flow/metal.tcl > $(call m1_flow,$(1))/13_metal.log 2>&1 \
-	  || { tail -20 $(call m1_flow,$(1))/13_metal.log; rm -f $$(m1_outputs_$(1)); exit 1; }
+	  METAL_SKIP_SPARES="$$$$(cat $(call m1_flow,$(1))/13_metal.skip 2>/dev/null)" \
+	  $$(flow_pnr_command) flow/metal.tcl > $$$$log 2>&1 && exit 0; \
+	  cp $$$$log $(call m1_flow,$(1))/13_metal.$$$$attempt.log; \
+	  if ! grep -q 'the next attempt leaves them out' $$$$log; then break; fi; \
+	  echo "flow: 13_metal ($(1)-m1), attempt $$$$attempt left DRC markers at spares $$$$(tail -1 $(call m1_flow,$(1))/13_metal.skip)"; \
+	done; \
+	tail -20 $(call m1_flow,$(1))/13_metal.log; rm -f $$(m1_outputs_$(1)); exit 1
 
 # The merge as the ECO's, on the metal revision's DEF
 $(call m1_final,$(1))/$(DESIGN).gds: $(call m1_flow,$(1))/12_final.def scripts/gds_merge.py $(ROUTE_SETTINGS)

@@ -312,11 +312,14 @@ proc spare_free {inst} {
   return 1
 }
 
-# Free spares by kind, each {cluster name instance}
+# Free spares by kind, each {cluster name instance}. Spares at whose pins
+# an earlier attempt left a DRC marker are left out.
+set skipped_spares [expr {[info exists ::env(METAL_SKIP_SPARES)] ? $::env(METAL_SKIP_SPARES) : {}}]
+if {[llength $skipped_spares]} { puts "Metal: spares left out after an earlier attempt: [join $skipped_spares {, }]" }
 set spares {}
 foreach inst [$block getInsts] {
   if {![regexp $metal_spare_pattern [$inst getName] - cluster kind k]} continue
-  if {![spare_free $inst]} continue
+  if {![spare_free $inst] || [$inst getName] in $skipped_spares} continue
   dict lappend spares $kind [list $cluster [$inst getName] $inst]
 }
 set gate_kinds [expr {$complement ? [list $metal_or_kind] : [list $metal_inverter_kind $metal_and_kind]}]
@@ -551,6 +554,19 @@ for {set round 1} {$round <= $metal_drc_rounds} {incr round} {
   global_route -start_incremental
   foreach name $held { dict set touched $name 1 }
   set rerouted [route_touched]
+}
+
+# A marker between the fix's wires and a rail or a cell's own shapes is at
+# the spare's pin access, which no held net can give way to (one lane,
+# Metal1 spacing from the OR2's output to VDD, run r49). The stage stops and
+# names the spares, and the next attempt takes others.
+lassign [marker_nets $flow_dir/13_metal.drc] markers nets
+if {$markers} {
+  set names [lmap inst $fix_insts { $inst getName }]
+  set stream [open $flow_dir/13_metal.skip a]
+  puts $stream [join $names]
+  close $stream
+  error "metal: $markers DRC markers on the fix's own wires at spares [join $names {, }]; the next attempt leaves them out"
 }
 
 # Antenna rules on the new wires: first the router's own check. A net that
