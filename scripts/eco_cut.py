@@ -8,7 +8,8 @@
 With --donor, each register of the netlist whose name (without the suffix
 that synthesis adds, such as $_DFF_PP0_) matches one of the patterns takes
 the input cone that the donor netlist builds for its namesake, and the
-netlist's own cone goes where nothing else reads it. A cone ends at
+netlist's own cone goes where nothing else reads it. The cone is that of
+pin --pin (D), or of a clock gate's enable with --pin GATE. A cone ends at
 registers, clock gates, macros, ports and constants. Its ends are found in
 the netlist by register and pin name, or by port name, so both netlists
 must keep the registers' names. Copied cells and nets take the prefix of
@@ -167,6 +168,11 @@ def take_cones(netlist, donor, patterns, pin, prefix, out):
     def renamed(net):
         return mapped[net] if net in mapped else prefix + net
 
+    # A port bit is written as a bit of the port, never as an escaped name
+    def written(net):
+        net = renamed(net)
+        return net if re.sub(r"\[\d+\]$", "", net) in netlist.ports else escaped(net)
+
     # The netlist's own cone goes where nothing but the cone reads it
     readers = {}
     for index in range(len(netlist.cells)):
@@ -189,7 +195,7 @@ def take_cones(netlist, donor, patterns, pin, prefix, out):
              for index in dropped]
     for name, index in registers.items():
         match = netlist.cells[index]["match"]
-        target = escaped(renamed(donor.cells[donor_registers[name]]["pins"][pin]))
+        target = written(donor.cells[donor_registers[name]]["pins"][pin])
         body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({target})", match.group(0))
         if count != 1:
             sys.exit(f"eco_cut: pin {pin} of {netlist.cells[index]['name']} not found once")
@@ -201,7 +207,7 @@ def take_cones(netlist, donor, patterns, pin, prefix, out):
     added = []
     for index in copied:
         cell = donor.cells[index]
-        connections = ",\n".join(f"    .{name}({escaped(renamed(net))})" for name, net in cell["pins"].items())
+        connections = ",\n".join(f"    .{name}({written(net)})" for name, net in cell["pins"].items())
         added.append(f"  {cell['kind']} {escaped(prefix + cell['name'])} (\n{connections}\n  );\n")
     netlist.write(out, edits, "".join(added))
     print(f"eco_cut: {len(registers)} register inputs take {len(copied)} cells of the donor over"
