@@ -151,6 +151,7 @@ proc has_net {text net} {
   regexp [format {\\%s |(?:^|[^\w.$\\])%s(?:[^\w$]|$)} $name $name] $text
 }
 proc flat_net {text synth net} {
+  set start $net
   set inverted 0
   for {set depth 0} {![has_net $text $net] && $depth < 8} {incr depth} {
     set name [string map {[ \\[ ] \\] . \\. $ \\$} $net]
@@ -160,8 +161,43 @@ proc flat_net {text synth net} {
     set net [plain_net $source]
   }
   if {![has_net $text $net]} { return "" }
+
+  # Repair may rebuild the buffers and inverters on a net that keeps its
+  # name, so that it carries the complement of what it carried in
+  # synthesis. Where both netlists lead back to the same source, the
+  # polarity is taken from the two paths to it.
+  if {$net ne $start} {
+    lassign [buffer_root $::synth_buffers $start] root synth_inverted
+    lassign [buffer_root $::flat_buffers $net] flat_root flat_inverted
+    if {$root eq $flat_root} { set inverted [expr {$synth_inverted != $flat_inverted}] }
+  }
   return [expr {$inverted ? "~$net" : $net}]
 }
+
+# Buffers and inverters of a netlist, as output {input inverts}
+proc buffer_cells {text} {
+  set cells {}
+  foreach {- kind connections} [regexp -all -inline {sg13g2_(buf|inv)_\d+\s+\S+\s*\(([^;]*)\);} $text] {
+    if {![regexp {\.A\(([^()]*)\)} $connections - input]} continue
+    if {![regexp {\.[XY]\(([^()]*)\)} $connections - output]} continue
+    dict set cells [plain_net $output] [list [plain_net $input] [expr {$kind eq "inv"}]]
+  }
+  return $cells
+}
+
+# The net at the head of a chain of buffers and inverters, and whether the
+# chain inverts
+proc buffer_root {cells net} {
+  set inverted 0
+  for {set depth 0} {[dict exists $cells $net] && $depth < 64} {incr depth} {
+    lassign [dict get $cells $net] net inverts
+    set inverted [expr {$inverted != $inverts}]
+  }
+  return [list $net $inverted]
+}
+
+set synth_buffers [buffer_cells $synth]
+set flat_buffers [buffer_cells $text]
 
 set level [lindex $level_nets end]
 
