@@ -13,12 +13,21 @@ ECO_SETTINGS    ?= $(if $(filter peqt,$(DESIGN)),flow/settings_eco.tcl,$(DESIGN)
 # each a refinement, so that together they prove the whole: the routed
 # netlist against the base's stitched netlist with the revision's kept
 # modules put in (gate for gate outside them), that netlist against the
-# same with the revision synthesis' input cones for the registers below
-# (cone for cone), and the latter against the revision's RTL with that
-# synthesis' stages as hints. Without the second step the stages describe
-# other multipliers than the netlist's, and the product registers are
-# left to a search that ran out of its share of time under load.
+# same with the revision synthesis' input cones for the registers and
+# clock gate enables below (cone for cone), and the latter against the
+# revision's RTL with that synthesis' stages as hints. Without the second
+# step the stages describe other multipliers than the netlist's, and the
+# product registers are left to a search that ran out of its share of
+# time under load.
 ECO_CUT_REGISTERS ?= u_trainer\.g_lane\[[0-9]+\]\.u_lane\.product_(real|imag)\[[0-9]+\]
+
+# The base synthesis built the enable of the AHB address gate with one
+# gate that the ECO stages lack, and the stages then left the registers
+# behind it (u_ahb.access_write and held_address) to a search that took
+# up to the whole budget under load. The AHB's gates are taken, as their
+# enables end at ports and AHB registers. Those of the core registers
+# read the tap store, which the metal revisions keep as a module.
+ECO_CUT_GATES     ?= u_ahb\..*\.u_cell
 
 ECO_BASE_STAGES   ?= $(ECO_BASE_DIR)/1_synth.stages
 eco_base_stitched := $(EQUIV_DIR)/in/netlist.v
@@ -131,7 +140,10 @@ $$($(1)_EQUIV_DIR)/in/stitched_ref.v: $$($(1)_EQUIV_DIR)/stitched/netlist.v $$(F
 $$($(1)_EQUIV_DIR)/stitched/cut.v: $$($(1)_EQUIV_DIR)/stitched/netlist.v $$($(1)_SYNTH_DIR)/1_synth.v scripts/eco_cut.py \
     tools/eco_equivalence.mk
 	@python3 scripts/eco_cut.py --netlist $$< --top $$(call equiv_setting,design_top) --donor $$($(1)_SYNTH_DIR)/1_synth.v \
-	  --registers '$$(ECO_CUT_REGISTERS)' $$(eco_libs) --out $$@.new && mv $$@.new $$@
+	  --registers '$$(ECO_CUT_REGISTERS)' $$(eco_libs) --out $$@.cones
+	@python3 scripts/eco_cut.py --netlist $$@.cones --top $$(call equiv_setting,design_top) --donor $$($(1)_SYNTH_DIR)/1_synth.v \
+	  --registers '$$(ECO_CUT_GATES)' --pin GATE --prefix gate. $$(eco_libs) --out $$@.new && mv $$@.new $$@
+	@rm -f $$@.cones
 
 $$($(1)_EQUIV_DIR)/in/cut_func.v: $$($(1)_EQUIV_DIR)/stitched/cut.v tools/remove_ports.py
 	@mkdir -p $$(@D)
@@ -337,10 +349,10 @@ eco-equivalence-routed: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_routed_inputs)
 	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the ECO's routed netlist equals the base's stitched netlist with the ECO arbiter)
 
 eco-equivalence-cones: $(ECO_EQUIV_DIR)/in/stitched_func.v $(ECO_cones_inputs)
-	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals it with the ECO synthesis' product cones)
+	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the ECO arbiter equals it with the ECO synthesis' product cones and gate enables)
 
 eco-equivalence-stitched: $(ECO_stitched_inputs)
-	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the ECO arbiter and product cones equals the ECO RTL)
+	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the ECO arbiter and the ECO synthesis' cones equals the ECO RTL)
 
 # The ECO sources differ from the base's in the arbiter alone, which the
 # stitched netlist takes from the ECO
@@ -381,10 +393,10 @@ m1-equivalence-routed: $(M1_EQUIV_DIR)/in/netlist_func.v $(M1_routed_inputs)
 	@$(call eco_equiv_pass,routed,stitched_ref.v,in/netlist_func.v,base_stages,the $(M1_REVISION) routed netlist equals the base's stitched netlist with the patched tap store)
 
 m1-equivalence-cones: $(M1_EQUIV_DIR)/in/stitched_func.v $(M1_cones_inputs)
-	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the patched tap store equals it with the $(M1_REVISION) synthesis' product cones)
+	@$(call eco_equiv_pass,cones,cut_ref.v,in/stitched_func.v,base_stages,the base's stitched netlist with the patched tap store equals it with the $(M1_REVISION) synthesis' product cones and gate enables)
 
 m1-equivalence-stitched: $(M1_stitched_inputs)
-	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the patched tap store and product cones equals the $(M1_REVISION) RTL)
+	@$(call eco_equiv_pass,stitched,ref.v,in/cut_func.v,eco_stages,the base's stitched netlist with the patched tap store and the $(M1_REVISION) synthesis' cones equals the $(M1_REVISION) RTL)
 
 m1-sources: $(M1_SOURCE)/$(DESIGN_FILE) scripts/eco_sources.py
 	@$(call eco_sources_check,$(M1_SOURCE),$(m1_source_modules))
