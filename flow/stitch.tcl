@@ -58,13 +58,20 @@ proc is_flop {inst} {
 }
 
 # A synchronizer's first stage takes its data from another clock, or from a
-# tie cell beside a reset port (the reset synchronizer)
+# tie cell beside a reset port (the reset synchronizer). Buffers and
+# inverters that placement put on the data net are followed back: the
+# derivative's u_ahb.u_acknowledge_sync.stage read its crossing through a
+# placement buffer, and a chain ended on it (sign-off's crossings, run r49).
 proc is_first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  lassign [driver_of $net] kind object
-  if {$kind ne "iterm"} { return 0 }
-  set source [$object getInst]
+  for {set depth 0} {1} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    lassign [driver_of $net] kind object
+    if {$kind ne "iterm"} { return 0 }
+    set source [$object getInst]
+    if {$depth >= 16 || ![string match {sg13g2_[bi][un][fv]_*} [[$source getMaster] getName]]} break
+    set net [[$source findITerm A] getNet]
+  }
   if {[is_flop $source]} { return [expr {[clock_root $source] ne $clock}] }
   return [string match sg13g2_tie* [[$source getMaster] getName]]
 }
