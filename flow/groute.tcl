@@ -107,7 +107,12 @@ if {[llength $unreached]} {
 # Repair
 # ============================================================================
 
+# Slew and load are repaired again on the global routes: a NAND2 left
+# driving 700 um of routed wire reached 2.524 ns of slew against the limit
+# of 2.507 at sign-off (derivative, run r49), where placement's estimate had
+# been under the margin
 global_route -start_incremental
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold
 join_strip_groups

@@ -119,6 +119,10 @@ set antenna_diode            {sg13g2_antennanp A}
 set tie_pattern              sg13g2_tie*
 set antenna_margin           10
 
+# Margins of the design-rule repair on the global routes, in percent
+set groute_slew_margin       10
+set groute_cap_margin        10
+
 # Rounds against overflow, run to the end rather than stopped early
 set groute_iterations        100
 
