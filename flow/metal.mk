@@ -20,9 +20,10 @@ M1_START_GDS_base ?= $(FLOW_FINAL_DIR)/$(DESIGN).gds
 M1_START_GDS_eco  ?= $(ECO_FINAL_DIR)/$(DESIGN).gds
 M1_HIER_NETLIST   ?= $(FLOW_DIR)/1_synth.hier.v
 
-# The proof of each metal revision's netlist against its patched RTL is a
-# target of its own, run with REVISION=base or eco
-M1_PROOF          ?= m1-equivalence
+# The proof of each metal revision's netlist against its patched RTL, and
+# its refusal of the bad inputs, are targets of their own, run with
+# REVISION=base or eco
+M1_PROOF          ?= m1-equivalence m1-equivalence-bad
 
 m1_flow      = $(M1_DIR)/$(1)/flow
 m1_final     = $(M1_DIR)/$(1)/flow/final
