@@ -31,7 +31,7 @@ m1_rtl_files = python3 -c 'import json, sys; \
   print(" ".join(sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]))' \
   $(M1_DIR)/$(1)/source/$(DESIGN_FILE) $(M1_DIR)/$(1)/source
 
-.PHONY: metal metal-check-bad $(foreach revision,$(M1_REVISIONS),metal-$(revision) metal-check-$(revision) m1-synth-$(revision))
+.PHONY: metal metal-check-bad $(foreach revision,$(M1_REVISIONS),metal-$(revision) metal-check-$(revision) metal-picture-$(revision) m1-synth-$(revision))
 
 m1_common_inputs := flow/metal.tcl flow/antenna_repair.tcl $(ROUTE_ANTENNA_DECK) scripts/antenna_margin.py \
                     scripts/antenna_report.py scripts/gds_merge.py $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(ROUTE_COMMON)
@@ -94,6 +94,19 @@ $(call m1_final,$(1))/$(DESIGN).png: $(call m1_final,$(1))/$(DESIGN).gds scripts
 	  --width $$(call route_setting,picture_width) --out $$@ > $(call m1_final,$(1))/picture.log 2>&1 \
 	  || { tail -20 $(call m1_final,$(1))/picture.log; exit 1; }
 
+# A close view of the change: the spares used and the nets routed again
+# marked. Highlights need the GUI, off screen here.
+$(call m1_final,$(1))/metal_region.png: $(call m1_flow,$(1))/12_final.def $(call m1_flow,$(1))/13_metal.record \
+    scripts/metal_picture.tcl
+	@mkdir -p $$(@D)
+	@QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(FLOW_SETTINGS) PICTURE_DEF=$$< PICTURE_RECORD=$(call m1_flow,$(1))/13_metal.record \
+	  PICTURE_PNG=$$@ openroad -gui -no_splash -exit scripts/metal_picture.tcl > $(call m1_final,$(1))/metal_region.log 2>&1 \
+	  || { tail -20 $(call m1_final,$(1))/metal_region.log; exit 1; }
+	@test -s $$@ || { echo "metal: no picture written"; exit 1; }
+	@grep '^Metal picture' $(call m1_final,$(1))/metal_region.log
+
+metal-picture-$(1): $(call m1_final,$(1))/metal_region.png
+
 # ============================================================================
 # Record and checks ($(1)-m1)
 # ============================================================================
@@ -112,7 +125,7 @@ $(call m1_flow,$(1))/m1.record: $(call m1_flow,$(1))/13_metal.record $(call m1_f
 	  || { cat $(call m1_flow,$(1))/m1.check.log; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
-metal-$(1): $(call m1_flow,$(1))/m1.record $(call m1_final,$(1))/$(DESIGN).png
+metal-$(1): $(call m1_flow,$(1))/m1.record $(call m1_final,$(1))/$(DESIGN).png $(call m1_final,$(1))/metal_region.png
 	@sed -n '/^Spare cells used/,/^$$$$/p; /^Tie pins cut/p; /^Cells /p; /^Nets routed again/p; /^Strict antenna/p; /^Mask set/,/^$$$$/p' $$<
 	@sed -n '/^scene/,/^$$$$/p' $$<
 
