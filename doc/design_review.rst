@@ -481,8 +481,8 @@ the flow's settings (floorplan document, section 10).
        927556d: 93 and 125 clusters fixed, every spare input on a tie of
        its cluster, largest tie fan-out 8. The same check refuses a copy
        with one spare input untied (``make ci-floorplan-check-bad``), as it
-       did on copies of both bases. Planned: sign-off's fan-out and slew checks
-       on the rebuilt bases.
+       did on copies of both bases. Sign-off's electrical check (fan-out,
+       slew and capacitance, 19 of 19 items) passed on both bases of run r50.
    * - DR-35
      - Spare cells: a spare flop in each cluster needs its clock tied. The
        constraint check then finds an unclocked register in every cluster,

@@ -601,22 +601,25 @@ Outline, placement          None. Sign-off's frozen check compares the base laye
 Constraints, port budgets   None
 Registers, scan             None. The chains and their lengths are the start revision's, so the chip's
                             test program is unchanged
-Logic                       Two spare cells joined to the tap store's acceptance, the rest of the
-                            spares tied as before
+Logic                       One spare OR2 (or an inverter and an AND2) joined to the tap store's
+                            acceptance, the rest of the spares tied as before
 Masks                       The metal and via layers of the table below
 Views                       All views are written again from the metal revision's routed layout
 ==========================  ===============================================================================
 
-The one-lane metal revisions made in run r48 on the base of commit d0d5db2
-changed the layers below, which are their mask sets (``m1.record`` in each
-revision's folder under ``build/m1/``). The derivative's are not yet made,
-and none of them is signed off.
+The metal revisions of run r49 changed the layers below, which are their
+mask sets (``m1.record`` in each revision's folder under ``build/m1/`` and
+``build/peqt2/m1/``). Each routed four nets again: the fix's new net, the
+acceptance's root, the clear grant and the tie net that the OR2 left. The
+derivative's ``base-m1`` was not made, as the path through its fix missed
+setup (run record of run r49, section 6).
 
 ==============  ==================================================================  ===========
 Revision        Mask set                                                            Nets routed
 ==============  ==================================================================  ===========
 peqt base-m1    Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5      4
 peqt eco-m1     Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4                    4
+peqt2 eco-m1    Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5      4
 ==============  ==================================================================  ===========
 
 The views of a metal revision are those of section 9, written from its own
