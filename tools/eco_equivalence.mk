@@ -217,9 +217,10 @@ $(ECO_EQUIV_DIR)/bad/outside_func.v: $(ECO_EQUIV_DIR)/in/netlist_func.v $(ECO_FL
 	@net=$$(awk '$$1 == "$(eco_outside_port)" { print $$2 }' $(ECO_FLOW_DIR)/13_eco.ports); \
 	if [ -z "$$net" ]; then echo "equivalence: no net of the arbiter's $(eco_outside_port) in 13_eco.ports"; rm -f $@; exit 1; fi; \
 	awk -v net="$$net" -v path='\\$(call eco_setting,eco_arbiter_path).' \
-	  '$$1 ~ /^sg13g2_/ { type = $$1; name = $$2; start = NR } \
+	  'BEGIN { escaped = "\\" net " " } \
+	   $$1 ~ /^sg13g2_/ { type = $$1; name = $$2; start = NR } \
 	   { lines[NR] = $$0 } \
-	   index($$0, ".Y(" net ")") && type ~ /^sg13g2_nor2b?_[0-9]+$$/ && index(name, path) != 1 { gate = start; output = NR; found = name; kind = type } \
+	   (index($$0, ".Y(" net ")") || index($$0, ".Y(" escaped ")")) && type ~ /^sg13g2_nor2b?_[0-9]+$$/ && index(name, path) != 1 { gate = start; output = NR; found = name; kind = type } \
 	   END { if (!gate) exit 1; \
 	         last = gate; while (last < NR && lines[last] !~ /[)];[ \t]*$$/) last++; \
 	         made = kind; sub(/nor2b?_/, "or2_", made); \

@@ -83,7 +83,7 @@ pass == 1 && cell != "" {
     pin[part[1]] = substr(connection, length(part[1]) + 2)
     rest = substr(rest, RSTART + RLENGTH)
   }
-  if (cell ~ /^sg13g2_(buf|inv)_/) driver[bare(pin["X"] pin["Y"])] = bare(pin["A"])
+  if (cell ~ /^sg13g2_(buf|inv|dlygate4sd[0-9])_/) driver[bare(pin["X"] pin["Y"])] = bare(pin["A"])
   if (cell ~ /^sg13g2_sdf/) { flop_of[bare(pin["Q"])] = inst; scan_data[inst] = pin["SCD"] }
   cell = ""
   next
