@@ -461,10 +461,13 @@ the flow's settings (floorplan document, section 10).
        reference step (the base netlist with RTL modules in place of their
        cells) and its source step (the revision's sources differ in the
        named modules alone) take a list of kept modules.
-     - Planned: the composed proof of base-m1 and eco-m1 in both designs,
-       each step within a quarter of its budget, and its refusal of the
-       gate of wrong polarity (``make m1-equivalence`` and
-       ``m1-equivalence-bad``).
+     - The composed proof of the metal revisions (``make m1-equivalence``
+       and ``m1-equivalence-bad``) in the record run r50: every step of the
+       one-lane base-m1 and eco-m1 and of the derivative's eco-m1 equivalent
+       within 30 s of its 2,400 s, and the gate of wrong polarity (the OR2
+       reading the clear grant uninverted), a changed product cone gate and
+       sources that change a second module each refused. The derivative's
+       base-m1 has no layout in run r49, so it is not proved.
    * - DR-34
      - Spare cells: a cluster with a single tie cell hangs all 24 of its
        inputs (23 gate inputs and the diode) on one net, three times the

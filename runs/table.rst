@@ -88,6 +88,13 @@ r46    two lanes         whole sign-off  0.070 / 4.153    0.000      0.033      
 r46    two-lane ECO      whole sign-off  0.071 / 4.153    0.000      0.033      \-        0      802,215
 r48    one lane, spares  routed          0.276 / 3.212    0.000      0.033      0         0      \-
 r48    2 lanes, spares   routed          0.223 / 3.841    0.000      -0.006     2         0      \-
+r50    one lane          whole sign-off  0.281 / 3.191    0.000      0.056      0         0      611,442
+r50    ECO revision      whole sign-off  0.281 / 3.191    0.000      0.056      \-        0      611,993
+r50    one-lane base-m1  whole sign-off  0.281 / 3.189    0.000      0.056      \-        0      611,442
+r50    one-lane eco-m1   whole sign-off  0.281 / 3.190    0.000      0.056      \-        0      611,993
+r50    two lanes         whole sign-off  0.196 / 3.890    0.000      0.036      4         0      826,922
+r50    two-lane ECO      whole sign-off  0.196 / 3.890    0.000      0.036      \-        0      827,468
+r50    two-lane eco-m1   sign-off run       0.130 / 3.890           0.000      0.039      \-        \-     \-   
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -185,3 +192,9 @@ commit d0d5db2 (``runs/r48_release13_work.rst``). Its slack is that of the
 antenna stage's extracted wires (``11_antenna.timing``), its overflow that
 of the first global route's region check, its DRC count the router's; its
 area was not measured, since no sign-off ran on these layouts.
+
+Run r49 is the release 1.3 build of every layout from an empty build folder,
+and run r50 its record, the whole sign-off of each revision made
+(``runs/r49_release13.rst``); their slack and area are sign-off's, and the
+derivative's overflow is its first global route's four gcell edges, one
+track each. The derivative's base-m1 was not made in run r49.
