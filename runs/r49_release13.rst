@@ -216,29 +216,28 @@ sign-off in this run (section 9).
 The composed proofs ran at four threads beside the other sign-off runs
 (load averages of 8 to 48). The budget of every step is 2,400 s, and each
 is to decide within 600 s. The table gives each step's time in seconds, as
-the make log prints it. The one-lane ECO and base-m1 and the derivative's
-ECO proving steps ran in the record run's checks; the eco-m1 proofs of
-both designs and the ECO's bad inputs ran with the same targets beside the
-record run, ahead of its own checks (section 8).
+the make log prints it. The proofs ran in the record run's checks, but for the derivative's
+eco-m1 proof and the ECO revisions' bad inputs, which ran with the same
+targets beside the record run (section 8).
 
 =============================  ========  ============  ===========  =========  ============
 Step                           peqt ECO  peqt base-m1  peqt eco-m1  peqt2 ECO  peqt2 eco-m1
 =============================  ========  ============  ===========  =========  ============
-Routed                         4         6             5            7          8
-Cones                          2         3             3            6          7
-Stitched                       15        17            16           23         24
+Routed                         4         6             6            7          8
+Cones                          2         3             4            6          7
+Stitched                       15        17            25           23         24
 Sources                        pass      pass          pass         pass       pass
-Routed, bad input found        20        19            20           29         29
+Routed, bad input found        20        19            29           29         29
 Outside gate, bad input found  19        \-            \-           33         \-
-Cones, bad input found         21        14            21           26         25
-Stitched, bad input found      298       128           119          276        127
+Cones, bad input found         21        14            22           26         25
+Stitched, bad input found      298       128           129          276        127
 Sources, bad input refused     yes       yes           yes          yes        yes
 =============================  ========  ============  ===========  =========  ============
 
 The routed bad input of the ECO is its OR gate on ``select_tap[0]`` made an
 AND, and of a metal revision the OR2 reading the clear grant uninverted
 (the gate of wrong polarity). The derivative's arbiter proof took 3 s,
-with its bad input found in 22 s. The slowest proving step took 24 s and the slowest bad input 298 s,
+with its bad input found in 22 s. The slowest proving step took 25 s and the slowest bad input 298 s,
 under the quarter of the budget, at load averages of 8 to 48. The ECO's
 bad inputs above are those of ``make eco-equivalence-bad`` run beside the
 record run (section 8); the record run's own routed bad inputs were found
@@ -261,6 +260,19 @@ Sign-off's verdicts, in the order the runs ended::
   SIGNOFF PASS peqt-eco: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS peqt-eco-m1: 30 passed; not applicable: rebuilt, levels, faults, record
   (peqt2-eco-m1: the run had not ended when this record was written; no verdict)
+
+The first sign-off run of the derivative's eco-m1 ended with
+``SIGNOFF FAIL peqt2-eco-m1 (not signed off): 29 passed; failed:
+mutants``, with the mutants check's error ``mutant 16 was stopped from
+outside: no verdict after 10.4 minutes``. While memory ran short a watch
+script of this run paused that sign-off's processes for 20 minutes
+(SIGSTOP from 07:52 to 08:12), which the mutant's time limit counted. The
+design was not at fault. The sign-off was started again on the same
+layout at 09:12; every group but DRC had passed, mutants included (2 of
+2), when the session ended its runs at 10:15, so it has no verdict and no
+record row. Its checks passed in runs of the same targets beside the
+record run: the metal stage's claims (0 failed), the strict deck (178.81)
+and the proof with its bad inputs.
 
 Record is not applicable in a record run, which writes the figures into
 ``runs/signoff.csv`` without comparing them. The project's checks beside
@@ -306,7 +318,7 @@ A few lines of the one-lane ``base-m1`` run's report and checks::
   record run took the session, and the release run of all revisions takes
   more than two hours more. Release 1.3 is therefore not released.
 - The derivative's ``base-m1`` has no layout (section 6), so it has no
-  proof, sign-off or record row.
+  proof, sign-off or record row, and its eco-m1 has no verdict (section 8).
 - The derivative's hold-repair cells miss the bar of 1% over release 1.2.1
   (section 3), and its first global route leaves four edges one track
   over (section 4).
