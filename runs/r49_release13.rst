@@ -259,16 +259,15 @@ Sign-off's verdicts, in the order the runs ended::
   SIGNOFF PASS peqt2-eco: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS peqt-eco: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS peqt-eco-m1: 30 passed; not applicable: rebuilt, levels, faults, record
-  (peqt2-eco-m1: the run had not ended when this record was written; no verdict)
+  SIGNOFF FAIL peqt2-eco-m1 (not signed off): 29 passed; failed: mutants; not applicable: rebuilt, levels, faults, record
 
 The first sign-off run of the derivative's eco-m1 ended with
 ``SIGNOFF FAIL peqt2-eco-m1 (not signed off): 29 passed; failed:
 mutants``, with the mutants check's error ``mutant 16 was stopped from
 outside: no verdict after 10.4 minutes``. While memory ran short a watch
 script of this run paused that sign-off's processes for 20 minutes
-(SIGSTOP from 07:52 to 08:12), which the mutant's time limit counted. The
-design was not at fault. The sign-off was started again on the same
-layout at 09:12; every group but DRC had passed, mutants included (2 of
+(SIGSTOP from 07:52 to 08:12), which the mutant's time limit counted.
+The sign-off was started again on the same layout at 09:12; every group but DRC had passed, mutants included (2 of
 2), when the session ended its runs at 10:15, so it has no verdict and no
 record row. Its checks passed in runs of the same targets beside the
 record run: the metal stage's claims (0 failed), the strict deck (178.81)

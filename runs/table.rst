@@ -94,7 +94,7 @@ r50    one-lane base-m1  whole sign-off  0.281 / 3.189    0.000      0.056      
 r50    one-lane eco-m1   whole sign-off  0.281 / 3.190    0.000      0.056      \-        0      611,993
 r50    two lanes         whole sign-off  0.196 / 3.890    0.000      0.036      4         0      826,922
 r50    two-lane ECO      whole sign-off  0.196 / 3.890    0.000      0.036      \-        0      827,468
-r50    two-lane eco-m1   sign-off run       0.130 / 3.890           0.000      0.039      \-        \-     \-   
+r50    two-lane eco-m1   metal stage     0.130 / 3.890    0.000      0.039      \-        \-     \-
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -197,4 +197,6 @@ Run r49 is the release 1.3 build of every layout from an empty build folder,
 and run r50 its record, the whole sign-off of each revision made
 (``runs/r49_release13.rst``); their slack and area are sign-off's, and the
 derivative's overflow is its first global route's four gcell edges, one
-track each. The derivative's base-m1 was not made in run r49.
+track each. The derivative's base-m1 was not made in run r49, and its
+eco-m1 row gives the metal stage's extracted slack, as its sign-off did
+not pass (the run record, section 8).
