@@ -119,7 +119,11 @@ module peqt_ahb
   assign writable       = control_space | (haddr[15:2] == ADDR_IRQ_ENABLE[15:2]);
   assign transfer_error = ~word_access | ~(fabric_space | core_space) | (hwrite & ~writable);
   assign reject         = transfer_error | (core_space & core_in_reset);
-  assign core_accept    = hreadyout & take & core_space & ~reject;
+  // While the fabric end is in reset, its synchronized release on the first
+  // two edges after hresetn rises included, hreadyout is held high; rst_n
+  // keeps the holding registers, which the core end may still be reading
+  // for an access it had started, from loading a transfer presented then.
+  assign core_accept    = hreadyout & take & core_space & ~reject & rst_n;
   assign fabric_read    = hreadyout & take & fabric_space & ~transfer_error & ~hwrite;
   assign fabric_write   = hreadyout & take & fabric_space & ~transfer_error & hwrite;
 

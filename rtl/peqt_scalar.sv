@@ -640,7 +640,9 @@ module peqt_scalar #(
 
   logic signed [31:0] convert_input;
   logic signed [32:0] convert_rounded;
-  logic signed [22:0] convert_shifted;
+  // The rounded 33-bit value shifted right by 8 needs 25 bits, so that the
+  // saturation below sees its sign
+  logic signed [24:0] convert_shifted;
   logic signed [17:0] convert_value;
 
   always_comb begin
@@ -654,24 +656,24 @@ module peqt_scalar #(
     endcase
     if (micro.convert_kind == KIND_COEFFICIENT || micro.convert_kind == KIND_TAP) begin
       convert_rounded = 33'(convert_input) + 33'sd512;
-      convert_shifted = 23'(convert_rounded >>> 10);
+      convert_shifted = 25'(convert_rounded >>> 10);
     end else begin
       convert_rounded = 33'(convert_input) + 33'sd128;
-      convert_shifted = 23'(convert_rounded >>> 8);
+      convert_shifted = 25'(convert_rounded >>> 8);
     end
     if (micro.convert_kind == KIND_TAP) begin
-      if (convert_shifted > 23'sd32767) begin
+      if (convert_shifted > 25'sd32767) begin
         convert_value = 18'sd32767;
-      end else if (convert_shifted < -23'sd32768) begin
+      end else if (convert_shifted < -25'sd32768) begin
         convert_value = -18'sd32768;
       end else begin
         convert_value = 18'(convert_shifted);
       end
     end else if (micro.convert_kind == KIND_UPDATE && !update) begin
       convert_value = '0;
-    end else if (convert_shifted > 23'sd131071) begin
+    end else if (convert_shifted > 25'sd131071) begin
       convert_value = 18'sd131071;
-    end else if (convert_shifted < -23'sd131072) begin
+    end else if (convert_shifted < -25'sd131072) begin
       convert_value = -18'sd131072;
     end else begin
       convert_value = 18'(convert_shifted);
