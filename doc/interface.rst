@@ -15,7 +15,7 @@ equalizer on each, compounds it with the modem's stored taps and sends the new
 taps to the MAC's ranging-response builder. Firmware configures it and reads
 stored taps over an AHB-Lite slave port. This document gives everything that
 is seen at the ports and registers. The arithmetic is given in the
-specification (section 3), and a bit-accurate reference model implements it.
+specification (section 2), and a bit-accurate reference model implements it.
 
 Two clocks are used. ``core_clk`` (118 MHz) clocks the burst input, the result
 port and all training logic. ``hclk`` (100 MHz, asynchronous to ``core_clk``)
@@ -131,6 +131,11 @@ Bits     Field        Meaning
 other words. Bits 10:8 hold the upstream channel and bits 7:0 the modem slot
 (0 to 159).
 
+A word is transferred only on a rising edge with ``burst_valid`` and
+``burst_ready`` both high. ``burst_ready`` comes from a flop and does not
+depend on ``burst_valid`` in the same cycle, so ``burst_valid`` may fall
+before its word is taken, and the word is then not transferred.
+
 3.2 Capture rules
 -----------------
 
@@ -160,8 +165,12 @@ Last word                                                  Closes the burst, whi
 =========================================================  ==========================================================
 
 Bursts are trained in the order in which their last words arrived. The
-input has a two-entry skid buffer behind which the rules above are applied, so
-the overflow event of a word follows its transfer by a few cycles.
+input has a two-entry skid buffer behind which the rules above are applied.
+The overflow event of a word falls in the second ``core_clk`` cycle after the
+edge that transfers it. A first word with a slot of 160 or more that cuts
+short an open burst is held in the skid buffer for one cycle, so its own event
+and the word right behind it come one cycle later. No overflow event falls
+later than the third cycle after the transfer of its word.
 
 4 Result port
 =============
@@ -213,11 +222,25 @@ phase is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY. Fabric registers (section 5.2)
 answer with zero wait states. Core registers and tap reads pass through a
 handshake to the core domain, and ``ahb_hreadyout`` stays low until the core
-has answered, typically 6 to 10 ``hclk`` cycles, plus any wait for the tap
-bank (section 7). A SLOT_CLEAR write is answered only once its clear has
-written the whole slot, so it also waits for write-back on that slot's bank
-(section 7.6). The next transfer's address phase is held while
-``ahb_hreadyout`` is low, so every transfer behind a waiting one waits as well.
+has answered, plus any wait for the tap bank (section 7). A SLOT_CLEAR write
+is answered only once its clear has written the whole slot, so it also waits
+for write-back on that slot's bank (section 7.6). The next transfer's address
+phase is held while ``ahb_hreadyout`` is low, so every transfer behind a
+waiting one waits as well.
+
+The longest waits at the rated clocks (``core_clk`` 8.474 ns, ``hclk``
+10 ns) of core accesses that meet no other claim on their tap bank are listed
+below. An access whose address phase comes less than three ``hclk`` cycles
+after the end of the previous core access waits longer, because the handshake
+must first return to idle.
+
+=====================  ==========================  ==========================
+Access                 Three or more idle cycles   Right behind a core access
+=====================  ==========================  ==========================
+Core register access   8 wait states               10 wait states
+Tap read               11 wait states              14 wait states
+SLOT_CLEAR write       19 wait states              21 wait states
+=====================  ==========================  ==========================
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` high
 with ``ahb_hreadyout`` low, then both high. The causes of ERROR are listed
@@ -226,7 +249,9 @@ below. An erroneous write changes nothing.
 * ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero
 * an address that maps to no register or tap
 * a write to a read-only register or to the tap window
-* a write to SLOT_CLEAR with a slot of 160 or more
+* a write to SLOT_CLEAR with a slot of 160 or more. The slot is in the write
+  data, so this ERROR comes from the core end, after the wait of a register
+  write.
 * an access to a core register or tap while the core is seen in reset
 
 ``ahb_hrdata`` is zero for writes and for errors.
@@ -247,12 +272,16 @@ Address   Name          Access  Domain  Reset       Fields
 0x0008    IRQ_ENABLE    RW      fabric  0           3:0 interrupt enable for each event flag
 0x0010    EVENT_CLEAR   W       core    \-          3:0 write 1 to clear the event flag; reads zero
 0x0014    CONFIG        RW      core    0x00000307  3:0 forgetting shift L; 11:8 rescue limit
-0x0018    START_ENERGY  RW      core    0x00400000  31:0 start value of both prediction-error energies
+0x0018    START_ENERGY  RW      core    0x00400000  31:0 start value of both prediction-error energies,
+                                                    unsigned (section 5.4)
 0x001C    SLOT_CLEAR    W       core    \-          7:0 slot to set to unit taps; reads zero
 0x0020    LAST_BURST    R       core    0           10:0 tag; 19:16 rescues; 24 failed; 31 valid
 0x0024    BURST_COUNTS  R       core    0           15:0 results written; 31:16 failed bursts
 0x0028    EVENT_COUNTS  R       core    0           15:0 rescues; 31:16 overflow events
-0x002C    CORE_STATUS   R       core    \-          0 training busy; 1 tap initialization busy
+0x002C    CORE_STATUS   R       core    \-          0 training busy, high from a burst's close until
+                                                    word 11 of its result is accepted or the burst
+                                                    fails, also while it waits behind another
+                                                    burst; 1 tap initialization busy
 0x1000 +  TAP           R       core    \-          Tap *t* (0 to 23) of slot *s* (0 to 159) at
 0x80*s +                                            0x1000 + 0x80 * s + 4 * t, in the result port's tap
 4*t                                                 format
@@ -286,13 +315,22 @@ and answers only the request that started it.
   the access withdrawn. In normal operation that is when the fabric end has
   dropped the request.
 
-The fabric end sees the core in reset from two ``hclk`` cycles after
-``core_rst_n`` falls until two ``core_clk`` cycles and three ``hclk`` cycles
-after it rises. During that time every core access ends with ERROR, and a
-core access already waiting ends with ERROR as well, unless the core end had
-answered it just before the reset (section 7.8). In particular, a core
-access whose address phase is in the first ``hclk`` cycle after ``core_rst_n``
-rises always ends with ERROR. A core write that the core had not yet taken
+The fabric end sees the core in reset from one to two ``hclk`` cycles after
+``core_rst_n`` falls until one ``core_clk`` cycle and one ``hclk`` cycle to
+two ``core_clk`` cycles and two ``hclk`` cycles after it rises (18.5 to
+37.0 ns at the rated clocks). Where each end falls in its range depends on the
+clock edges met by the two-flop synchronizers of both domains. A core access
+ends with ERROR when the core is seen in reset at the rising edge that takes
+its address phase, and a core access already waiting ends with ERROR as well,
+unless the core end had answered it just before the reset (section 7.8).
+
+After ``core_rst_n`` rises, a core access whose address phase is taken less
+than one ``core_clk`` cycle and two ``hclk`` cycles (28.5 ns) after the rise
+always ends with ERROR. One taken more than two ``core_clk`` cycles and two
+``hclk`` cycles (37.0 ns) after the rise is served. One taken between them
+may be served or end with ERROR. In particular, a core access whose address
+phase is in the first ``hclk`` cycle after ``core_rst_n`` rises always ends
+with ERROR. A core write that the core had not yet taken
 when its reset began is not applied. Reads of EVENT_CLEAR and SLOT_CLEAR also
 pass through the core, so they too end with ERROR while the core is seen in
 reset. Errors that the address alone decides start in the first data-phase
@@ -315,17 +353,23 @@ acknowledge. How long it waits is given in section 7.8.
 -----------------
 
 The training configuration lives in the core domain. The trainer copies it
-when it takes a buffer for training, so a write during training applies from
-the next burst on, and a rescue runs under the settings its burst started
-with. Writes take effect in the order in which they complete on the bus.
+at the end of the cycle in which it takes a closed burst for training. An
+idle trainer takes a burst in the second ``core_clk`` cycle after the edge
+that transfers the burst's last word (the third behind a held first word,
+section 3.2). Otherwise the trainer takes it in the cycle of the done or
+failed event of the burst before. A write during training therefore applies
+from the next burst on, and a rescue runs under the settings its burst
+started with. Writes take effect in the order in which they complete on the
+bus.
 
 ============  =========================================================================
 Field         Meaning
 ============  =========================================================================
 L             Forgetting factor 1 - 2^-L, for L from 1 to 15. L = 0 gives a factor of 1.
 Rescue limit  Rescues allowed in one burst. The next divergence fails the burst.
-Start energy  Start value of both prediction-error energies, in the state format
-              (section 3 of the specification); zero is raised to one.
+Start energy  Start value of both prediction-error energies. Unsigned, in the state
+              format's scaling (specification, section 2.1). Zero is raised to one,
+              and values of 2^31 and above are taken as 2^31 - 1.
 ============  =========================================================================
 
 5.5 Events and interrupt
@@ -349,6 +393,13 @@ occurs in the same cycle as the clear, the flag stays set. Events in adjacent
 cycles set the flag once and are counted separately in BURST_COUNTS and
 EVENT_COUNTS. After an EVENT_CLEAR write completes, STATUS and ``irq`` reflect
 the clear within three ``hclk`` cycles.
+
+STATUS shows a newly set flag, and ``irq`` follows it, from the third
+``hclk`` rising edge after the end of the event's ``core_clk`` cycle at the
+latest. A STATUS read whose address phase is taken on that edge returns the
+flag. After an
+IRQ_ENABLE write, ``irq`` follows the new enables from the ``hclk`` rising
+edge one cycle after the end of the write's data phase.
 
 6 Ordering at shared resources
 ==============================
@@ -412,10 +463,24 @@ revision. A chip carries one of them, so software tells them apart by the
 chip's own identification, and a testbench of the block is told which one it
 checks.
 
-The block is built with one lane (``LANES`` = 1, specification section 11),
-and every cycle count in this section is for that build. The spacing of
-write-back words depends on the lane count, and so does every figure that
-follows from it, such as 760 + *S*.
+The cycle counts of this section are for the one-lane block (``LANES`` = 1,
+specification section 11), and the cycle tables show that build. The
+two-lane derivative ``peqt2`` ships with this document. Its write-back words
+are spaced more closely, and it compounds faster. The figures that differ are
+listed below, with *S* as in section 7.4.1. The bounds of the ECO revision
+and the counts of sections 7.3, 7.6 and 7.7 that do not depend on write-back
+are the same in both.
+
+===========================================================================  =========  =========
+Figure (``core_clk`` cycles)                                                 One lane   Two lanes
+===========================================================================  =========  =========
+Word *k* + 1 first offered after word *k* is accepted                        69         45
+Word 11 accepted after word 0 is first offered                               759 + *S*  495 + *S*
+Longest wait of a base-revision tap read (sections 7.4.1 and 7.8)            760 + *S*  496 + *S*
+Longest clear, last word after it reaches the tap store (section 7.6)        782 + *S*  518 + *S*
+Least gap from word 11 accepted to the next previous-tap read (section 7.5)  230        140
+Word 0 first offered after compounding's last previous-tap word              147        111
+===========================================================================  =========  =========
 
 7.1 Users of a bank
 -------------------

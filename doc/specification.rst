@@ -75,9 +75,11 @@ Tap                Q2.14     16      Stored and sent taps; unit is 0x4000
 A conversion from state to an operand adds half an LSB of the result and
 shifts right (round half up), then saturates to 18 bits. Every product is
 formed exactly and then shifted right with the shift rounding toward minus
-infinity (floor). Inner products add their shifted products and wrap at 32
-bits. Every state update and every scalar result saturates to 32 bits. The
-forgetting factor is applied as ``v - (v >> L)`` (``v`` unchanged for L = 0).
+infinity (floor). A complex product forms its real and imaginary parts
+exactly, each the sum of two real products, and then shifts each once. Inner
+products add their shifted products and wrap at 32 bits. Every state update
+and every scalar result saturates to 32 bits. The forgetting factor is applied
+as ``v - (v >> L)`` (``v`` unchanged for L = 0).
 
 2.2 Symbol recursion
 --------------------
@@ -115,11 +117,12 @@ P3     b_i' = b_i + op4(c_i') op2(eps_b)                               6
 P3     w_i' = w_i + op4(c_i') op2(eps)                                 6
 =====  ==============================================================  ==========
 
-The backward error e_b is taken from the direct inner product (the
-stabilized form), and only its coupling with the last extended gain element
-enters the conversion factor. The equalizer is updated only from symbol 7 on,
-and not during the 24 symbols after a rescue (section 4). ``c_ext_0`` is the
-coefficient operand of s shifted back to state.
+In e_f, e_b and e the inner product wraps at 32 bits, and the difference is
+saturated to 32 bits. The backward error e_b is taken from the direct inner
+product (the stabilized form), and only its coupling with the last extended
+gain element enters the conversion factor. The equalizer is updated only from
+symbol 7 on, and not during the 24 symbols after a rescue (section 4).
+``c_ext_0`` is the coefficient operand of s shifted back to state.
 
 2.3 Reciprocal
 --------------
@@ -153,9 +156,11 @@ and the burst is rescued (section 4).
 -----------------
 
 At the start of a burst the predictors, the gain and the equalizer are zero,
-gamma is 1.0 and both energies equal the start energy E0 (START_ENERGY, raised
-to 1 if zero). alpha_inv is the reciprocal of lambda E0. The delay line is
-zero, which is the prewindowed least-squares start.
+gamma is 1.0 and both energies equal the start energy E0. E0 is START_ENERGY
+read unsigned, in the state format's scaling. Zero is raised to one, and
+values of 2^31 and above are taken as 2^31 - 1. alpha_inv is the reciprocal of
+lambda E0. The delay line is zero, which is the prewindowed least-squares
+start.
 
 3 Symbol schedule
 =================
@@ -204,6 +209,16 @@ Lanes   Training a symbol   Per symbol with compounding            Compounding a
 1       205                 219.4                                 about 930
 ======  ==================  ====================================  ============================
 
+The cycles a symbol with compounding are those of back-to-back bursts of 66
+symbols, the workload's. A burst of *n* symbols that is trained without a
+rescue and whose result port always has room takes 115 *n* + 643 cycles at
+two lanes and 205 *n* + 943 at one, from the done event of the burst before
+to its own. Two lanes therefore exceed 176 cycles a symbol for bursts of 10
+symbols or fewer (195.4 on bursts of 8, 155.2 on 16). One lane would exceed
+350 only below 7 symbols, but a burst of fewer than 8 symbols never updates
+the equalizer (section 2.2) and always fails with its main tap too small. Such
+a burst takes 115 *n* + 103 cycles at two lanes and 205 *n* + 115 at one.
+
 3.2 Bank slots
 --------------
 
@@ -227,8 +242,8 @@ A rescue does the following.
 
 1. The equalizer and symbol index of the last checkpoint are restored.
 2. The prediction part restarts from its initial state (section 2.5) with
-   both energies at E0 multiplied by 4 for each rescue so far in the burst,
-   saturated to 2^31 - 1.
+   both energies at E0 multiplied by 4^k at the k-th rescue of the burst
+   (4 E0 at the first), saturated to 2^31 - 1.
 3. The delay line is cleared and reloaded from the burst buffer from the
    checkpoint's symbol on.
 4. The equalizer is held for the 24 symbols that refill the delay line, and
@@ -251,11 +266,13 @@ gives one coefficient c_j of the convolution. This keeps coefficients 7 to 30
 of the 47, so a main tap at 7 in both w and P lands on c_14, which is tap 7 of
 the result. The main tap therefore stays at index 7 across repeated training.
 
-The result is normalized by the main coefficient m = c_14. If ``|m|^2`` is below
-2^-10 the burst fails, since the taps would be scaled by more than 32.
-Otherwise z = m* . (1/``|m|^2``) is formed with the reciprocal of section 2.3, each
-c_j is multiplied by z (shift 24), rounded to Q2.14 and saturated to 16 bits,
-and tap 7 is set to exactly 0x4000.
+The result is normalized by the main coefficient m = c_14. The main tap power
+``|m|^2`` is formed in Q8.24 as (Re(m)^2 + Im(m)^2) >> 24 and saturated to
+32 bits. If it is below 16384 (2^-10) the burst fails, since the taps would
+be scaled by more than 32. Otherwise z = m* . (1/``|m|^2``) is formed from the
+Q8.24 reciprocal of section 2.3 with shift 24, each part saturated to 32
+bits. Each c_j is multiplied by z (shift 24), saturated to 32 bits, rounded
+to Q2.14 and saturated to 16 bits, and tap 7 is set to exactly 0x4000.
 
 6 Units and memories
 ====================
@@ -446,7 +463,9 @@ Lanes   Cells   Registers  Area (um2)      Macros
 
 ``LANES`` is therefore 1. The block then has four predictor banks and 10 macros
 (1,103,667 um2 of macro area), and trains a symbol in about 220 cycles, against
-about 350 that the requirements give for one lane. The sign-off goals follow
+about 350 that the requirements give for one lane. These figures are for
+back-to-back bursts of 66 symbols, and shorter bursts take more cycles a
+symbol (section 3.1). The sign-off goals follow
 the one-lane block: at most 350 cycles a symbol (176 is the figure for two
 lanes), at least 1,103,000 um2 of macro area (the 10 macros), and a die area
 of 3,177,000 um2 within 100 um2 (the outline frozen in section 13).
