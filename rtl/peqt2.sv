@@ -138,6 +138,7 @@ module peqt2 #(
   logic [3:0]  status_rescues;
   logic        status_failed;
   logic        status_busy;
+  logic        core_busy;
   logic        previous_request;
   logic [7:0]  previous_slot;
   logic        previous_accept;
@@ -242,6 +243,10 @@ module peqt2 #(
   logic [31:0] access_read_data;
   logic [3:0]  event_flags;
 
+  // CORE_STATUS busy also counts a closed burst that waits in a capture
+  // buffer, so that it stays high from each burst's close to its outcome
+  assign core_busy = status_busy | full_valid;
+
   peqt_core_regs u_core_regs (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
@@ -262,7 +267,7 @@ module peqt2 #(
     .status_tag          (status_tag),
     .status_rescues      (status_rescues),
     .status_failed       (status_failed),
-    .status_busy         (status_busy),
+    .status_busy         (core_busy),
     .init_busy           (init_busy),
     .config_lambda_shift (config_lambda_shift),
     .config_rescue_limit (config_rescue_limit),

@@ -138,7 +138,6 @@ module peqt_sequencer #(
   logic       last_reached;
   logic       limit_reached;
   logic [8:0] next_symbol;
-  logic       training_busy;
 
   assign next_symbol   = symbol + 9'd1;
   assign last_reached  = symbol == last_symbol;
@@ -161,7 +160,7 @@ module peqt_sequencer #(
       status_tag        <= '0;
       status_rescues    <= '0;
       status_failed     <= 1'b0;
-      training_busy     <= 1'b0;
+      status_busy       <= 1'b0;
       lane_fresh        <= 1'b0;
       lane_zero         <= 1'b0;
       lane_restore      <= 1'b0;
@@ -181,7 +180,7 @@ module peqt_sequencer #(
             start_energy      <= config_start_energy;
             status_tag        <= full_tag;
             status_rescues    <= '0;
-            training_busy     <= 1'b1;
+            status_busy       <= 1'b1;
             lane_fresh        <= 1'b1;
             lane_zero         <= 1'b1;
             lane_restore      <= 1'b0;
@@ -216,7 +215,7 @@ module peqt_sequencer #(
             if (limit_reached) begin
               state         <= IDLE;
               status_failed <= 1'b1;
-              training_busy <= 1'b0;
+              status_busy   <= 1'b0;
             end else begin
               state          <= PREPARE;
               wait_count     <= '0;
@@ -246,16 +245,12 @@ module peqt_sequencer #(
           if (compound_done || compound_failed) begin
             state         <= IDLE;
             status_failed <= compound_failed;
-            training_busy <= 1'b0;
+            status_busy   <= 1'b0;
           end
         end
       endcase
     end
   end
-
-  // Busy covers every closed burst still in the block: the one in training
-  // or write-back, and any that waits closed in a capture buffer
-  assign status_busy = training_busy | full_valid;
 
   // ==========================================================================
   // Commands
