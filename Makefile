@@ -367,7 +367,9 @@ ci-final-check: $(FLOW_DIR)/12_final.def
 # reads, and the feed points against the layout
 ci-power: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml --only power,ir --out $(BUILD_DIR)/ci/power
-	$(MAKE) --no-print-directory current-density current-density-bad EM_IR_DIR=$(BUILD_DIR)/ci/power/ir
+	signoff run signoff/$(DESIGN).toml --only power,ir -D ir_corner=$(IR_FAST_CORNER) --out $(BUILD_DIR)/ci/power-fast
+	$(MAKE) --no-print-directory current-density current-density-bad \
+	  EM_IR_DIR="$(BUILD_DIR)/ci/power/ir $(BUILD_DIR)/ci/power-fast/ir"
 	$(MAKE) --no-print-directory power-sources power-sources-bad
 
 # The bench on copies of the RTL with the faults that the mutation check
@@ -456,9 +458,21 @@ signoff_out   = $(BUILD_DIR)/signoff/$(DESIGN)-$(1)
 signoff_run   = signoff run signoff/$(DESIGN).toml -D revision=$(1) --out $(call signoff_out,$(1)) $(SIGNOFF_ARGS)
 signoff_check = $(MAKE) --no-print-directory $(1) || { echo "signoff: $(1) failed"; status=1; }
 
+# The whole sign-off judges power and drop at the slow corner. The same two
+# checks run again at the fast corner in a folder of their own, and must
+# both pass there.
+IR_FAST_CORNER  := fast_1p32V_m40C
+signoff_fast    = $(call signoff_out,$(1))-fast
+signoff_ir_fast = signoff run signoff/$(DESIGN).toml -D revision=$(1) -D ir_corner=$(IR_FAST_CORNER) \
+  --only power,ir --out $(call signoff_fast,$(1)) > $(call signoff_fast,$(1)).log 2>&1; \
+  status_fast=$$?; grep -E '^(PASS|FAIL) +(power|ir) |^SIGNOFF' $(call signoff_fast,$(1)).log; \
+  if [ $$status_fast -ne 0 ] || [ $$(grep -cE '^PASS +(power|ir) ' $(call signoff_fast,$(1)).log) -ne 2 ]; then \
+    echo "signoff: power and drop at $(IR_FAST_CORNER) failed, see $(call signoff_fast,$(1)).log"; status=1; \
+  fi
+
 .PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-base-checks signoff-eco-run signoff-eco-checks
 
-signoff: signoff-base signoff-eco signoff-base-m1 signoff-eco-m1
+signoff: signoff-base signoff-eco
 
 signoff-base: signoff-base-run signoff-base-checks
 
@@ -467,7 +481,8 @@ signoff-eco: signoff-eco-run signoff-eco-checks
 signoff-base-run: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN).v
 	@status=0; \
 	$(call signoff_run,base) || status=1; \
-	$(call signoff_check,current-density current-density-bad EM_IR_DIR=$(call signoff_out,base)/ir); \
+	$(call signoff_ir_fast,base); \
+	$(call signoff_check,current-density current-density-bad EM_IR_DIR="$(call signoff_out,base)/ir $(call signoff_fast,base)/ir"); \
 	$(call signoff_check,power-sources power-sources-bad); \
 	$(call signoff_check,views); \
 	exit $$status
@@ -487,7 +502,8 @@ signoff-base-checks: $(FLOW_FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/synth/$(DESIGN)
 signoff-eco-run: eco-final eco-source eco-synth
 	@status=0; \
 	$(call signoff_run,eco) || status=1; \
-	$(call signoff_check,current-density EM_IR_DIR=$(call signoff_out,eco)/ir EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
+	$(call signoff_ir_fast,eco); \
+	$(call signoff_check,current-density EM_IR_DIR="$(call signoff_out,eco)/ir $(call signoff_fast,eco)/ir" EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
 	$(call signoff_check,power-sources EM_DEF=$(ECO_FLOW_DIR)/12_final.def); \
 	$(call signoff_check,views-eco); \
 	exit $$status

@@ -2,7 +2,9 @@
 # power.mk    Current density and feed point checks of peqt
 # ----------------------------------------------------------------------------
 
-EM_IR_DIR   ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
+# The drop analyses of both corners, each segment judged on the larger
+# current
+EM_IR_DIR   ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir $(BUILD_DIR)/signoff/$(DESIGN)-fast/ir
 EM_DEF      ?= $(FLOW_DIR)/12_final.def
 
 # Each revision's layout is checked in a folder of its own, as both
@@ -32,16 +34,19 @@ current-density:
 	@$(call em_check,$(EM_IR_DIR)) > $(EM_DIR)/current_density.log 2>&1; \
 	  status=$$?; cat $(EM_DIR)/current_density.log; exit $$status
 
-# The same check on a copy of the supply's currents with one Metal1 segment
-# raised to 0.1 A, which it must refuse and name
+# The same check on copies of the corners' currents with one Metal1 segment
+# raised to 0.1 A in the last corner alone, which it must refuse and name
+em_bad_dirs = $(foreach index,$(shell seq $(words $(EM_IR_DIR))),$(EM_BAD_DIR)/$(index))
+em_bad_last = $(lastword $(em_bad_dirs))
+
 current-density-bad:
-	@mkdir -p $(EM_BAD_DIR)
-	@cp $(EM_IR_DIR)/VSS.current.csv $(EM_BAD_DIR)/VSS.current.csv
+	@rm -rf $(EM_BAD_DIR); mkdir -p $(em_bad_dirs)
+	@set -- $(em_bad_dirs); for folder in $(EM_IR_DIR); do cp $$folder/VDD.current.csv $$folder/VSS.current.csv $$1/ || exit 1; shift; done
 	@awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" \
 	  { $$7 = "1.000e-01"; done = 1; print > "$(EM_BAD_DIR)/raised.csv" } { print }' \
-	  $(EM_IR_DIR)/VDD.current.csv > $(EM_BAD_DIR)/VDD.current.csv
+	  $(lastword $(EM_IR_DIR))/VDD.current.csv > $(em_bad_last)/VDD.current.csv
 	@test -s $(EM_BAD_DIR)/raised.csv || { echo "current-density: no Metal1 segment found to raise"; exit 1; }
-	@if $(call em_check,$(EM_BAD_DIR)) > $(EM_BAD_DIR)/current_density.log 2>&1; then \
+	@if $(call em_check,$(em_bad_dirs)) > $(EM_BAD_DIR)/current_density.log 2>&1; then \
 	  echo "current-density: the check passed a Metal1 segment over its limit"; exit 1; \
 	fi
 	@segment=$$(awk -F, '{ printf "FAIL VDD Metal1 (%s, %s)-(%s, %s):", $$2, $$3, $$5, $$6 }' $(EM_BAD_DIR)/raised.csv); \

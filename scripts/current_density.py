@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # current_density.py    DC current density of the supply grid
 # ----------------------------------------------------------------------------
-"""Usage: current_density.py --tech-lef LEF --def DEF [--lef LEF ...] [--net NET ...] IR_DIR
+"""Usage: current_density.py --tech-lef LEF --def DEF [--lef LEF ...] [--net NET ...] IR_DIR [IR_DIR ...]
 
 Compares the current of every segment and via of the static-drop analysis
-(IR_DIR/NET.current.csv) with the DC limits of the technology LEF. A metal
+(IR_DIR/NET.current.csv) with the DC limits of the technology LEF. Given the
+analyses of several corners, each segment takes the largest of their
+currents, and the corners must list the same segments. A metal
 segment is judged by the narrowest cross-section of the net's shapes along
 it, a via array by the summed current of its segments over its cut count.
 --lef adds the cell and macro LEFs whose supply pins the analysis meshes.
@@ -682,7 +684,70 @@ def distance_to(rect, x, y):
     return math.hypot(dx, dy)
 
 
-def check_net(net, csv_path, layout, library, report):
+def read_currents(csv_path):
+    try:
+        stream = open(csv_path, newline="")
+    except OSError as error:
+        raise Unjudged(f"cannot read {csv_path}: {error.strerror}")
+    with stream:
+        rows = csv.reader(stream)
+        header = next(rows, None)
+        if header != HEADER:
+            raise Unjudged(f"{csv_path} does not start with the expected header")
+        table = []
+        for number, row in enumerate(rows, start=2):
+            if len(row) != 7:
+                raise Unjudged(f"{csv_path}:{number}: {len(row)} fields, not 7")
+            table.append((number, row))
+    return table
+
+
+def merged_currents(csv_paths):
+    """The first corner's rows, each with the largest current of all corners
+
+    Returns the rows and, for each corner, the count of segments whose
+    current it gave."""
+    first = read_currents(csv_paths[0])
+    largest = {}
+    for number, row in first:
+        key = tuple(row[:6])
+        if key in largest:
+            raise Unjudged(f"{csv_paths[0]}:{number}: segment listed twice")
+        largest[key] = (abs(float_or_fail(row[6], csv_paths[0], number)), 0)
+    for corner, path in enumerate(csv_paths[1:], start=1):
+        seen = set()
+        for number, row in read_currents(path):
+            key = tuple(row[:6])
+            if key not in largest:
+                raise Unjudged(f"{path}:{number}: segment not in {csv_paths[0]}")
+            if key in seen:
+                raise Unjudged(f"{path}:{number}: segment listed twice")
+            seen.add(key)
+            current = abs(float_or_fail(row[6], path, number))
+            if current > largest[key][0]:
+                largest[key] = (current, corner)
+        if len(seen) != len(largest):
+            raise Unjudged(f"{path} lists {len(seen)} segments, {csv_paths[0]} {len(largest)}")
+    given = [0] * len(csv_paths)
+    rows = []
+    for number, row in first:
+        current, corner = largest[tuple(row[:6])]
+        given[corner] += 1
+        rows.append((number, row[:6] + [repr(current)]))
+    return rows, given
+
+
+def float_or_fail(text, path, number):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unjudged(f"{path}:{number}: a value is not a number")
+    if not math.isfinite(value):
+        raise Unjudged(f"{path}:{number}: the current is not finite")
+    return value
+
+
+def check_net(net, csv_paths, layout, library, report):
     units = layout.units
     tile = round(TILE_UM * units)
     window = round(SIDE_WINDOW_UM * units)
@@ -695,73 +760,62 @@ def check_net(net, csv_path, layout, library, report):
     via_rows = defaultdict(int)
     ambiguous = 0
 
-    try:
-        stream = open(csv_path, newline="")
-    except OSError as error:
-        raise Unjudged(f"cannot read {csv_path}: {error.strerror}")
-    with stream:
-        rows = csv.reader(stream)
-        header = next(rows, None)
-        if header != HEADER:
-            raise Unjudged(f"{csv_path} does not start with the expected header")
-        for number, row in enumerate(rows, start=2):
-            if len(row) != 7:
-                raise Unjudged(f"{csv_path}:{number}: {len(row)} fields, not 7")
-            try:
-                x0, y0, x1, y1 = (round(float(row[k]) * units) for k in (1, 2, 4, 5))
-                current = abs(float(row[6]))
-            except ValueError:
-                raise Unjudged(f"{csv_path}:{number}: a value is not a number")
-            if not math.isfinite(current):
-                raise Unjudged(f"{csv_path}:{number}: the current is not finite")
-            layer0, layer1 = row[0], row[3]
-            place_text = f"({row[1]}, {row[2]})-({row[4]}, {row[5]})"
+    rows, given = merged_currents(csv_paths)
+    csv_path = csv_paths[0]
+    for number, row in rows:
+        try:
+            x0, y0, x1, y1 = (round(float(row[k]) * units) for k in (1, 2, 4, 5))
+            current = abs(float(row[6]))
+        except ValueError:
+            raise Unjudged(f"{csv_path}:{number}: a value is not a number")
+        layer0, layer1 = row[0], row[3]
+        place_text = f"({row[1]}, {row[2]})-({row[4]}, {row[5]})"
 
-            if layer0 == layer1:
-                layer = layer0
-                if not library.is_routing(layer):
-                    unmatched.append(f"{layer} {place_text}: not a routing layer of the technology LEF")
-                    continue
-                width = layers[layer].narrowest((x0, y0), (x1, y1), window) if layer in layers else None
-                if width is None or width == 0:
-                    unmatched.append(f"{layer} {place_text}: leaves the net's shapes")
-                    continue
-                density = current * 1e3 / (width / units)
-                record = worst[layer]
-                record.segments += 1
-                record.offer(density, place_text)
-                if layer in library.limit and density > library.limit[layer]:
-                    over.append((density / library.limit[layer], f"{layer} {place_text}",
-                                 f"{density:.4g} mA/um over {library.limit[layer]:g} mA/um, {um(width, units)} um wide"))
+        if layer0 == layer1:
+            layer = layer0
+            if not library.is_routing(layer):
+                unmatched.append(f"{layer} {place_text}: not a routing layer of the technology LEF")
                 continue
+            width = layers[layer].narrowest((x0, y0), (x1, y1), window) if layer in layers else None
+            if width is None or width == 0:
+                unmatched.append(f"{layer} {place_text}: leaves the net's shapes")
+                continue
+            density = current * 1e3 / (width / units)
+            record = worst[layer]
+            record.segments += 1
+            record.offer(density, place_text)
+            if layer in library.limit and density > library.limit[layer]:
+                over.append((density / library.limit[layer], f"{layer} {place_text}",
+                             f"{density:.4g} mA/um over {library.limit[layer]:g} mA/um, {um(width, units)} um wide"))
+            continue
 
-            # A via segment joins two adjacent routing layers
-            if layer0 in library.layers and layer1 in library.layers \
-                    and library.layers.index(layer0) > library.layers.index(layer1):
-                layer0, layer1, x0, y0, x1, y1 = layer1, layer0, x1, y1, x0, y0
-            cut = library.cut_between(layer0, layer1)
-            if cut is None:
-                unmatched.append(f"{row[0]}-{row[3]} {place_text}: no single cut layer between them")
-                continue
-            lower = layers[layer0].groups_at(x0, y0) if layer0 in layers else set()
-            upper = layers[layer1].groups_at(x1, y1) if layer1 in layers else set()
-            candidates = {number for group in lower for number in by_group.get((layer0, layer1, group), ())
-                          if any(layers[layer1].root(index) in upper for index in vias[number][3][layer1])}
-            if not candidates:
-                unmatched.append(f"{cut} {place_text}: no via of the net joins these nodes")
-                continue
-            if len(candidates) > 1:
-                ambiguous += 1
+        # A via segment joins two adjacent routing layers
+        if layer0 in library.layers and layer1 in library.layers \
+                and library.layers.index(layer0) > library.layers.index(layer1):
+            layer0, layer1, x0, y0, x1, y1 = layer1, layer0, x1, y1, x0, y0
+        cut = library.cut_between(layer0, layer1)
+        if cut is None:
+            unmatched.append(f"{row[0]}-{row[3]} {place_text}: no single cut layer between them")
+            continue
+        lower = layers[layer0].groups_at(x0, y0) if layer0 in layers else set()
+        upper = layers[layer1].groups_at(x1, y1) if layer1 in layers else set()
+        candidates = {number for group in lower for number in by_group.get((layer0, layer1, group), ())
+                      if any(layers[layer1].root(index) in upper for index in vias[number][3][layer1])}
+        if not candidates:
+            unmatched.append(f"{cut} {place_text}: no via of the net joins these nodes")
+            continue
+        if len(candidates) > 1:
+            ambiguous += 1
 
-            def score(number):
-                via, _, _, pads = vias[number]
-                return (min(distance_to(layers[layer0].rects[i], x0, y0) for i in pads[layer0])
-                        + min(distance_to(layers[layer1].rects[i], x1, y1) for i in pads[layer1]),
-                        via.cuts)
-            chosen = min(candidates, key=score)
-            via_current[chosen] += current
-            via_rows[chosen] += 1
-            worst[cut].segments += 1
+        def score(number):
+            via, _, _, pads = vias[number]
+            return (min(distance_to(layers[layer0].rects[i], x0, y0) for i in pads[layer0])
+                    + min(distance_to(layers[layer1].rects[i], x1, y1) for i in pads[layer1]),
+                    via.cuts)
+        chosen = min(candidates, key=score)
+        via_current[chosen] += current
+        via_rows[chosen] += 1
+        worst[cut].segments += 1
 
     # Vias, by the summed current over their cuts
     for number, current in via_current.items():
@@ -776,7 +830,7 @@ def check_net(net, csv_path, layout, library, report):
                          f"{density:.4g} mA/cut over {library.limit[via.cut]:g} mA/cut, "
                          f"{via.cuts} cuts, {via_rows[number]} segments"))
 
-    report.append((net, worst, over, unmatched, ambiguous, len(vias), len(via_current), missing))
+    report.append((net, worst, over, unmatched, ambiguous, len(vias), len(via_current), missing, given))
     return not over and not unmatched and all(layer in library.limit for layer in worst)
 
 
@@ -797,9 +851,13 @@ def table(rows):
 
 
 def print_net(entry, library):
-    net, worst, over, unmatched, ambiguous, placed, used, _ = entry
+    net, worst, over, unmatched, ambiguous, placed, used, _, given = entry
     print(f"Net {net}")
     print()
+    if len(given) > 1:
+        shares = ", ".join(f"{count} from analysis {index + 1}" for index, count in enumerate(given))
+        print(f"Largest current of {len(given)} analyses a segment: {shares}")
+        print()
     rows = [("Layer", "Segments", "Vias", "Worst", "Limit", "Ratio", "Place (um)")]
     unlimited = []
     for layer in sorted(worst, key=lambda name: library.layers.index(name) if name in library.layers else 0):
@@ -839,11 +897,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--net", action="append", help="supply net (default VDD and VSS)")
-    parser.add_argument("ir_dir", help="folder of NET.current.csv")
+    parser.add_argument("ir_dirs", nargs="+", metavar="ir_dir",
+                        help="folder of NET.current.csv, one for each corner")
     args = parser.parse_args()
     nets = args.net or ["VDD", "VSS"]
 
-    print(f"Current density of {', '.join(nets)}: {args.ir_dir} on {args.def_path}")
+    print(f"Current density of {', '.join(nets)}: {', '.join(args.ir_dirs)} on {args.def_path}")
     print()
     print(f"Limits: DCCURRENTDENSITY AVERAGE of {args.tech_lef},")
     print("in mA per um of width for metal and mA per cut for vias. The LEF gives them")
@@ -867,7 +926,8 @@ def main():
         layout = Layout(library)
         layout.read(args.def_path)
         for net in nets:
-            passed &= check_net(net, Path(args.ir_dir) / f"{net}.current.csv", layout, library, report)
+            paths = [Path(folder) / f"{net}.current.csv" for folder in args.ir_dirs]
+            passed &= check_net(net, paths, layout, library, report)
     except (Unjudged, IndexError, KeyError, ValueError) as error:
         if not isinstance(error, Unjudged):
             error = f"a LEF or DEF statement could not be read ({type(error).__name__}: {error})"

@@ -14,8 +14,10 @@ include = ["signoff/peqt.limits.toml", "signoff/trainer.toml", "signoff/peqt.sou
 # ============================================================================
 
 # The feed points are generated from the routed layout into
-# signoff/peqt.sources.toml (make power-sources). The drop is judged at the
-# slow corner here, and at the fast one with -D ir_corner=fast_1p32V_m40C.
+# signoff/peqt.sources.toml (make power-sources). A whole run judges the
+# drop at the slow corner. make signoff runs the power and drop checks again
+# with -D ir_corner=fast_1p32V_m40C, and the current density takes the larger
+# of the two corners' currents.
 
 [vars]
 revision  = "base"

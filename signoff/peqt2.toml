@@ -14,8 +14,9 @@ include = ["signoff/peqt2.limits.toml", "signoff/trainer.toml", "signoff/peqt2.s
 # ============================================================================
 
 # The feed points are generated from the routed layout into
-# signoff/peqt2.sources.toml (make DESIGN=peqt2 power-sources), and the drop
-# is judged at the slow corner, as for the one-lane block.
+# signoff/peqt2.sources.toml (make DESIGN=peqt2 power-sources). The drop is
+# judged at both corners, the fast one in a run of its own, as for the
+# one-lane block.
 
 [vars]
 revision  = "base"
