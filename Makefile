@@ -347,6 +347,9 @@ include eco/m1.mk
 # The two-lane derivative's generated sources and benches
 include peqt2/function.mk
 
+# Port-level tests of the mended RTL defects
+include tb/defects/defects.mk
+
 .PHONY: ci ci-early ci-function ci-final-check ci-power signoff bench-faults read-gate-check read-gate-check-bad
 
 # Sign-off's own checks of the sources: lock, design, bench and mutants

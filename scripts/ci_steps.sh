@@ -46,6 +46,7 @@ function_checks() {
   step function     make ci-function
   step faults       make bench-faults
   step read-gate    make read-gate-check read-gate-check-bad
+  step defects      make defect-tests defect-tests-unmended
 }
 
 derivative_sources() {

@@ -9,7 +9,6 @@ BUILD_DIR ?= build
 DEFECTS_DIR     ?= $(BUILD_DIR)/defects
 DEFECTS_BENCH   := tb/defects/peqt_defects_tb.sv
 DEFECTS_PATCH   := tb/defects/unmended.patch
-DEFECTS_MENDED  := 082e458
 DEFECTS_TESTS   := reset_steer error_sign busy_gap
 DEFECTS_DESIGNS := peqt peqt2
 DEFECTS_CASES   := tb/defects/reset_steer_burst.hex tb/defects/error_sign_words.hex \
@@ -60,18 +59,12 @@ defect-tests:
 
 # Each test must fail there on its own check, so a build error or a setup
 # failure does not count as the defect being seen. The patch takes back the
-# mends of $(DEFECTS_MENDED). Where rtl/ has changed since in the patched
-# lines, the copy is made from that commit's rtl/.
+# mends of the three defects.
 defect-tests-unmended:
 	@for case in $(DEFECTS_CASES); do [ -f $$case ] || { echo "defect-tests-unmended: $$case is missing"; exit 1; }; done
 	@rm -rf $(DEFECTS_DIR)/unmended/rtl
 	@mkdir -p $(DEFECTS_DIR)/unmended
 	@cp -r rtl $(DEFECTS_DIR)/unmended/rtl
-	@if ! patch -s -p1 --dry-run -d $(DEFECTS_DIR)/unmended < $(DEFECTS_PATCH) > /dev/null 2>&1; then \
-	  echo "defect-tests-unmended: rtl/ has moved on from $(DEFECTS_MENDED), so its rtl/ is patched instead"; \
-	  rm -rf $(DEFECTS_DIR)/unmended/rtl; \
-	  git archive $(DEFECTS_MENDED) rtl | tar -x -C $(DEFECTS_DIR)/unmended || exit 1; \
-	fi
 	@patch -s -p1 -d $(DEFECTS_DIR)/unmended < $(DEFECTS_PATCH) \
 	  || { echo "defect-tests-unmended: the patch does not apply"; exit 1; }
 	@if diff -rq rtl $(DEFECTS_DIR)/unmended/rtl > /dev/null; then \
