@@ -714,7 +714,7 @@ netlist's utilization of the frozen core would pass 0.53. A change to the
 RTL after the freeze needs a reason from a report, a review or a failing
 test, which its commit message gives.
 
-One such change has been made since. Sign-off's power table of release 1.1
+Two such changes have been made since. Sign-off's power table of release 1.1
 showed the SRAM banks' read data registers loading the macro's output on
 every clock, while the tap banks are enabled on 0.4 to 0.5% of the power
 workload's clocks and the lane banks on 32 to 42%. Each tap and lane bank
@@ -725,3 +725,12 @@ only on a read, so the register's values are those of the frozen RTL. The
 burst buffers keep their ungated register. The change adds eight flops and
 eight gates at one lane (twelve of each in the derivative), and the one-lane
 netlist fills 0.52999 of the frozen core.
+
+The second mends three defects that tests at the block's ports found. The
+AHB slave accepts a core access only once the fabric end's synchronized
+reset is released, so that no transfer presented in reset reloads the
+holding registers that the core end may still read (section 7). The scalar
+unit keeps an error operand's shifted value in 25 bits, so that its
+saturation sees the sign (section 2.1). CORE_STATUS bit 0 is the trainer's
+busy flag or a closed burst waiting in a capture buffer. The netlists then
+fill 0.52981 of the one-lane core and 0.52859 of the derivative's.
