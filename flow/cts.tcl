@@ -313,9 +313,9 @@ proc net_arrival {net} {
   clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]
 }
 
-# Register clock pins behind a net, through buffers and inverters, every
-# step-th of them
-proc registers_behind {net {step 1}} {
+# Register clock pins behind a net, through buffers and inverters, and
+# through clock gates too where asked, every step-th of them
+proc registers_behind {net {step 1} {through_gates 0}} {
   set found {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -327,7 +327,8 @@ proc registers_behind {net {step 1}} {
         if {[is_register $cell]} {
           lappend found [$cell getName]
         } elseif {[string match $::clock_buffer_pattern [[$cell getMaster] getName]]
-                  || [string match $::clock_inverter_pattern [[$cell getMaster] getName]]} {
+                  || [string match $::clock_inverter_pattern [[$cell getMaster] getName]]
+                  || ($through_gates && [[$cell getMaster] getName] eq $::clock_gate_cell)} {
           foreach output [$cell getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
           }
@@ -411,6 +412,13 @@ foreach gate [concat [lmap gate [dict keys $sram_gates] { if {$gate in $tap_gate
 foreach net_name [dict values $branch_nets] {
   set net [$block findNet $net_name]
   set sampled [registers_behind $net 4]
+
+  # A branch whose sinks are all clock gates is sampled behind them. Left
+  # unpadded, the derivative's compounding gate, alone on its branch,
+  # clocked its port registers 0.73 ns ahead of the ports' mean.
+  if {[llength $sampled] == 0} {
+    set sampled [registers_behind $net 4 1]
+  }
   if {[llength $sampled] == 0} continue
   set before [mean_arrival $sampled]
   set loads [lmap iterm [$net getITerms] {
