@@ -346,7 +346,20 @@ have run on the layout first. It fails where a slack of the views is
 negative, or differs from sign-off's by more than 0.03 ns, unless the
 difference is listed in the views' list of allowed differences
 (``flow/views_differences.toml``) with the largest difference and its
-cause, and stated in this section. No difference is listed.
+cause, and stated in this section. The differences listed are given
+below.
+
+=================  ===============  ========  ==================================================
+Sign-off run       Slack            At most   Cause
+=================  ===============  ========  ==================================================
+peqt-base          hold, shift,     0.08 ns   The delivered shift constraints refer the core
+                   slow                       ports' output delays to the register found at the
+                                              clock's mean arrival when they were written
+                                              (``u_trainer.u_scalar.operands[84]``). Sign-off's
+                                              session on its slow extraction picks another, so
+                                              the views' worst shift hold, the output hold of
+                                              ``result_data[20]``, is 0.0674 ns under sign-off's.
+=================  ===============  ========  ==================================================
 
 The timing of the views agrees with sign-off's because both rest on the same
 inputs, listed below.
