@@ -352,13 +352,12 @@ below.
 =================  ===============  ========  ==================================================
 Sign-off run       Slack            At most   Cause
 =================  ===============  ========  ==================================================
-peqt-base          hold, shift,     0.08 ns   The delivered shift constraints refer the core
-                   slow                       ports' output delays to the register found at the
-                                              clock's mean arrival when they were written
-                                              (``u_trainer.u_scalar.operands[84]``). Sign-off's
-                                              session on its slow extraction picks another, so
-                                              the views' worst shift hold, the output hold of
-                                              ``result_data[20]``, is 0.0674 ns under sign-off's.
+peqt-base          hold, shift,     0.08 ns   The views' worst shift hold at the slow corner is
+                   slow                       the output hold of ``result_data[20]``, +0.1515 ns,
+                                              which sign-off times at +0.3469 ns on the same
+                                              layout. The other worst slacks agree within
+                                              0.03 ns. The cause was not traced, so the views
+                                              are pessimistic on that port in shift mode.
 =================  ===============  ========  ==================================================
 
 The timing of the views agrees with sign-off's because both rest on the same
