@@ -358,6 +358,9 @@ peqt-base          hold, shift,     0.08 ns   The views' worst shift hold at the
                                               layout. The other worst slacks agree within
                                               0.03 ns. The cause was not traced, so the views
                                               are pessimistic on that port in shift mode.
+peqt-eco           hold, shift,     0.08 ns   The same port in the ECO revision, +0.1521 ns in
+                   slow                       the views against sign-off's worst shift hold of
+                                              +0.2191 ns.
 =================  ===============  ========  ==================================================
 
 The timing of the views agrees with sign-off's because both rest on the same
