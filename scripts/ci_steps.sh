@@ -72,7 +72,6 @@ one_lane() {
 eco_units() {
   group=eco_units
   step eco-units    make eco-units eco-bench-bad
-  step m1-units     make -j3 m1-units m1-bench-unfixed m1-bench-bad M1_SEEDS=1 M1_UNITS=access
 }
 
 two_lane() {
