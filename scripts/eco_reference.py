@@ -118,6 +118,22 @@ def reference(text, ports, path, module, outputs, module_ports_out):
     if not inside:
         sys.exit(f"eco_reference: no cell under {path}")
 
+    # Repair may buffer an input port inside the path, so that the port's
+    # net is made by a buffer that goes with the path. The port then reads
+    # the buffer's input, which carries the same value.
+    inside_buffer = {}
+    for match, driven, reads in inside:
+        if re.match(r"sg13g2_(buf|dlygate)", match.group(1)) and len(driven) == 1 and len(reads) == 1:
+            inside_buffer[next(iter(driven))] = next(iter(reads))
+    for port, net in list(ports.items()):
+        if net == "-" or net.startswith("~") or (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out:
+            continue
+        seen = set()
+        while net in inside_buffer and net not in seen:
+            seen.add(net)
+            net = inside_buffer[net]
+        ports[port] = net
+
     # Output port nets that a cell outside the path makes: that cell goes,
     # with the cells outside the path whose nets only going cells read
     # A port given as ~net is the complement of that net: an output drives
