@@ -95,6 +95,10 @@ r50    one-lane eco-m1   whole sign-off  0.281 / 3.190    0.000      0.056      
 r50    two lanes         whole sign-off  0.196 / 3.890    0.000      0.036      4         0      826,922
 r50    two-lane ECO      whole sign-off  0.196 / 3.890    0.000      0.036      \-        0      827,468
 r50    two-lane eco-m1   metal stage     0.130 / 3.890    0.000      0.039      \-        \-     \-
+r52    one lane, mended  whole sign-off  0.287 / 1.881    0.000      0.050      0         0      610,809
+r52    ECO revision      whole sign-off  0.287 / 1.885    0.000      0.050      \-        0      611,355
+r54    two lanes         whole sign-off  0.071 / 4.001    0.000      0.047      4         0      818,097
+r54    two-lane ECO      whole sign-off  0.069 / 4.001    0.000      0.047      \-        0      818,643
 =====  ================  ==============  ===============  =========  =========  ========  =====  ==========
 
 Runs r01 and r02 used stand-in units with the macro wrappers at their
@@ -200,3 +204,11 @@ derivative's overflow is its first global route's four gcell edges, one
 track each. The derivative's base-m1 was not made in run r49, and its
 eco-m1 row gives the metal stage's extracted slack, as its sign-off did
 not pass (the run record, section 8).
+
+Runs r51 to r54 are the layouts and sign-off of the RTL with three
+defects mended (``runs/r51_defects.rst``): run r51 built every layout from
+an empty build folder, run r52 signed off the one-lane revisions, run r53
+made the derivative's layouts again from the clock tree stage after its
+mend, and run r54 signed them off. Their slack and area are sign-off's,
+and the derivative's overflow is its first global route's four gcell
+edges, one track each.
