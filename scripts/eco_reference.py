@@ -118,6 +118,9 @@ def reference(text, ports, path, module, outputs, module_ports_out):
     if not inside:
         sys.exit(f"eco_reference: no cell under {path}")
 
+    def is_output(port):
+        return (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out
+
     # Repair may buffer an input port inside the path, so that the port's
     # net is made by a buffer that goes with the path. The port then reads
     # the buffer's input, which carries the same value.
@@ -126,7 +129,7 @@ def reference(text, ports, path, module, outputs, module_ports_out):
         if re.match(r"sg13g2_(buf|dlygate)", match.group(1)) and len(driven) == 1 and len(reads) == 1:
             inside_buffer[next(iter(driven))] = next(iter(reads))
     for port, net in list(ports.items()):
-        if net == "-" or net.startswith("~") or (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out:
+        if net == "-" or net.startswith("~") or is_output(port):
             continue
         seen = set()
         while net in inside_buffer and net not in seen:
@@ -139,9 +142,6 @@ def reference(text, ports, path, module, outputs, module_ports_out):
     # A port given as ~net is the complement of that net: an output drives
     # the net through an inverter in the reference, and an input reads it
     # through one
-    def is_output(port):
-        return (BIT.match(port).group(1) if BIT.match(port) else port) in module_ports_out
-
     complements = {net[1:]: port for port, net in ports.items() if net.startswith("~") and is_output(port)}
     inverted_inputs = {port: net[1:] for port, net in ports.items() if net.startswith("~") and not is_output(port)}
     port_nets = set(net.lstrip("~") for net in ports.values() if net != "-")
