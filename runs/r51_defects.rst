@@ -222,6 +222,20 @@ stated difference, its ECO proofs in 5, 5 and 22 s with every bad input
 found, and its arbiter proof as well. The derivative's region check passes
 as open on the four gcell edges of ``signoff/pending``.
 
+The bases against those of release 1.3's record (run r50, RTL of commit
+b9aef71) are given below, from sign-off's figures.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 1 lane r50  1 lane r52  2 lanes     2 lanes
+                                                               r50         r54
+=====================================  ==========  ==========  ==========  ==========
+Total power, slow (mW)                 25.104      25.127      42.157      42.267
+Standard-cell area (um2)               611,442     610,809     826,922     818,097
+Cells at synthesis                     30,756      30,724      41,056      41,114
+Setup WNS, slow (ns)                   +0.281      +0.287      +0.196      +0.071
+Hold WNS (ns)                          +0.056      +0.050      +0.036      +0.047
+=====================================  ==========  ==========  ==========  ==========
+
 5 Metal-only revisions
 ======================
 
