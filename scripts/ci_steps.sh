@@ -9,16 +9,34 @@ LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
 rm -f "$LOG_DIR"/*.result
 
+# The sign-off command's mutant check writes each bench run's time-limit
+# script in one thread while other threads start processes, which can hold
+# the script open for writing when it is started; it then ends with ERROR
+# and "Text file busy" before any mutant is run. A step whose log shows
+# that message is run once more from the start; the first log is kept
+# beside the second and the result line says so. No other failure is
+# repeated, and the second verdict stands, whatever it is.
+TOOL_RACE='Text file busy'
+
 # Runs one step and appends its result line to the group's file
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" >"$LOG_DIR/$name.log" 2>&1; then
-    echo "PASS  $name  ($((SECONDS - start)) s)" >>"$LOG_DIR/$group.result"
+  local again=""
+  "$@" >"$LOG_DIR/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q "$TOOL_RACE" "$LOG_DIR/$name.log"; then
+    mv "$LOG_DIR/$name.log" "$LOG_DIR/$name.first.log"
+    again=", run twice: the first run ended on the sign-off tool's race ($TOOL_RACE), see $LOG_DIR/$name.first.log"
+    "$@" >"$LOG_DIR/$name.log" 2>&1
+    status=$?
+  fi
+  if [ "$status" -eq 0 ]; then
+    echo "PASS  $name  ($((SECONDS - start)) s$again)" >>"$LOG_DIR/$group.result"
   else
     {
-      echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+      echo "FAIL  $name  ($((SECONDS - start)) s$again), last lines of $LOG_DIR/$name.log:"
       tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
     } >>"$LOG_DIR/$group.result"
   fi
