@@ -332,6 +332,7 @@ spare-reach-bad: $(spare_inputs) scripts/spare_reach.py
 # ============================================================================
 
 include tools/equivalence.mk
+include tools/views_open.mk
 include tools/sim.mk
 include tools/scan.mk
 
