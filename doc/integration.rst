@@ -356,12 +356,26 @@ peqt-base          hold, shift,     0.08 ns   The views' worst shift hold at the
                    slow                       the output hold of ``result_data[20]``, +0.1515 ns,
                                               which sign-off times at +0.3469 ns on the same
                                               layout. The other worst slacks agree within
-                                              0.03 ns. The cause was not traced, so the views
-                                              are pessimistic on that port in shift mode.
+                                              0.03 ns. The views' timer takes the clock arrival
+                                              at an output delay's reference pin at the late
+                                              edge in a hold check, with reconvergence credit;
+                                              sign-off's timer (OpenROAD's) takes it at the
+                                              early edge.
 peqt-eco           hold, shift,     0.08 ns   The same port in the ECO revision, +0.1521 ns in
                    slow                       the views against sign-off's worst shift hold of
-                                              +0.2191 ns.
+                                              +0.2191 ns, for the same reason.
 =================  ===============  ========  ==================================================
+
+OpenROAD's timer, given the same delivered netlist, parasitics and
+constraints, reads the output hold of ``result_data[20]`` in shift mode at
+the slow corner at +0.3417 ns on the one-lane base, and every worst slack of
+the four layouts within 0.003 ns of sign-off's, but the one-lane revisions'
+fast setup, which both timers read 0.014 ns above sign-off (run r55). A chip
+timer that takes the late edge at a reference pin reads the views as the
+table's first column does. The difference touches hold checks at output
+ports in every mode and corner, but sets a worst slack only in the one-lane
+shift mode at the slow corner, where every output hold keeps at least
++0.15 ns in either reading.
 
 The timing of the views agrees with sign-off's because both rest on the same
 inputs, listed below.

@@ -212,3 +212,8 @@ made the derivative's layouts again from the clock tree stage after its
 mend, and run r54 signed them off. Their slack and area are sign-off's,
 and the derivative's overflow is its first global route's four gcell
 edges, one track each.
+
+Run r55 made no layout: it timed the views of the layouts of runs r51 and
+r53 again in OpenROAD's timer and traced the one-lane views' shift hold
+difference from sign-off to the two timers' reading of a reference pin in a
+hold check (``runs/r55_views.rst``).
