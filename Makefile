@@ -393,6 +393,18 @@ READ_GATE_DIR   ?= build/read_gate
 
 read_gate_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
+# Proof that the derivative's surviving mutant 22 (bit 4 of lane 1's combine
+# sum held at 1 in its negative saturation test) changes no outcome of that
+# test, and that the same proof finds the change with bit 31 held at 1
+.PHONY: mutant-proof mutant-proof-bad
+mutant-proof:
+	@scripts/prove_saturation_mutant.sh 4
+
+mutant-proof-bad:
+	@scripts/prove_saturation_mutant.sh 31; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-proof-bad: the proof did not find the change of bit 31 (exit $$status)"; exit 1; fi; \
+	echo "mutant-proof-bad: the change of bit 31 is found, as it must be"
+
 # Every run of both design files' benches with the check
 read-gate-check:
 	@total=0; \

@@ -65,6 +65,7 @@ function_checks() {
   step faults       make bench-faults
   step read-gate    make read-gate-check read-gate-check-bad
   step defects      make defect-tests defect-tests-unmended
+  step mutant-proof make mutant-proof mutant-proof-bad
 }
 
 derivative_sources() {
