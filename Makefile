@@ -323,7 +323,6 @@ spare-reach-bad: $(spare_inputs) scripts/spare_reach.py
 # ============================================================================
 
 -include flow/route.mk
--include flow/power.mk
 -include flow/turnaround.mk
 -include flow/antenna.mk
 
@@ -339,6 +338,9 @@ include tools/scan.mk
 # The ECO revision: sources patched into a copy, and its stage on the base's
 # routed database
 -include $(wildcard eco/eco.mk flow/eco.mk tools/eco_equivalence.mk)
+
+# Power reports name the ECO's folder, so they follow the ECO's rules
+-include flow/power.mk
 
 # The metal-only revisions base-m1 and eco-m1: sources and benches, and
 # their stage on the shipped revisions' routed databases
