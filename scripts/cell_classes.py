@@ -80,7 +80,8 @@ def classify(name, master, synth):
         return 'antenna diodes'
     if name.startswith('hold'):
         return 'hold-repair cells'
-    if name.startswith('eco_'):
+    # The ECO stage names its cells eco_* inside the module that it edits
+    if name.rsplit('.', 1)[-1].startswith('eco_'):
         return 'ECO cells'
     if '_pad_' in name:
         return 'hold-back delay cells'
