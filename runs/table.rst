@@ -217,3 +217,7 @@ Run r55 made no layout: it timed the views of the layouts of runs r51 and
 r53 again in OpenROAD's timer and traced the one-lane views' shift hold
 difference from sign-off to the two timers' reading of a reference pin in a
 hold check (``runs/r55_views.rst``).
+
+Run r56 is the release run with the release bars on the layouts of runs
+r51 and r53 (``runs/r56_release.rst``): every revision of both designs
+ends with SIGNOFF PASS, with figures equal to those of runs r52 and r54.
