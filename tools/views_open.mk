@@ -14,7 +14,10 @@
 
 VIEWS_OPEN_TOOL := openroad
 
+# The sessions are the views' own (views_timing in flow/route.mk), run by
+# the other tool and logged in the folder open/
 .PHONY: views-timing-open
+views-timing-open: FLOW_PNR_TOOL := $(VIEWS_OPEN_TOOL)
 views-timing-open:
 	@mkdir -p $(VIEWS_DIR)/open
 	@for mode in $(FLOW_MODES); do for corner in $(VIEWS_CORNERS); do \
@@ -23,10 +26,7 @@ views-timing-open:
 	              $(VIEWS_DIR)/timing.$$mode.$$corner.log; do \
 	    test -s $$file || { echo "views-timing-open: no $$file"; exit 1; }; \
 	  done; \
-	  $(route_env) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=timing VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
-	    VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN).$$mode.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$$corner.spef \
-	    $(VIEWS_OPEN_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/views.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; exit 1; }; \
+	  $(call views_timing,$$mode,$$corner,$(VIEWS_DIR)/$(DESIGN).$$corner.spef,open/timing.$$mode.$$corner.log); \
 	  grep -q '^Timing' $$log || { echo "views-timing-open: no slack line in $$log"; exit 1; }; \
 	  echo "laypnr   $$(grep '^Timing' $(VIEWS_DIR)/timing.$$mode.$$corner.log)"; \
 	  echo "openroad $$(grep '^Timing' $$log)"; \
